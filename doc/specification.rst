@@ -1,0 +1,606 @@
+Tridacna-DSK specification
+==========================
+
+Tridacna-DSK removes the sensor's own motion from lidar points. It integrates
+IMU samples into a ring of poses, finds the two poses that bracket the
+timestamp of each firing group, interpolates a rotation and a translation for
+that instant, and applies them to every point of the group. The block is one
+flat hard macro, ``tridacna_dsk``, on IHP SG13G2 with a 140 MHz core clock.
+
+This document defines the function bit-exactly. The Python reference model
+(``model/tridacna_model.py``) implements it, and the testbench checks the RTL
+against the model. Ports, registers and the ring frame format are in the
+interface description (Tridacna-DSK interface, all sections).
+
+Formats and units
+-----------------
+
+All arithmetic is two's complement. Widths below include the sign bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit of one LSB
+   * - timestamp (IMU, header, pose)
+     - 32-bit, wraps
+     - 2^-20 s (one tick, about 0.95 us)
+   * - gyro rate, gyro bias
+     - 16-bit signed
+     - 2^-12 rad/s
+   * - acceleration, accelerometer bias, gravity
+     - 16-bit signed
+     - 2^-10 m/s^2
+   * - attitude state q
+     - 4 x 32-bit signed (w, x, y, z)
+     - 2^-30
+   * - velocity state v
+     - 3 x 32-bit signed
+     - 2^-16 m/s
+   * - position state p
+     - 3 x 32-bit signed
+     - 2^-19 m
+   * - pose quaternion
+     - 4 x 16-bit signed, within +/-32767
+     - 2^-15
+   * - pose translation
+     - 3 x 21-bit signed
+     - 2^-8 m
+   * - inverse interval
+     - 16-bit unsigned
+     - 2^25 / ticks
+   * - interpolation factor alpha
+     - 16-bit unsigned
+     - 2^-16
+   * - rotation matrix entry
+     - 16-bit signed (Q1.15)
+     - 2^-15
+   * - sensor point x, y, z
+     - 16-bit signed
+     - 2^-8 m
+   * - world point x, y, z
+     - 24-bit signed
+     - 2^-8 m
+
+Timestamps wrap, so every comparison of two timestamps is made on their
+signed 32-bit difference: ``a`` is later than ``b`` when ``int32(a - b) > 0``.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every narrowing rounds half to even. For an integer ``x`` and a shift
+``s >= 1``::
+
+    rne(x, s) = f + 1   if r > 2^(s-1), or if r == 2^(s-1) and f is odd
+              = f       otherwise
+    where f = floor(x / 2^s) and r = x - f * 2^s   (0 <= r < 2^s)
+
+``sat(x, n)`` clamps ``x`` to [-2^(n-1), 2^(n-1) - 1]. ``satq(x)`` clamps to
+[-32767, 32767], so that a pose quaternion stays closed under negation.
+``mul`` is the exact integer product. No intermediate result below is
+truncated: each is kept at full width until the narrowing named.
+
+Strapdown integrator
+--------------------
+
+The integrator keeps the attitude ``q``, velocity ``v`` and position ``p`` in
+the world frame, and the timestamp ``t_ref`` of the last accepted sample. At a
+core reset ``q = (2^30, 0, 0, 0)``, ``v = p = 0``, and no time base is set.
+
+Each IMU sample ``(t, g, a)`` is handled as follows, where
+``dt = int32(t - t_ref)``:
+
+1. No time base yet (first sample after a core reset or a rebase): the sample
+   sets ``t_ref = t`` and writes a pose from the current state with inverse
+   interval 0. Nothing is integrated.
+2. ``dt <= 0`` (not advancing): the sample is dropped and counted in
+   SAMPLES_DROPPED, and the count of consecutive non-advancing samples is
+   raised by one. The fourth consecutive one is a rebase instead: the retained
+   poses are discarded, the count returns to 0, TIME_REBASES is counted, and
+   the sample is handled as in step 1, keeping ``q``, ``v`` and ``p``.
+3. ``0 < dt < 513`` (closer than the least interval): dropped and counted in
+   SAMPLES_DROPPED. The non-advancing count is unchanged.
+4. ``dt >= 513``: accepted. The non-advancing count returns to 0. When
+   ``dt > 8192`` the interval is a gap, counted in IMU_GAPS, and the step is
+   limited to ``h = 8192``; otherwise ``h = dt``.
+
+The least interval, 513 ticks, is the smallest whose inverse fits 16 bits.
+The greatest, 8192 ticks (7.8 ms), keeps the integration step small enough
+for the first-order update below. Accepted sample rates are therefore
+128 Hz to 2 kHz.
+
+An accepted sample is integrated with the biases and gravity in force
+(``bg``, ``ba``, ``grav``), and ``M`` is the rotation matrix of the pose
+written for the previous sample (the ``matrix`` function under Transform
+generator)::
+
+    gc[i]  = g[i] - bg[i]                                 17 bits
+    ac[i]  = a[i] - ba[i]                                 17 bits
+    th[i]  = gc[i] * h                                    angle, 2^-32 rad
+    dw = -(x*th0 + y*th1 + z*th2)
+    dx =   w*th0 + y*th2 - z*th1
+    dy =   w*th1 + z*th0 - x*th2
+    dz =   w*th2 + x*th1 - y*th0                          2^-62
+    m[j]   = q[j] + rne(d[j], 33)                         2^-30
+    n2     = rne(m0*m0 + m1*m1 + m2*m2 + m3*m3, 30)       2^-30
+    f      = 3 * 2^30 - n2
+    q[j]   = sat(rne(m[j] * f, 31), 32)                   normalized, 2^-30
+    aw[i]  = M[i][0]*ac[0] + M[i][1]*ac[1] + M[i][2]*ac[2] - grav[i] * 2^15
+                                                          2^-25 m/s^2
+    v[i]   = sat(v[i] + rne(aw[i] * h, 29), 32)           2^-16 m/s
+    p[i]   = sat(p[i] + rne(v[i] * h, 17), 32)            new v, 2^-19 m
+    t_ref  = t
+
+The quaternion update is the first-order product ``q + q x (0, th) / 2``
+followed by one Newton step of normalization, ``q (3 - |q|^2) / 2``. Gravity
+is the specific force that the accelerometer reads at rest, in the world
+frame, so a level sensor at rest integrates no velocity.
+
+The pose written for the sample holds::
+
+    quat[j]  = satq(rne(q[j], 15))
+    trans[i] = sat(rne(p[i], 11), 21)
+    stamp    = t
+    inverse  = 0                           for a gap or a first sample
+             = min(65535, rne(2^25 / dt))  otherwise (quotient rounded half to even)
+
+New register values (biases, gravity) reach the integrator only between
+samples, never while one is being integrated.
+
+Pose ring
+---------
+
+Poses are numbered in the order written, modulo 512. Pose ``k`` is stored at
+address ``k >> 1`` of the even bank when ``k`` is even and of the odd bank
+when it is odd, so the two poses of any bracket ``(k, k+1)`` are read in one
+cycle. Each bank has three SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Word
+   * - quat_even, quat_odd (256 x 64)
+     - ``{z, y, x, w}``, 16 bits each, ``w`` in [15:0]
+   * - trans_even, trans_odd (256 x 64)
+     - ``{1'b0, z, y, x}``, 21 bits each, ``x`` in [20:0]
+   * - stamp_even, stamp_odd (256 x 48)
+     - ``{inverse, stamp}``, stamp in [31:0]
+
+The ring retains the last 512 poses at most. The oldest retained pose is
+``o`` and the newest ``n``. A rebase discards all of them before the new
+pose is written. A pose write takes one cycle on the three SRAMs of its bank,
+wins against a read of that bank in the same cycle (the read is retried),
+and the pose becomes visible to the search only after all three words are
+written. Nothing is read at or beyond the write pointer.
+
+The integrator never overwrites a pose that a group can still use. Once 512
+poses are retained, writing pose ``n + 1`` drops pose ``o``. That write waits,
+with imu_ready low, while pose ``o`` is at or above the lowest index in use:
+the search index while a group is queued or being searched, and the lower
+index of a bracket handed to the transform generator and not yet read. When
+the header FIFO is empty and no search or bracket is pending, poses are
+written freely, so an idle point stream never holds off the IMU link.
+
+Bracket search
+--------------
+
+Each header takes an entry of the 16-entry header FIFO. The search takes the
+entries in order and finds, for the group's timestamp ``t``, the bracket
+``(k, k+1)`` with ``stamp(k) <= t < stamp(k+1)``, compared as signed
+differences. Its index starts where the previous group's search ended, is
+raised to ``o`` when older poses have been dropped, and moves by one pose
+per cycle. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Poses used
+     - alpha
+     - Status
+   * - ``o <= k < n`` with ``stamp(k) <= t < stamp(k+1)``, inverse of ``k+1`` not 0
+     - ``k``, ``k+1``
+     - ``min(65535, rne((t - stamp(k)) * inverse(k+1), 9))``
+     - 0
+   * - as above, inverse of ``k+1`` is 0 (the interval is a gap)
+     - ``k``, ``k+1``
+     - 0
+     - GAP
+   * - ``t`` earlier than ``stamp(o)``
+     - ``o``, ``o``
+     - 0
+     - CLAMPED
+   * - ``t`` not earlier than ``stamp(n)``, after the wait below
+     - ``n``, ``n``
+     - 0
+     - EXTRAPOLATED
+   * - no pose retained, after the wait below
+     - identity
+     - 0
+     - EXTRAPOLATED
+   * - any of the above with fewer than two poses retained
+     - as above
+     - as above
+     - FEW_POSES added
+
+The identity is the quaternion ``(32767, 0, 0, 0)`` with zero translation,
+taken through the transform below like any pose.
+
+A group whose timestamp is not earlier than the newest pose (or that finds
+no pose) waits for a newer pose. Each new pose is compared as it arrives.
+The wait ends after TIMEOUT core cycles counted from its start, and the group
+is then transformed with the newest pose. A fired timeout marks the IMU
+stale, and while the mark is set such groups go at once, without waiting.
+The next pose written clears the mark. Each group that goes with the newest
+pose is counted in GROUPS_EXTRAPOLATED, and each clamped group in
+GROUPS_CLAMPED. After a result the index stays at ``k`` for a bracket, at
+``o`` for a clamp and at ``max(o, n - 1)`` for the newest pose.
+
+The compare-and-step loop closes in one cycle: from the index register,
+through the selection of two entries of an eight-entry flop window of stamp
+words, both 32-bit signed compares, to the choice of the next index. The
+window refills from the stamp SRAMs, one even and one odd entry per cycle.
+
+An empty group (a header beat with pt_tlast set, or a header followed
+directly by another header) produces no output beat. The search skips an
+entry that is known to be empty when it reaches it.
+
+Transform generator
+-------------------
+
+For a bracket with poses ``(q0, T0)`` and ``(q1, T1)`` and factor ``alpha``::
+
+    dot    = sum_j q0[j] * q1[j]
+    q1     = -q1                       when dot < 0
+    qa[j]  = rne(q0[j] * 2^16 + alpha * (q1[j] - q0[j]), 16)      2^-15
+    n2     = qa0*qa0 + qa1*qa1 + qa2*qa2 + qa3*qa3                2^-30
+    f      = 3 * 2^30 - n2
+    qn[j]  = satq(rne(qa[j] * f, 31))                             2^-15
+    T[i]   = T0[i] + rne(alpha * (T1[i] - T0[i]), 16)             2^-8 m
+
+``qa`` is the linear interpolation of the two quaternions, and ``qn`` is that
+renormalized by one Newton step. For the angles between neighbouring poses
+(at most 0.125 rad) this small-angle SLERP differs from a true SLERP by less
+than one LSB of the matrix. The matrix ``R = matrix(qn)`` has, with
+``(w, x, y, z) = qn`` and every product exact (2^-30)::
+
+    R00 = 2^30 - 2*(y*y + z*z)   R01 = 2*(x*y - w*z)          R02 = 2*(x*z + w*y)
+    R10 = 2*(x*y + w*z)          R11 = 2^30 - 2*(x*x + z*z)   R12 = 2*(y*z - w*x)
+    R20 = 2*(x*z - w*y)          R21 = 2*(y*z + w*x)          R22 = 2^30 - 2*(x*x + y*y)
+    Rij = sat(rne(Rij, 15), 16)
+
+so +1.0 is saturated to 0x7FFF. The integrator uses the same ``matrix``
+function on a stored pose quaternion. The generator takes at most 32 cycles
+per group, and a finished result waits in a second buffer until the rotation
+array takes it.
+
+Rotation array
+--------------
+
+Every point ``(px, py, pz, intensity)`` of a group gives::
+
+    s[i]   = R[i][0]*px + R[i][1]*py + R[i][2]*pz + T[i] * 2^15    2^-23 m
+    w[i]   = sat(rne(s[i], 15), 24)                                2^-8 m
+
+and the output beat carries ``w``, the intensity unchanged, and the group's
+status with SATURATED added when any of the three coordinates saturated.
+
+The array has ROW_LANES lanes (1 to 3). Each lane holds its own Booth-recoded
+copy of the matrix rows it computes, for the current and the next group, and
+each point carries a tag that selects one of them, so consecutive groups meet
+no bubble. The matrix operand stays fixed for a whole group and only the
+point coordinate changes, which keeps the multipliers' switching low. With
+three lanes the array takes one point per cycle; with fewer, a lane computes
+the rows of a point in turn, for one point every 3/ROW_LANES cycles.
+
+Status bits
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - EXTRAPOLATED
+     - the group went with the newest pose, or with the identity
+   * - 1
+     - CLAMPED
+     - the group was earlier than the oldest retained pose
+   * - 2
+     - GAP
+     - the bracket spans an IMU gap, so alpha is 0
+   * - 3
+     - FEW_POSES
+     - fewer than two poses were retained
+   * - 4
+     - SATURATED
+     - this point's world coordinates saturated
+   * - 7:5
+     - reserved
+     - always 0
+
+Point path
+----------
+
+Points arrive on the 64-bit stream. A beat with pt_tuser set is a header and
+carries the group timestamp in [31:0]. Every other beat is a point of the open
+group. A group is closed by pt_tlast on its last point, by pt_tlast on its
+header (an empty group), or by the next header. Points that arrive with no
+open group are dropped and counted in POINTS_DROPPED.
+
+Points wait in the point buffer, 256 entries of 64 bits in two 256 x 32
+two-port SRAMs (points_lo holds [31:0], points_hi [63:32]). Each header FIFO
+entry holds the timestamp and, once the group is closed, the buffer address of
+its last point. The array starts a group as soon as its matrix is ready,
+without waiting for the group to close, so a group may be longer than the
+buffer. pc_tlast is set on the last point of every non-empty group. When the
+buffer or the header FIFO is full, pt_tready is low.
+
+Latency
+~~~~~~~
+
+Once its group's matrix is ready and pc_tready is high, a point takes at most
+8 core cycles from its point-buffer read to its output beat, and at most 3
+cycles from its acceptance on the point stream to that read, 11 in all.
+
+Throughput
+~~~~~~~~~~
+
+For in-order groups of 32 points or more, the array delivers one point every
+3/ROW_LANES cycles, plus one cycle for each pose that the search steps. Each
+group also costs a header beat on the point stream, so a long stream at
+ROW_LANES = 3 is limited by that port to N/(N+1) points per cycle for groups
+of N points. The rate is therefore measured from a full buffer: the
+testbench's workload run holds pc_tready low until pt_tready falls, then
+holds it high for at most 128 groups. It prints ``FIGURE point_cycles N``,
+the core cycles from the first output beat of the second group to the last
+beat of the last group, and ``FIGURE point_bound M``, the sum over those
+groups of points x 3/ROW_LANES plus poses stepped. point_cycles must not
+exceed point_bound.
+
+Rate rule
+~~~~~~~~~
+
+A group waits for its upper pose while its points fill the buffer. The point
+rate times (IMU period + sample latency - point latency) must therefore stay
+within 256 points, or pt_tready falls; no point is lost either way. The
+sample latency, from acceptance on the IMU link to the pose being visible to
+the search, is at most 160 core cycles. The TIMEOUT reset value, 168,000
+cycles (1.2 ms), covers a 1 kHz IMU period with 20% to spare.
+
+Register ring and crossings
+---------------------------
+
+The register ring runs on ring_clk (25 MHz). Biases, gravity and the timeout
+are written into shadow registers in the ring domain. A write of APPLY moves
+them to the core domain, and a write of SNAPSHOT brings the counters back.
+Both crossings use a four-phase handshake:
+
+1. The sender loads a holding register and raises its request. Holding
+   registers have no functional reset and change only while request and
+   acknowledge are both low.
+2. The receiver, seeing its synchronized request high while its own
+   acknowledge is low, copies the holding register and raises acknowledge.
+3. The sender, seeing the synchronized acknowledge, lowers its request.
+4. The receiver, seeing the request low, lowers acknowledge.
+
+Requests and acknowledges are cleared by their own domain's reset. For a
+snapshot the ring raises the request and the core is the sender of data: the
+core loads its holding register from the counters in step 2 and the ring
+copies it into the readable snapshot registers in step 3.
+
+A shadow write lands at once, also while an apply is in progress; the apply
+carries the values held when it started. A write of APPLY while one is in
+progress is kept, one deep, and starts when the first has finished, with the
+shadow values of that moment. SNAPSHOT behaves alike.
+
+The core holds the applied values in its configuration registers. The timeout
+takes effect at once; biases and gravity wait until the integrator is between
+samples.
+
+Resets
+------
+
+core_rst_n and ring_rst_n are asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each must be held low for at least
+200 ns (five ring_clk periods), which covers its own synchronizer, the other
+domain's two-flop synchronizer and one cycle more.
+
+A core reset alone clears the core domain: the integrator state and time base,
+the pose ring's pointers, the header FIFO, the point buffer's pointers, the
+search and transform state, the array, the egress, the counters and the
+applied configuration (back to the reset values of the interface
+description). While the core is in reset and until its synchronized reset is
+released, pt_tready, imu_ready and pc_tvalid are low. The ring domain keeps
+its shadow registers and keeps forwarding frames.
+
+A ring reset alone clears the shadow registers and the snapshot registers,
+drops ring frames (ring_out_valid low), and returns its side of both
+handshakes to idle. The core keeps running with its applied values. After
+the reset the ring node ignores its input until it sees ring_in_valid low.
+
+The outcome of a reset in each phase of a transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Phase
+     - Outcome
+   * - ring
+     - apply request raised, not yet seen by the core
+     - the core either loads the values of the interrupted apply or loads
+       nothing; it never loads reset or mixed values
+   * - ring
+     - acknowledge raised, or request already lowered
+     - the apply has completed; the core lowers its acknowledge
+   * - core
+     - apply request raised, not yet seen by the ring's acknowledge sync
+     - the core's configuration returns to reset values, then the core
+       completes the apply after its reset, ending with the applied values
+   * - core
+     - request already lowered by the ring
+     - the apply was complete; the core ends with reset values
+   * - ring
+     - snapshot in progress
+     - the snapshot is abandoned; snapshot registers read 0
+   * - core
+     - snapshot request raised, not yet acknowledged
+     - the ring receives either the counters before the reset or the
+       cleared counters (0), never a mix
+   * - both
+     - any
+     - every register returns to its reset value
+
+Scan
+----
+
+Full scan uses sg13g2 scan flops with asynchronous reset. Chains 0 to 6 hold
+core_clk flops and chain 7 holds ring_clk flops, so no chain mixes clocks. In
+scan_mode the resets come from the ports, past the synchronizers. SRAMs are
+not in the chains; their BIST inputs are tied inactive and A_DLY and B_DLY
+are tied to 1. Clock gates are sg13g2_slgcp_1 with the test enable on scan_en.
+
+Microarchitecture
+-----------------
+
+Every unit runs on core_clk with the synchronized core reset ``rst_n``
+(active low, asserted asynchronously), except the ring side of
+register_ring. Widths are in brackets. Pose indices are 9 bits (modulo 512),
+buffer addresses 8 bits, and buffer pointers 9 bits so that a full buffer
+differs from an empty one. Vectors of three or four components are packed
+with x (or w) in the lowest bits. Unit boundaries, and the signals that
+cross them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Job
+   * - u_point_ingress
+     - point_ingress
+     - point stream slave, header and point split, buffer write, header FIFO
+   * - u_point_buffer
+     - point_buffer
+     - points_lo and points_hi (sram_2p_256x32)
+   * - u_integrator
+     - strapdown_integrator
+     - IMU link slave, bias subtraction, integration, pose write
+   * - u_pose_ring
+     - pose_ring
+     - quat_even, quat_odd, trans_even, trans_odd (sram_1p_256x64), stamp_even,
+       stamp_odd (sram_1p_256x48), pointers, arbitration, overwrite protection
+   * - u_bracket_search
+     - bracket_search
+     - stamp window, compare-and-step, timeout and stale mark, alpha
+   * - u_transform
+     - transform_generator
+     - SLERP, renormalization, matrix, translation, double buffer
+   * - u_rotation_array
+     - rotation_array
+     - buffer read, Booth-recoded lanes, rounding and saturation
+   * - u_cloud_egress
+     - cloud_egress
+     - point-cloud master, two-entry skid buffer
+   * - u_register_ring
+     - register_ring
+     - ring node, shadow and snapshot registers, both crossings, counters,
+       applied configuration
+   * - u_core_reset, u_ring_reset
+     - reset_sync
+     - reset synchronizers with the scan_mode bypass
+
+Each SRAM wrapper holds its kit macro as the instance ``macro``.
+
+point_ingress to point_buffer::
+
+    buf_wr_en, buf_wr_addr[8], buf_wr_data[64]         write, point beat as received
+
+point_ingress and rotation_array share the buffer pointers. ``buf_wr_ptr[9]``
+counts points written and ``buf_rd_ptr[9]`` points released; the buffer is
+full when they differ by 256 and empty when equal.
+
+Header FIFO, search side (point_ingress to bracket_search)::
+
+    hdr_valid            an entry waits for the search
+    hdr_stamp[32]        its timestamp
+    hdr_skip             the entry is closed and empty
+    hdr_take   (in)      the search takes it, or skips it when hdr_skip
+
+Header FIFO, array side (point_ingress to rotation_array). An entry stays in
+the FIFO until the array finishes it::
+
+    grp_valid            the entry after the last finished one has been taken by the search
+    grp_skipped          the search skipped it, so no matrix comes for it
+    grp_closed           the group is closed
+    grp_empty            closed with no point
+    grp_last_addr[8]     buffer address of the group's last point, valid when closed
+    grp_done   (in)      the array has finished the entry
+
+point_buffer read (rotation_array to point_buffer)::
+
+    buf_rd_en, buf_rd_addr[8]
+    buf_rd_data[64]      the cycle after buf_rd_en, straight from the macros
+
+strapdown_integrator to pose_ring, one pose at a time::
+
+    pw_valid, pw_ready   pw_ready pulses in the cycle the pose becomes visible
+    pw_rebase            discard every retained pose before writing this one
+    pw_quat[64], pw_trans[64], pw_stamp[48]    the three words as stored
+
+bracket_search to pose_ring::
+
+    sr_req, sr_addr[8]           read stamp_even[sr_addr] and stamp_odd[sr_addr]
+    sr_grant                     the read happens this cycle
+    sr_even_data[48], sr_odd_data[48]          the cycle after sr_grant
+    use_valid, use_index[9]      lowest pose index the search or its bracket register still uses
+
+pose_ring to bracket_search::
+
+    pose_count[10]               poses retained, 0 to 512
+    pose_oldest[9], pose_newest[9]
+    pose_new, pose_new_index[9], pose_new_word[48]    a pose became visible
+    pose_rebase                  the ring was emptied; the next pose_new is its first pose
+
+bracket_search to transform_generator::
+
+    br_valid, br_ready
+    br_lo_index[9], br_hi_index[9]   equal for a single pose
+    br_alpha[16]
+    br_status[4]                 EXTRAPOLATED, CLAMPED, GAP, FEW_POSES in bits 0 to 3
+    br_identity                  no pose: use the identity
+
+transform_generator to pose_ring::
+
+    tq_req, tq_lo_index[9], tq_hi_index[9]
+    tq_grant                     the read happens this cycle
+    tq_lo_quat[64], tq_lo_trans[64], tq_hi_quat[64], tq_hi_trans[64]   the cycle after tq_grant
+
+transform_generator to rotation_array, one result per non-skipped group::
+
+    mx_valid, mx_ready
+    mx_rot[144]                  R00, R01, R02, R10, ... R22, 16 bits each, R00 lowest
+    mx_trans[63]                 T x, y, z, 21 bits each
+    mx_status[4]
+
+rotation_array to cloud_egress::
+
+    ob_valid, ob_data[96], ob_last   one output beat, formatted as on pc_tdata
+    eg_space                     egress can take two more beats (from a flop)
+
+register_ring to the core units (core domain)::
+
+    cfg_gyro_bias[48], cfg_accel_bias[48], cfg_gravity[48]   x in [15:0]
+    cfg_timeout[24]
+    between_samples   (in, from the integrator) biases and gravity may change now
+    cnt_points_dropped, cnt_samples_dropped, cnt_imu_gaps,
+    cnt_groups_clamped, cnt_groups_extrapolated, cnt_time_rebases   (in, one-cycle pulses)
+
+Scan ports are declared on the top and left unconnected in the RTL apart from
+the clock gates' test enable and the reset bypass; scan_out is driven low
+until the chains are stitched.
