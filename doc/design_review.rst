@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row gives the failing case, its severity, the fix in the plan or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Three lanes, 1,000 in-order groups of 32 points from a full buffer.
+       Every group also costs a header beat, so the backlog runs dry after
+       about 270 groups and the rate drifts to 33/32.
+     - serious
+     - The rate is measured from a full buffer over at most 128 groups, and
+       the port limit of N/(N+1) is stated. The bench checks that pc_tvalid
+       has no gap in the window beyond the counted search steps.
+     - workload (point_cycles, point_bound, throughput_ratio at most 1.0)
+   * - DR-02
+     - IMU at 1 kHz from reset, first header 5 s later. With the search index
+       held at pose 0, imu_ready falls after 511 samples and stays low.
+     - serious
+     - Poses are protected only while a queued or searching group, or an
+       unread bracket, can use them.
+     - imu_idle (600 samples before the first header, imu_ready never held)
+   * - DR-03
+     - Points arrive ahead of the IMU at 640,000 per second with a 1 ms IMU
+       period: 640 points wait for one pose in a 256-point buffer.
+     - moderate
+     - The rate rule is stated in the integration notes, and the TIMEOUT
+       reset value follows from it.
+     - rate (one segment within the rule, one beyond it with pt_tready low
+       and no point lost)
+   * - DR-04
+     - One lane computes a point's rows in three cycles, so an eight-stage
+       pipeline takes ten. Two lanes lose half a cycle on a 33-point group.
+     - serious
+     - Three lanes use at most 6 of the 8 cycles; below three, each lane
+       holds all rows of both matrices.
+     - latency segment of basic (11 cycles from acceptance), the array's
+       latency assertion, ``make sim-lanes`` at 1, 2 and 3 lanes
+   * - DR-05
+     - A point uses all 64 buffer bits, so pt_tlast has nowhere to be stored
+       and the array cannot find a group's end.
+     - moderate
+     - Each header FIFO entry gets the buffer address of its group's last
+       point when the group closes.
+     - basic (groups of 1, 32, 33, 64 and 256 points, pc_tlast checked)
+   * - DR-06
+     - pc_tready registered before use tells the egress of a transfer one
+       cycle late, and a beat is sent twice.
+     - minor
+     - pc_tready reaches only load enables of the two-entry skid buffer.
+     - backpressure (random pc_tready, each beat exactly once)
+   * - DR-07
+     - After an apply, a ring reset alone changes the request, and the core
+       loads reset shadow values.
+     - serious
+     - Four-phase handshakes each way, each cleared by its own reset; the
+       outcome of a reset in each phase is specified.
+     - reset_ring (each phase of an apply and of a snapshot)
+   * - DR-08
+     - A core reset in mid-traffic, next header before the next IMU sample:
+       the search compares reset words, and the first sample integrates over
+       t - 0.
+     - serious
+     - Pose count and window valid bits; the first sample only sets the time
+       base; fewer than two poses gives the single pose or the identity,
+       flagged; nothing is read at or beyond the write pointer.
+     - reset_core, stale (identity and single pose), the four-state
+       simulation
+   * - DR-09
+     - Poses at 10,000, 11,000 and 12,000; group A at 11,200 then group B at
+       10,900. Neither compare holds and both streams stop.
+     - serious
+     - The compare has a step-down outcome, and a group older than the oldest
+       retained pose is clamped and flagged.
+     - order
+   * - DR-10
+     - The IMU stops, and every group waits the whole timeout, so pt_tready
+       is low almost all the time.
+     - moderate
+     - A fired timeout marks the IMU stale, and newer groups then go at once;
+       the next pose clears the mark.
+     - stale
+   * - DR-11
+     - Intervals from 1 tick to 2^31 cannot share one 16-bit inverse.
+     - moderate
+     - Intervals from 513 to 8192 ticks are accepted with inverse 2^25/dt;
+       closer samples are dropped, longer intervals are gaps.
+     - interval, model tests of the inverse at both limits
+   * - DR-12
+     - One clock root in band B reaches band A only through a row-end gap,
+       for 2.8 to 3.2 ns of insertion against 2.7 ns.
+     - serious
+     - The trunk splits at the pin into a north branch through the west gap
+       and an east branch, with a 2.45 ns insertion budget.
+     - insertion and skew script on the clock-tree and routed databases
+   * - DR-13
+     - One leaf for the whole search window puts about 400 clock pins on one
+       driver, against the fanout limit of 8.
+     - moderate
+     - The window sits on one subtree placed together, with local skew of at
+       most 50 ps.
+     - window local skew in the insertion and skew script; sign-off
+       electrical check
+   * - DR-14
+     - The SRAM read slack is 7.143 - 0.2 - 1.05 x 5.40 - 0.32 = 0.95 ns, not
+       1.2 ns.
+     - minor
+     - Every SRAM output goes straight into a capture flop at the macro, and
+       the SRAM clock pin is balanced with those flops.
+     - placed and sign-off setup reports of the SRAM read paths
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A ring reset clears the request and the shadow registers in the cycle
+       after the core's first synchronizer stage captured the request. The
+       core then loads cleared or mixed data.
+     - serious
+     - Data crosses from holding registers with no functional reset, loaded
+       only while request and acknowledge are both low, in both directions.
+     - reset_ring
+   * - DR-16
+     - A ring reset ends between a frame's two beats. The data beat is taken
+       as a command and every later frame is one beat out of step.
+     - serious
+     - A command is the first beat after an idle cycle, frames are
+       separated by an idle cycle, one-beat frames are not served, and after
+       reset the node waits for an idle cycle.
+     - ring (one-beat frames and bursts), reset_ring (reset between beats)
+   * - DR-17
+     - A header directly followed by another header never gets an end
+       address, and a group longer than the buffer can never close.
+     - moderate
+     - A group also closes at the next header or by pt_tlast on its header,
+       entries carry closed and empty flags, and the array starts a group
+       before it closes.
+     - basic (empty groups, a group longer than 256 points)
+   * - DR-18
+     - After a silence of 0x90000000 ticks every new sample looks
+       non-advancing and is dropped for another half wrap.
+     - moderate
+     - The fourth consecutive non-advancing sample rebases the time, and the
+       retained poses are discarded.
+     - interval
+   * - DR-19
+     - Inside an IMU gap the interpolation factor is either above 1 or
+       outside the inverse's range, and the model and RTL could differ.
+     - moderate
+     - Inverse interval 0 marks a gap, and such a bracket uses alpha 0 with
+       the GAP flag.
+     - interval
