@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Build the top-level testbench with Verilator and run its cases.
+#   tb/run_bench.sh                 every case
+#   tb/run_bench.sh basic ring      some cases
+#   CASE=file.txt tb/run_bench.sh   one case file from elsewhere
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+period=${PERIOD_NS:-7.143}
+mkdir -p "$build"
+
+# package first, then the units in any order
+rtl=(rtl/tridacna_pkg.sv $(ls rtl/*.sv | grep -v '/tridacna_pkg\.sv$'))
+models=(
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  tb/cells/sg13g2_slgcp_1.sv
+)
+
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+     --timescale 1ns/1ps --top-module tridacna_tb -Mdir "$build/obj" -o tridacna_tb \
+     "${rtl[@]}" "${models[@]}" tb/tridacna_tb.sv > "$build/build.log" 2>&1; then
+  tail -n 30 "$build/build.log"
+  echo "bench build failed, see $build/build.log"
+  exit 1
+fi
+
+# one entry per run, as given to the sign-off bench check
+runs=(
+  "+test=workload"
+  "+test=basic"
+  "+test=backpressure +seed=3"
+  "+test=ring"
+  "+test=imu_idle"
+  "+test=rate"
+  "+test=order"
+  "+test=stale"
+  "+test=interval"
+  "+test=reset_core"
+  "+test=reset_ring"
+  "+test=reset_both"
+)
+if [ -n "${CASE:-}" ]; then
+  runs=("+case=$CASE")
+elif [ $# -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    for entry in "+test=workload" "+test=basic" "+test=backpressure +seed=3" "+test=ring" \
+                 "+test=imu_idle" "+test=rate" "+test=order" "+test=stale" "+test=interval" \
+                 "+test=reset_core" "+test=reset_ring" "+test=reset_both"; do
+      case "$entry" in "+test=$name"|"+test=$name "*) runs+=("$entry") ;; esac
+    done
+  done
+fi
+
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for entry in "${runs[@]}"; do
+  name=$(echo "${entry#+}" | sed 's/ +/,/g')
+  log="$build/${name//\//_}.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/tridacna_tb" $entry ${BENCH_ARGS:-} "+period_ns=$period" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  # Verilator's own closing report follows the bench's last line
+  verdict=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    result=pass
+  else
+    failed=$((failed + 1))
+    result=FAIL
+  fi
+  printf '%-28s %-4s %6.2f s  %s\n' "$name" "$result" "$seconds" "$(grep -m1 ' FAIL ' "$log" | cut -c1-150)"
+done
+printf 'all runs %.2f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
