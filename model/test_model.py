@@ -1,0 +1,211 @@
+"""Hand-checked cases for the reference model."""
+
+import pytest
+
+import tridacna_model as tm
+
+
+def sample(t, gyro=(0, 0, 0), accel=(0, 0, 10042)):
+    return tm.imu_word(t, gyro, accel)
+
+
+def short_timeout(model, cycles=200):
+    model.write_register(tm.REG_TIMEOUT, cycles)
+    model.write_register(tm.REG_CONTROL, 1)
+    model.sync()
+
+
+def fields(beat):
+    coords = [tm.signed(beat >> (24 * i), 24) for i in range(3)]
+    return coords, (beat >> 72) & 0xFFFF, beat >> 88
+
+
+# Rounding and saturation
+
+@pytest.mark.parametrize("x, s, expected", [
+    (5, 1, 2),      # 2.5
+    (7, 1, 4),      # 3.5
+    (-5, 1, -2),    # -2.5
+    (-7, 1, -4),    # -3.5
+    (-3, 1, -2),    # -1.5
+    (-6, 2, -2),    # -1.5
+    (3, 2, 1),      # 0.75
+    (-1, 2, 0),     # -0.25
+    (-3, 2, -1),    # -0.75
+    (0x18000, 16, 2),
+    (0x28000, 16, 2),
+])
+def test_rne(x, s, expected):
+    assert tm.rne(x, s) == expected
+
+
+def test_saturation():
+    assert tm.sat(1 << 23, 24) == (1 << 23) - 1
+    assert tm.sat(-(1 << 23) - 5, 24) == -(1 << 23)
+    assert tm.satq(-32768) == -32767
+    assert tm.satq(40000) == 32767
+
+
+# Matrix
+
+def test_identity_matrix():
+    assert tm.matrix((32767, 0, 0, 0)) == [[0x7FFF, 0, 0], [0, 0x7FFF, 0], [0, 0, 0x7FFF]]
+
+
+def test_identity_through_transform():
+    rotation, translation = tm.interpolate(tm.IDENTITY, tm.IDENTITY, 0)
+    assert rotation == tm.matrix((32767, 0, 0, 0))
+    assert translation == [0, 0, 0]
+
+
+def test_yaw_90():
+    # cos 45 = sin 45 = 23170 / 32768; R00 = 2^30 - 2 * 23170^2 = 44024 -> 1
+    q = (23170, 0, 0, 23170)
+    assert tm.matrix(q) == [[1, -32767, 0], [32767, 1, 0], [0, 0, 32767]]
+
+    pose = tm.Pose(q, (0, 0, 0), 0, 0)
+    rotation, translation = tm.interpolate(pose, pose, 0)
+    assert rotation == tm.matrix(q)
+
+    # 1 m ahead on x lands 1 m on y
+    beat = tm.transform_point(rotation, translation, tm.point_word(256, 0, 0, 0x1234), 0)
+    assert beat == (256 << 24) | (0x1234 << 72)
+
+
+def test_translation_and_rounding():
+    rotation = tm.matrix((32767, 0, 0, 0))
+    beat = tm.transform_point(rotation, [100, -3, 0], tm.point_word(32767, -256, 1, 7), 0)
+    coords, intensity, status = fields(beat)
+    # 32767 * 32767 / 32768 = 32766.00003
+    assert coords == [32766 + 100, -256 - 3, 1]
+    assert intensity == 7 and status == 0
+
+
+# Inverse interval and alpha
+
+def test_inverse_interval_limits():
+    assert tm.inverse_interval(513) == 65408     # 65408.1
+    assert tm.inverse_interval(8192) == 4096
+    assert tm.inverse_interval(8191) == 4097     # 4096.5001
+    assert tm.inverse_interval(1000) == 33554    # 33554.432
+
+
+def test_alpha_clamps():
+    assert tm.alpha_of(8190, 0, 4097) == 65535
+    assert tm.alpha_of(200, 0, 33554) == 13107
+
+
+def test_interval_limits_in_integrator():
+    model = tm.TridacnaDsk()
+    model.imu(sample(1000))
+    model.imu(sample(1512))                      # 512: dropped
+    model.imu(sample(1513))                      # 513
+    model.imu(sample(1513 + 8192))
+    model.imu(sample(1513 + 8192 + 8193))        # gap
+    assert [pose.inverse for pose in model.poses] == [0, 65408, 4096, 0]
+    assert model.counters["samples_dropped"] == 1
+    assert model.counters["imu_gaps"] == 1
+
+
+# Bracket search
+
+def three_poses():
+    model = tm.TridacnaDsk()
+    for t in (10000, 11000, 12000):
+        model.imu(sample(t))
+    model.sync()
+    return model
+
+
+def statuses(model):
+    return [fields(beat)[2] for beat, _ in model.take_outputs()]
+
+
+def test_bracket_and_step_down():
+    model = three_poses()
+    model.header(11200, 0)
+    model.point(tm.point_word(256, 0, 0, 0), 1)
+    model.header(10900, 0)
+    model.point(tm.point_word(256, 0, 0, 0), 1)
+    assert statuses(model) == [0, 0]
+    assert model.group_log[0][2] == 1            # 0 -> 1
+    assert model.group_log[1][2] == 1            # 1 -> 0
+
+
+def test_alpha_of_a_gap():
+    model = tm.TridacnaDsk()
+    model.imu(sample(0))
+    model.imu(sample(20000))
+    model.sync()
+    model.header(5000, 0)
+    model.point(tm.point_word(256, 0, 0, 0), 1)
+    assert statuses(model) == [tm.GAP]
+    assert model.counters["imu_gaps"] == 1
+
+
+def test_clamp():
+    model = three_poses()
+    model.header(9000, 0)
+    model.point(tm.point_word(256, 0, 0, 0), 1)
+    assert statuses(model) == [tm.CLAMPED]
+    assert model.counters["groups_clamped"] == 1
+
+
+def test_extrapolate_then_stale():
+    model = three_poses()
+    short_timeout(model)
+    model.header(12500, 0)
+    model.point(tm.point_word(256, 0, 0, 0), 1)
+    assert statuses(model) == []                 # waits for a newer pose
+    model.sync()
+    assert statuses(model) == [tm.EXTRAPOLATED]
+    model.header(12600, 0)
+    model.point(tm.point_word(256, 0, 0, 0), 1)
+    assert statuses(model) == [tm.EXTRAPOLATED]  # stale: at once
+    assert model.counters["groups_extrapolated"] == 2
+
+
+def test_no_pose_gives_identity():
+    model = tm.TridacnaDsk()
+    short_timeout(model)
+    model.header(500, 0)
+    model.point(tm.point_word(256, -512, 768, 9), 1)
+    model.sync()
+    (beat, last), = model.take_outputs()
+    coords, intensity, status = fields(beat)
+    assert coords == [256, -512, 768] and last
+    assert status == tm.EXTRAPOLATED | tm.FEW_POSES
+
+
+def test_rebase_on_fourth_non_advancing():
+    model = tm.TridacnaDsk()
+    model.imu(sample(0x10000000))
+    model.imu(sample(0x10000000 + 1000))
+    for _ in range(3):
+        model.imu(sample(0x10000000 + 0x90000000))
+    assert len(model.poses) == 2
+    model.imu(sample(0x10000000 + 0x90000000))
+    assert len(model.poses) == 1
+    assert model.counters["samples_dropped"] == 3
+    assert model.counters["time_rebases"] == 1
+
+
+def test_timing_hazard_is_caught():
+    model = three_poses()
+    short_timeout(model)
+    model.header(12500, 0)
+    model.point(tm.point_word(0, 0, 0, 0), 1)
+    with pytest.raises(tm.TimingHazard):
+        model.imu(sample(13000))
+
+
+# Committed cases
+
+def test_cases_match_generator():
+    import make_cases
+
+    for make in make_cases.CASES:
+        case = make()
+        path = f"{make_cases.CASE_DIR}/{case.name}.txt"
+        with open(path) as handle:
+            assert handle.read() == "\n".join(case.lines) + "\n", case.name
