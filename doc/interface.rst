@@ -153,7 +153,7 @@ Beat formats
      - acceleration x, y, z, signed, 2^-10 m/s^2
    * - output (pc_tdata)
      - [23:0], [47:24], [71:48]
-     - world x, y, z, signed, 2^-8 m
+     - world x, y, z, signed, 2^-11 m
    * -
      - [87:72]
      - intensity
@@ -200,7 +200,9 @@ node 0x44 with done clear is served: done is set on the forwarded command, a
 write lands when its data beat arrives, and for a read the forwarded data
 beat carries the register's value. A frame with done set, or for another
 node, passes unchanged. A command with no data beat (a one-beat frame) is
-forwarded but not served, so every node ignores it. After a ring reset the
+forwarded but not served, so every node ignores it. The node cannot yet know
+that the data beat is missing when it forwards the command, so a one-beat
+frame for this node leaves with done set. After a ring reset the
 node serves nothing until it has seen ring_in_valid low.
 
 Registers

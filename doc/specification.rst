@@ -61,7 +61,7 @@ All arithmetic is two's complement. Widths below include the sign bit.
      - 2^-8 m
    * - world point x, y, z
      - 24-bit signed
-     - 2^-8 m
+     - 2^-11 m
 
 Timestamps wrap, so every comparison of two timestamps is made on their
 signed 32-bit difference: ``a`` is later than ``b`` when ``int32(a - b) > 0``.
@@ -97,8 +97,9 @@ Each IMU sample ``(t, g, a)`` is handled as follows, where
 2. ``dt <= 0`` (not advancing): the sample is dropped and counted in
    SAMPLES_DROPPED, and the count of consecutive non-advancing samples is
    raised by one. The fourth consecutive one is a rebase instead: the retained
-   poses are discarded, the count returns to 0, TIME_REBASES is counted, and
-   the sample is handled as in step 1, keeping ``q``, ``v`` and ``p``.
+   poses are discarded, the count returns to 0, TIME_REBASES is counted (not
+   SAMPLES_DROPPED), and the sample is handled as in step 1, keeping ``q``,
+   ``v`` and ``p``.
 3. ``0 < dt < 513`` (closer than the least interval): dropped and counted in
    SAMPLES_DROPPED. The non-advancing count is unchanged.
 4. ``dt >= 513``: accepted. The non-advancing count returns to 0. When
@@ -230,11 +231,12 @@ taken through the transform below like any pose.
 
 A group whose timestamp is not earlier than the newest pose (or that finds
 no pose) waits for a newer pose. Each new pose is compared as it arrives.
-The wait ends after TIMEOUT core cycles counted from its start, and the group
-is then transformed with the newest pose. A fired timeout marks the IMU
+The wait ends once its count of core cycles from its start reaches the
+current TIMEOUT (a TIMEOUT of 0 ends it at once), and the group is then
+transformed with the newest pose. A fired timeout marks the IMU
 stale, and while the mark is set such groups go at once, without waiting.
 The next pose written clears the mark. Each group that goes with the newest
-pose is counted in GROUPS_EXTRAPOLATED, and each clamped group in
+pose or with the identity is counted in GROUPS_EXTRAPOLATED, and each clamped group in
 GROUPS_CLAMPED. After a result the index stays at ``k`` for a bracket, at
 ``o`` for a clamp and at ``max(o, n - 1)`` for the newest pose.
 
@@ -282,7 +284,10 @@ Rotation array
 Every point ``(px, py, pz, intensity)`` of a group gives::
 
     s[i]   = R[i][0]*px + R[i][1]*py + R[i][2]*pz + T[i] * 2^15    2^-23 m
-    w[i]   = sat(rne(s[i], 15), 24)                                2^-8 m
+    w[i]   = sat(rne(s[i], 12), 24)                                2^-11 m
+
+The world range of +/-4096 m equals the pose translation's, so a point beyond
+it, seen from a pose near the edge of the range, saturates.
 
 and the output beat carries ``w``, the intensity unchanged, and the group's
 status with SATURATED added when any of the three coordinates saturated.
@@ -337,7 +342,10 @@ two-port SRAMs (points_lo holds [31:0], points_hi [63:32]). Each header FIFO
 entry holds the timestamp and, once the group is closed, the buffer address of
 its last point. The array starts a group as soon as its matrix is ready,
 without waiting for the group to close, so a group may be longer than the
-buffer. pc_tlast is set on the last point of every non-empty group. When the
+buffer. pc_tlast is set on the last point of every non-empty group. Because
+a group may close with the next header rather than with pt_tlast, the newest
+point of an open group is read only once the next point has arrived or the
+group has closed. When the
 buffer or the header FIFO is full, pt_tready is low.
 
 Latency
@@ -345,7 +353,9 @@ Latency
 
 Once its group's matrix is ready and pc_tready is high, a point takes at most
 8 core cycles from its point-buffer read to its output beat, and at most 3
-cycles from its acceptance on the point stream to that read, 11 in all.
+cycles to that read from the acceptance of the later of itself and the beat
+that follows it (the next point, or the header that closes its group), 11 in
+all. A point sent with pt_tlast needs no following beat.
 
 Throughput
 ~~~~~~~~~~

@@ -666,6 +666,24 @@ def interval():
     case.group(offset(stamps[2], 1), 3)
     case.sync()
 
+    case.comment("a long push to the edge of the position range, so world points saturate")
+    for address, value in ((0x05, 32767), (0x06, 0), (0x07, 0), (0x08, 32767), (0x09, 0), (0x0A, 0)):
+        case.wr(address, value & 0xFFFF)
+    case.apply()
+    case.sync()
+    case.wait(200)
+    t = case.stamps()[-1]
+    for _ in range(1300):
+        t = offset(t, 8192)
+        case.imu(t, (0, 0, 0), (-32768, 0, 0))
+    case.sync()
+    stamps = case.stamps()
+    case.header(offset(stamps[-3], 4096))
+    for x in (-32768, 32767, 0):
+        word = (x & 0xFFFF) | (0x1234 << 48)
+        case.point(word, int(x == 0))
+    case.sync()
+
     case.snapshot()
     case.read_counters()
     case.sync()

@@ -69,15 +69,15 @@ def test_yaw_90():
 
     # 1 m ahead on x lands 1 m on y
     beat = tm.transform_point(rotation, translation, tm.point_word(256, 0, 0, 0x1234), 0)
-    assert beat == (256 << 24) | (0x1234 << 72)
+    assert beat == (2048 << 24) | (0x1234 << 72)
 
 
 def test_translation_and_rounding():
     rotation = tm.matrix((32767, 0, 0, 0))
     beat = tm.transform_point(rotation, [100, -3, 0], tm.point_word(32767, -256, 1, 7), 0)
     coords, intensity, status = fields(beat)
-    # 32767 * 32767 / 32768 = 32766.00003
-    assert coords == [32766 + 100, -256 - 3, 1]
+    # world LSB is 2^-11 m: 8 x 32767 * 32767 / 32768 = 262128.0002
+    assert coords == [262128 + 800, -2048 - 24, 8]
     assert intensity == 7 and status == 0
 
 
@@ -173,7 +173,7 @@ def test_no_pose_gives_identity():
     model.sync()
     (beat, last), = model.take_outputs()
     coords, intensity, status = fields(beat)
-    assert coords == [256, -512, 768] and last
+    assert coords == [2048, -4096, 6144] and last
     assert status == tm.EXTRAPOLATED | tm.FEW_POSES
 
 

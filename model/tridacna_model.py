@@ -132,7 +132,7 @@ def transform_point(rotation, translation, word, status):
     beat = 0
     for i in range(3):
         s = sum(rotation[i][j] * point[j] for j in range(3)) + translation[i] * (1 << 15)
-        r = rne(s, 15)
+        r = rne(s, 12)
         w = sat(r, 24)
         if w != r:
             status |= SATURATED
