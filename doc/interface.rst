@@ -305,7 +305,7 @@ Where requests meet
      - the write waits, with imu_ready low, until the pose is released
    * - pose ring
      - a new pose and a search that is waiting for it
-     - the search compares the new pose in the cycle after it is written
+     - the search compares the new pose three cycles after it is written
    * - shadow register
      - ring write while an apply is in progress
      - the shadow changes at once; the apply carries the values of its start

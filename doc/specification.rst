@@ -178,7 +178,9 @@ written. Nothing is read at or beyond the write pointer.
 
 The integrator never overwrites a pose that a group can still use. Once 512
 poses are retained, writing pose ``n + 1`` drops pose ``o``. That write waits,
-with imu_ready low, while pose ``o`` is at or above the lowest index in use:
+with imu_ready low, while pose ``o`` or ``o + 1`` is at or above the lowest
+index in use (``o + 1`` too, because the search may step down to ``o`` in the
+same cycle):
 the search index while a group is queued or being searched, and the lower
 index of a bracket handed to the transform generator and not yet read. When
 the header FIFO is empty and no search or bracket is pending, poses are
@@ -567,7 +569,7 @@ bracket_search to pose_ring::
 
     sr_req, sr_addr[8]           read stamp_even[sr_addr] and stamp_odd[sr_addr]
     sr_grant                     the read happens this cycle
-    sr_even_data[48], sr_odd_data[48]          the cycle after sr_grant
+    sr_even_data[48], sr_odd_data[48]          two cycles after sr_grant, held to the next grant
     use_valid, use_index[9]      lowest pose index the search or its bracket register still uses
 
 pose_ring to bracket_search::
@@ -589,7 +591,12 @@ transform_generator to pose_ring::
 
     tq_req, tq_lo_index[9], tq_hi_index[9]
     tq_grant                     the read happens this cycle
-    tq_lo_quat[64], tq_lo_trans[64], tq_hi_quat[64], tq_hi_trans[64]   the cycle after tq_grant
+    tq_lo_quat[64], tq_lo_trans[64], tq_hi_quat[64], tq_hi_trans[64]   two cycles after tq_grant
+
+The SRAM outputs go straight into capture flops in pose_ring, hence the two
+cycles. The search keeps a bracket's index protected for one cycle after
+``br_valid && br_ready``, so tq_req rises in that cycle at the latest and
+stays high until tq_grant.
 
 transform_generator to rotation_array, one result per non-skipped group::
 
