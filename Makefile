@@ -1,0 +1,121 @@
+# tridacna_dsk build
+#
+# Every stage depends on a stamp that scripts/stamp.py rewrites only when
+# the sha256 of the stage's inputs changes, so a stage is redone when the
+# content of its inputs changes and never for a date alone.
+
+NUM_CORES ?= 8
+export NUM_CORES
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# short, so that ABC does not hang
+export TMPDIR := /tmp
+
+FLOW := build/flow
+ORFS_WORK := $(FLOW)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/tridacna_dsk/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/tridacna_dsk/base
+SIGNOFF_CONFIG := signoff/tridacna_dsk.toml
+
+STAMP := python3 scripts/stamp.py
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+RTL := rtl/tridacna_pkg.sv $(filter-out rtl/tridacna_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS := constraints/common.sdc constraints/flow.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+# SCRATCH=1 takes the committed RTL and throw-away stand-ins from
+# build/flow/scratch/rtl for the units that are not committed yet.
+SYNTH_FILES := $(RTL)
+ifdef SCRATCH
+COMMITTED_RTL := $(filter $(shell git ls-files 'rtl/*.sv'),$(RTL))
+SYNTH_FILES := $(COMMITTED_RTL) $(filter-out $(patsubst rtl/%,$(FLOW)/scratch/rtl/%,$(COMMITTED_RTL)),$(sort $(wildcard $(FLOW)/scratch/rtl/*.sv)))
+ORFS_FILES = VERILOG_FILES="$(foreach file,$(SYNTH_FILES),$(abspath $(file)))"
+endif
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+  NUM_CORES=$(NUM_CORES) $(ORFS_FILES)
+
+.PHONY: all synth floorplan place congestion early check-floorplan check-floorplan-bad ci \
+  signoff-design cts route gds signoff views clean-flow FORCE
+
+all: place
+
+# synthesis in ORFS
+$(FLOW)/synth.stamp: FORCE
+	@$(STAMP) $@ $(SYNTH_FILES) flow/config.mk $(CONSTRAINTS) --text "$(SYNTH_FILES)"
+
+$(FLOW)/synth.v: $(FLOW)/synth.stamp
+	rm -rf $(ORFS_WORK)
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW)/synth.odb
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(FLOW)/synth.v
+
+# own stages in openroad, each from the database of the one before
+define stage
+$(FLOW)/$(1).stamp: $(2) FORCE
+	@$$(STAMP) $$@ flow/$(1).tcl $$(FLOW_COMMON) $$(CONSTRAINTS) $(2) $(3)
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).stamp
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	$$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
+endef
+
+$(eval $(call stage,floorplan,$(FLOW)/synth.v))
+$(eval $(call stage,scan,$(FLOW)/floorplan.odb))
+$(eval $(call stage,pdn,$(FLOW)/scan.odb))
+$(eval $(call stage,place,$(FLOW)/pdn.odb,flow/scan.tcl))
+
+floorplan: $(FLOW)/floorplan.odb
+place: $(FLOW)/place.odb $(FLOW)/reports/place_func.txt $(FLOW)/reports/place_shift.txt
+
+# timing of the placed database in each sign-off mode, slow corner
+$(FLOW)/reports/place_%.stamp: $(FLOW)/place.odb FORCE
+	@$(STAMP) $@ flow/report.tcl $(FLOW_COMMON) constraints/common.sdc constraints/$*.sdc $(FLOW)/place.odb
+
+$(FLOW)/reports/place_%.txt: $(FLOW)/reports/place_%.stamp
+	MODE=$* STAGE=place $(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW)/logs/report_place_$*.log
+
+# global-route congestion and a picture of the placed block, outside CI
+congestion: $(FLOW)/place.odb
+	MODE=func STAGE=place CONGESTION=1 IMAGE=$(FLOW)/reports/place.png \
+	  $(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW)/logs/congestion_place.log
+
+# checks
+early: $(FLOW)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb
+
+check-floorplan: $(FLOW)/place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a layout with a turned macro and a pin on the wrong edge.
+check-floorplan-bad: $(FLOW)/place.odb
+	@if CHECK_DAMAGE=tests/cases/floorplan_bad/damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a damaged layout"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(FLOW)/logs/check_floorplan_bad.log; \
+	  echo "check_floorplan rejected the damaged layout, as it must"; \
+	fi
+
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci: signoff-design place early check-floorplan check-floorplan-bad
+	@echo "ci: 5 passed, 0 failed"
+
+# later stages
+cts route gds signoff views:
+	@echo "$@: not built yet"; exit 1
+
+clean-flow:
+	rm -rf $(FLOW)
+
+-include tb/bench.mk

@@ -1,0 +1,103 @@
+{
+  "top": "tridacna_dsk",
+  "files": [
+    "rtl/tridacna_pkg.sv",
+    "rtl/booth_lane.sv",
+    "rtl/bracket_search.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/clock_gate.sv",
+    "rtl/cloud_egress.sv",
+    "rtl/point_buffer.sv",
+    "rtl/point_ingress.sv",
+    "rtl/pose_ring.sv",
+    "rtl/register_ring.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rotation_array.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/strapdown_integrator.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/transform_generator.sv",
+    "rtl/tridacna_dsk.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.143,
+      "target_ns": 7.143
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tridacna_tb",
+    "files": [
+      "tb/tridacna_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=imu_idle",
+      "+test=rate",
+      "+test=order",
+      "+test=stale",
+      "+test=interval",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tridacna_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
