@@ -11,8 +11,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${PERIOD_NS:-7.143}
 mkdir -p "$build"
 
-# package first, then the units in any order
-rtl=(rtl/tridacna_pkg.sv $(ls rtl/*.sv | grep -v '/tridacna_pkg\.sv$'))
+# sources in the order design.json lists them
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 models=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -30,32 +30,18 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
-# one entry per run, as given to the sign-off bench check
-runs=(
-  "+test=workload"
-  "+test=basic"
-  "+test=backpressure +seed=3"
-  "+test=ring"
-  "+test=imu_idle"
-  "+test=rate"
-  "+test=order"
-  "+test=stale"
-  "+test=interval"
-  "+test=reset_core"
-  "+test=reset_ring"
-  "+test=reset_both"
-)
+# one entry per run, as listed for the sign-off bench check in design.json
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 if [ -n "${CASE:-}" ]; then
   runs=("+case=$CASE")
 elif [ $# -gt 0 ]; then
-  runs=()
+  wanted=()
   for name in "$@"; do
-    for entry in "+test=workload" "+test=basic" "+test=backpressure +seed=3" "+test=ring" \
-                 "+test=imu_idle" "+test=rate" "+test=order" "+test=stale" "+test=interval" \
-                 "+test=reset_core" "+test=reset_ring" "+test=reset_both"; do
-      case "$entry" in "+test=$name"|"+test=$name "*) runs+=("$entry") ;; esac
+    for entry in "${runs[@]}"; do
+      case "$entry" in "+test=$name"|"+test=$name "*) wanted+=("$entry") ;; esac
     done
   done
+  runs=("${wanted[@]}")
 fi
 
 passed=0

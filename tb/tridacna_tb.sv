@@ -8,7 +8,6 @@ module tridacna_tb;
 
   localparam int CORE = 1;
   localparam int RING = 2;
-  localparam int MAX_SHOWN = 20;
 
   // clocks and resets
   real  core_period = 7.143;
@@ -68,6 +67,7 @@ module tridacna_tb;
 
   // run state
   int    failures = 0;
+  int    shown_limit = 20;
   bit    finished = 1'b0;
   bit    verbose = 1'b0;
   int    seed = 1;
@@ -75,13 +75,14 @@ module tridacna_tb;
   longint cycle = 0;
   longint ring_cycle = 0;
   longint watchdog_cycles = 2000000;
-  longint barrier_cycles = 400000;
+  longint barrier_cycles = 200000;
 
-  function automatic void fail(string what);
+  // Failures that end the run are always shown.
+  function automatic void fail(string what, bit always_show = 1'b0);
     failures++;
-    if (failures <= MAX_SHOWN)
+    if (failures <= shown_limit || always_show)
       $display("[%0.3f ns] FAIL %s", $realtime, what);
-    else if (failures == MAX_SHOWN + 1)
+    else if (failures == shown_limit + 1)
       $display("[%0.3f ns] further failures are counted, not shown", $realtime);
   endfunction
 
@@ -625,7 +626,7 @@ module tridacna_tb;
         fail($sformatf("output beat %0d has no accepted point to follow", beats_total - 1));
       end else begin
         longint accepted = latency_queue.pop_front();
-        if (at - accepted > latency_limit)
+        if (accepted >= 0 && at - accepted > latency_limit)
           fail($sformatf("output beat %0d came %0d cycles after its point, limit %0d",
                          beats_total - 1, at - accepted, latency_limit));
       end
@@ -685,13 +686,16 @@ module tridacna_tb;
 
       // accepted input beats
       if (pt_fire) begin
+        // A point without pt_tlast may be read only once the next beat is in,
+        // so its latency counts from that beat.
+        if (latency_queue.size() > 0 && latency_queue[$] < 0) latency_queue[$] = cycle + 1;
         if (pt_tuser) begin
           group_open = !pt_tlast;
           group_points = 0;
         end else if (group_open) begin
           if (group_points == 0) groups_with_points++;
           group_points++;
-          if (latency_limit >= 0) latency_queue.push_back(cycle + 1);
+          if (latency_limit >= 0) latency_queue.push_back(pt_tlast ? cycle + 1 : -1);
           if (pt_tlast) group_open = 1'b0;
         end
       end
@@ -789,7 +793,7 @@ module tridacna_tb;
     do begin
       core_step();
       if (cycle - start > barrier_cycles) begin
-        fail($sformatf("beat from case line %0d not taken after %0d cycles", line, barrier_cycles));
+        fail($sformatf("beat from case line %0d not taken after %0d cycles", line, barrier_cycles), 1'b1);
         finish_run();
       end
     end while (!fire);
@@ -857,12 +861,16 @@ module tridacna_tb;
   task automatic drive_ring();
     if (seg_ring.size() == 0) return;
     ring_driving = 1'b1;
+
+    // Only the first frame waits for the ring reset to be released, so a
+    // reset in mid-traffic can still end between the beats of a frame.
     ring_step();
+    while (!ring_settled) ring_step();
+
     foreach (seg_ring[i]) begin
       int item = seg_ring[i];
       int line = item_line[item];
       logic [31:0] command;
-      while (!ring_settled) ring_step();
       command = {8'h44, item_kind[item] == ITEM_WR, 1'b0, 14'($urandom), 8'(item_addr[item])};
       case (item_kind[item])
         ITEM_WR: begin
@@ -924,7 +932,7 @@ module tridacna_tb;
       if (quiet >= 64 && expects_reached(seg_elem_end[seg])) break;
       if (cycle - start > barrier_cycles) begin
         fail($sformatf("sync at case line %0d still waiting after %0d cycles: %0d beats received",
-                       line, barrier_cycles, beats_compared));
+                       line, barrier_cycles, beats_compared), 1'b1);
         finish_run();
       end
     end
@@ -990,7 +998,7 @@ module tridacna_tb;
   task automatic finish_run();
     if (reached_end && workload) report_workload();
     if (reached_end && !all_matched())
-      fail("not every expected beat came out");
+      fail("not every expected beat came out", 1'b1);
     $display("summary: %0d output beats, %0d compared, first mismatch at beat %0d, %0d failures, %0d core cycles, %0.1f us",
              beats_total, beats_compared, first_bad_beat, failures, cycle, $realtime / 1000.0);
     finished = 1'b1;
@@ -1005,7 +1013,7 @@ module tridacna_tb;
   // watchdog
   always @(posedge core_clk) begin
     if (cycle == watchdog_cycles) begin
-      fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog_cycles));
+      fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog_cycles), 1'b1);
       finish_run();
     end
   end
@@ -1033,6 +1041,7 @@ module tridacna_tb;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($value$plusargs("barrier=%d", barrier_cycles));
+    void'($value$plusargs("shown=%d", shown_limit));
     if (!$value$plusargs("case=%s", case_path)) begin
       if (!$value$plusargs("test=%s", test)) test = "basic";
       case_path = {"tests/cases/", test, ".txt"};
