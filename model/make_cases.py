@@ -762,7 +762,7 @@ def reset_ring():
     case.sync()
     case.raw([tm.command(tm.REG_CONTROL, write=True), 0x00000001])
     case.raw([tm.command(0x0A, write=True), 0x00002000])
-    case.raw([tm.command(tm.REG_CONTROL), 0x00000000])
+    case.raw([tm.command(0x0A), 0x00000000])
     case.sync()
     case.wait(200)
     case.rd(0x0A)
