@@ -591,7 +591,7 @@ transform_generator to pose_ring::
 
     tq_req, tq_lo_index[9], tq_hi_index[9]
     tq_grant                     the read happens this cycle
-    tq_lo_quat[64], tq_lo_trans[64], tq_hi_quat[64], tq_hi_trans[64]   two cycles after tq_grant
+    tq_lo_quat[64], tq_lo_trans[64], tq_hi_quat[64], tq_hi_trans[64]   two cycles after tq_grant, held to the next grant
 
 The SRAM outputs go straight into capture flops in pose_ring, hence the two
 cycles. The search keeps a bracket's index protected for one cycle after
