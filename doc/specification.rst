@@ -608,7 +608,12 @@ transform_generator to rotation_array, one result per non-skipped group::
 rotation_array to cloud_egress::
 
     ob_valid, ob_data[96], ob_last   one output beat, formatted as on pc_tdata
-    eg_space                     egress can take two more beats (from a flop)
+    eg_space                     egress has room for every beat still in the array (from a flop)
+
+The egress holds its output register and a queue sized to the beats in
+flight when the array stops reading: 7, 6 or 4 beats in all at three, two or
+one lanes. A two-entry skid buffer cannot absorb the six cycles between the
+array's last read and its last beat.
 
 register_ring to the core units (core domain)::
 

@@ -3,7 +3,7 @@
 // groups (slots), recoded once when a matrix is taken. A task names a slot and
 // a row; its digits are picked into the digit register while the point moves
 // into the transport register, and three cycles later the lane presents the
-// row rounded to 22 bits.
+// row rounded to 25 bits.
 module booth_lane #(
   parameter int ROWS = 1
 ) (
@@ -19,14 +19,14 @@ module booth_lane #(
   input  logic [1:0]         task_row,
   input  logic               point_load,
   input  logic [47:0]        point,
-  output logic [21:0]        row_value
+  output logic [24:0]        row_value
 );
 
   localparam int DIGIT_BITS = 72;
 
-  // -2^16 for every partial product, -2^35 for the translation and 2^14 to
+  // -2^16 for every partial product, -2^35 for the translation and 2^11 to
   // round half up, modulo 2^37; its bits fill free places of sparse rows
-  localparam logic [36:0] CONSTANT = 37'h17_0001_4000;
+  localparam logic [36:0] CONSTANT = 37'h17_0001_0800;
   localparam logic [36:0] CONSTANT_LOW = 37'h00_0001_0000;
   localparam logic [36:0] CONSTANT_HIGH = 37'h07_0000_0000;
 
@@ -187,7 +187,7 @@ module booth_lane #(
     assign partial[24+j] = (37'(negate[7]) << 14) | ((j == 0) ? CONSTANT_LOW : ((j == 1) ? CONSTANT_HIGH : 37'd0));
   end
 
-  assign partial[27] = {CONSTANT[36], ~translation[20], translation[19:0], CONSTANT[14], 14'd0};
+  assign partial[27] = {CONSTANT[36], ~translation[20], translation[19:0], 3'd0, CONSTANT[11], 11'd0};
 
   // The tree stops at three rows to leave its last level to the sum stage.
   logic [2:0][36:0] product_rows;
@@ -235,10 +235,10 @@ module booth_lane #(
   logic        tie;
 
   assign {low_carry, low_total} = {1'b0, final_rows[0][20:0]} + {1'b0, final_rows[1][20:0]};
-  assign tie = low_total[14:0] == 15'd0;
+  assign tie = low_total[11:0] == 12'd0;
 
   logic        round_clk;
-  logic [5:0]  round_low;
+  logic [8:0]  round_low;
   logic [15:0] round_sum;
   logic [15:0] round_carry;
   logic        round_carry_in;
@@ -251,7 +251,7 @@ module booth_lane #(
   );
 
   always_ff @(posedge round_clk) begin
-    round_low <= {low_total[20:16], low_total[15] & !tie};
+    round_low <= {low_total[20:13], low_total[12] & !tie};
     round_sum <= final_rows[0][36:21];
     round_carry <= final_rows[1][36:21];
     round_carry_in <= low_carry;

@@ -182,7 +182,7 @@ module rotation_array #(
   logic [ROW_LANES-1:0]      task_slot;
   logic [ROW_LANES-1:0][1:0] task_row;
   logic [ROW_LANES-1:0]      point_load;
-  logic [ROW_LANES-1:0][21:0] row_value;
+  logic [ROW_LANES-1:0][24:0] row_value;
 
   if (ROW_LANES == 3) begin : g_tasks_three
     for (genvar l = 0; l < 3; l++) begin : g_lane
@@ -269,7 +269,7 @@ module rotation_array #(
   end
 
   // output beat, rows that finish early wait in field registers
-  logic [2:0][21:0] world;
+  logic [2:0][24:0] world;
   logic [15:0]      beat_intensity;
 
   if (ROW_LANES == 3) begin : g_fields_three
@@ -278,8 +278,8 @@ module rotation_array #(
     logic        late_phase1;
     logic        row0_clk;
     logic        row2_clk;
-    logic [21:0] row0_early;
-    logic [21:0] row2_early;
+    logic [24:0] row0_early;
+    logic [24:0] row2_early;
 
     assign late_phase1 = flight_valid[6] && g_free_two.flight_phase[6];
 
@@ -311,8 +311,8 @@ module rotation_array #(
   end else begin : g_fields_one
     logic        row0_clk;
     logic        row1_clk;
-    logic [21:0] row0_early;
-    logic [21:0] row1_early;
+    logic [24:0] row0_early;
+    logic [24:0] row1_early;
 
     clock_gate u_row0_gate (
       .clk         (clk),
@@ -371,14 +371,19 @@ module rotation_array #(
     assign beat_intensity = intensity[FINAL];
   end
 
-  // The widest sum, 3 x 2^30 + 2^20 x 2^15, rounds to less than 2^21 in
-  // magnitude, so saturation to 24 bits never acts and SATURATED stays 0.
+  // saturation to 24 bits
+  logic [2:0][23:0] world_field;
+  logic [2:0]       world_saturated;
+
+  for (genvar i = 0; i < 3; i++) begin : g_saturate
+    assign world_saturated[i] = world[i][24] != world[i][23];
+    assign world_field[i] = world_saturated[i] ? {world[i][24], {23{!world[i][24]}}} : world[i][23:0];
+  end
+
   assign ob_valid = flight_valid[FINAL];
   assign ob_last = flight_last[FINAL];
-  assign ob_data = {3'd0, 1'b0, slot_status[flight_slot[FINAL]], beat_intensity,
-                    {2{world[2][21]}}, world[2],
-                    {2{world[1][21]}}, world[1],
-                    {2{world[0][21]}}, world[0]};
+  assign ob_data = {3'd0, |world_saturated, slot_status[flight_slot[FINAL]], beat_intensity,
+                    world_field[2], world_field[1], world_field[0]};
 
   // A beat is on ob FINAL cycles after its read and in the egress output
   // register one cycle later, so the history stops at 7 to hold the bound

@@ -32,8 +32,8 @@ def world_point(rot, trans, point):
     saturated = False
     for i in range(3):
         s = sum(rot[3 * i + j] * point[j] for j in range(3)) + trans[i] * (1 << 15)
-        w = sat(rne(s, 15), 24)
-        saturated |= w != rne(s, 15)
+        w = sat(rne(s, 12), 24)
+        saturated |= w != rne(s, 12)
         world.append(w)
     return world, saturated
 
@@ -132,8 +132,8 @@ class Scenario:
 
 def rounding(sc):
     # Each row picks one coordinate with weight 1 or -1, so the fraction of
-    # s is that coordinate's low 15 bits: exact ties, one above and one below.
-    values = [16384, -16384, 16383, -16383, 16385, -16385, 0, 32767, -32768]
+    # s is that coordinate's low 12 bits: exact ties, one above and one below.
+    values = [2048, -2048, 2047, -2047, 6144, -6144, 0, 32767, -32768]
     fixed = [(a, b, c) for a in values for b in values[:3] for c in values[3:6]]
     for weights, trans in (((1, 1, 1), (0, 1, -1)), ((-1, 1, -1), (5, -6, (1 << 20) - 1)),
                            ((1, -1, 1), (-(1 << 20), 2, 3))):
