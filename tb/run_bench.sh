@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Build the top-level testbench with Verilator and run its cases.
-#   tb/run_bench.sh                 every case
-#   tb/run_bench.sh basic ring      some cases
-#   CASE=file.txt tb/run_bench.sh   one case file from elsewhere
+# Build the top-level testbench once and run its cases
 set -u
 cd "$(dirname "$0")/.."
 
@@ -57,7 +54,7 @@ for entry in "${runs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator's own closing report follows the bench's last line
   verdict=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     passed=$((passed + 1))
     result=pass
   else

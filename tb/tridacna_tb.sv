@@ -74,7 +74,7 @@ module tridacna_tb;
   string case_path = "";
   longint cycle = 0;
   longint ring_cycle = 0;
-  longint watchdog_cycles = 2000000;
+  longint watchdog_cycles = 1000000;
   longint barrier_cycles = 200000;
 
   // Failures that end the run are always shown.
@@ -999,8 +999,9 @@ module tridacna_tb;
     if (reached_end && workload) report_workload();
     if (reached_end && !all_matched())
       fail("not every expected beat came out", 1'b1);
-    $display("summary: %0d output beats, %0d compared, first mismatch at beat %0d, %0d failures, %0d core cycles, %0.1f us",
-             beats_total, beats_compared, first_bad_beat, failures, cycle, $realtime / 1000.0);
+    $display("summary: %0d output beats, %0d compared, %0d failures, %0d core cycles, %0.1f us",
+             beats_total, beats_compared, failures, cycle, $realtime / 1000.0);
+    if (first_bad_beat >= 0) $display("first mismatch at output beat %0d", first_bad_beat);
     finished = 1'b1;
     $finish;
   endtask
