@@ -731,11 +731,11 @@ module bracket_search (
   end
 
   // Invariants
-  assert property (@(posedge clk) !((state == SEARCH) && br_valid))
+  assert property (@(posedge clk) disable iff (!rst_n) !((state == SEARCH) && br_valid))
     else $error("search running with the bracket register full");
-  assert property (@(posedge clk) !(found_bracket && !(valid[entry] && valid[entry_above])))
+  assert property (@(posedge clk) disable iff (!rst_n) !(found_bracket && !(valid[entry] && valid[entry_above])))
     else $error("bracket found on an invalid window entry");
-  assert property (@(posedge clk) !(return_fill && new_fill))
+  assert property (@(posedge clk) disable iff (!rst_n) !(return_fill && new_fill))
     else $error("refill and new pose landed in the same cycle");
 
 endmodule

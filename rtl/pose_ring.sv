@@ -317,9 +317,9 @@ module pose_ring (
   assign tq_hi_trans = hi_odd ? trans_odd_q : trans_even_q;
 
   // Invariants
-  assert property (@(posedge clk) pose_count <= 10'd512)
+  assert property (@(posedge clk) disable iff (!rst_n) pose_count <= 10'd512)
     else $error("pose count above 512");
-  assert property (@(posedge clk) !(write && full && read_near))
+  assert property (@(posedge clk) disable iff (!rst_n) !(write && full && read_near))
     else $error("write dropped a pose awaiting its transform read");
 
 endmodule

@@ -13,8 +13,18 @@ module tridacna_tb;
   real  core_period = 7.143;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  // Resets start released and fall once both clocks have run, so that every
+  // flop, also one behind a stopped clock gate, sees the asserting edge.
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  bit   power_on_done = 1'b0;
+
+  initial begin
+    #130;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    power_on_done = 1'b1;
+  end
 
   // design ports
   logic         pt_tvalid = 1'b0;
@@ -643,7 +653,7 @@ module tridacna_tb;
 
     // A two-flop synchronizer releases after the second edge, and the
     // outputs are flops behind it, so they stay low for three samples.
-    in_reset = core_released <= 3;
+    in_reset = core_released <= 3 && power_on_done;
     core_active = !in_reset;
 
     if (in_reset) begin
@@ -929,7 +939,8 @@ module tridacna_tb;
       core_step();
       if (pc_busy || ring_busy) quiet = 0;
       else quiet++;
-      if (quiet >= 64 && expects_reached(seg_elem_end[seg])) break;
+      // 256 quiet cycles also cover a sample's latency up to its pose write
+      if (quiet >= 256 && expects_reached(seg_elem_end[seg])) break;
       if (cycle - start > barrier_cycles) begin
         fail($sformatf("sync at case line %0d still waiting after %0d cycles: %0d beats received",
                        line, barrier_cycles, beats_compared), 1'b1);
@@ -1054,8 +1065,8 @@ module tridacna_tb;
     if (!case_ok) finish_run();
     expand(0, cursors);
 
-    // power-on reset, ring released first
-    #250;
+    // power-on reset of at least 200 ns, ring released first
+    #400;
     ring_step();
     ring_rst_n <= 1'b1;
     core_step();
