@@ -626,3 +626,32 @@ register_ring to the core units (core domain)::
 Scan ports are declared on the top and left unconnected in the RTL apart from
 the clock gates' test enable and the reset bypass; scan_out is driven low
 until the chains are stitched.
+
+Sizing
+------
+
+ROW_LANES was chosen after the first synthesis of the whole block, as the
+value whose cell count lies nearest the planned 32,000 cells. The counts come
+from the ORFS synthesis of the flow configuration (slow corner, ABC area
+script, hierarchy kept), before scan and placement repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ROW_LANES
+     - Cells
+     - Standard-cell area (um^2)
+   * - 3
+     - 61,345
+     - 853,000
+   * - 2
+     - 53,740
+     - 783,000
+   * - 1
+     - 43,128
+     - 654,000
+
+Every count is above the plan, so ROW_LANES is 1. The array then delivers one
+point every three cycles, 46.7 million points per second at 140 MHz. The
+largest units at one lane are the integrator (10,023 cells), the transform
+generator (9,284) and the array with its lane (about 11,500 with the egress).
