@@ -11,6 +11,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
+.SECONDARY:
 
 # short, so that ABC does not hang
 export TMPDIR := /tmp
@@ -41,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES) $(ORFS_FILES)
 
-.PHONY: all synth floorplan place congestion early check-floorplan check-floorplan-bad ci \
+.PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci \
   signoff-design cts route gds signoff views clean-flow FORCE
 
 all: place
@@ -58,22 +59,25 @@ $(FLOW)/synth.v: $(FLOW)/synth.stamp
 
 synth: $(FLOW)/synth.v
 
-# own stages in openroad, each from the database of the one before
+# own stages in openroad, each from the database of the one before:
+# stage name, script, input database, further inputs, environment
 define stage
-$(FLOW)/$(1).stamp: $(2) FORCE
-	@$$(STAMP) $$@ flow/$(1).tcl $$(FLOW_COMMON) $$(CONSTRAINTS) $(2) $(3)
+$(FLOW)/$(1).stamp: $(3) FORCE
+	@$$(STAMP) $$@ flow/$(2).tcl $$(FLOW_COMMON) $$(CONSTRAINTS) $(3) $(4) --text "$(5)"
 
 $(FLOW)/$(1).odb: $(FLOW)/$(1).stamp
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
-	$$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
+	$(5) $$(OPENROAD) flow/$(2).tcl 2>&1 | tee $(FLOW)/logs/$(1).log
 endef
 
-$(eval $(call stage,floorplan,$(FLOW)/synth.v))
-$(eval $(call stage,scan,$(FLOW)/floorplan.odb))
-$(eval $(call stage,pdn,$(FLOW)/scan.odb))
-$(eval $(call stage,place,$(FLOW)/pdn.odb,flow/scan.tcl))
+$(eval $(call stage,floorplan,floorplan,$(FLOW)/synth.v))
+$(eval $(call stage,scan,scan,$(FLOW)/floorplan.odb))
+$(eval $(call stage,pdn,pdn,$(FLOW)/scan.odb))
+$(eval $(call stage,global,place,$(FLOW)/pdn.odb,flow/scan.tcl,PLACE_STEP=global))
+$(eval $(call stage,place,place,$(FLOW)/global.odb,,PLACE_STEP=legal))
 
 floorplan: $(FLOW)/floorplan.odb
+global: $(FLOW)/global.odb
 place: $(FLOW)/place.odb $(FLOW)/reports/place_func.txt $(FLOW)/reports/place_shift.txt
 
 # timing of the placed database in each sign-off mode, slow corner
@@ -88,27 +92,36 @@ congestion: $(FLOW)/place.odb
 	MODE=func STAGE=place CONGESTION=1 IMAGE=$(FLOW)/reports/place.png \
 	  $(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW)/logs/congestion_place.log
 
-# checks
-early: $(FLOW)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.odb
+# checks, on the globally placed database unless CHECK_STAGE=place
+CHECK_STAGE ?= global
+CHECK_LEGAL := $(if $(filter place,$(CHECK_STAGE)),1,0)
 
-check-floorplan: $(FLOW)/place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+early: $(FLOW)/$(CHECK_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/$(CHECK_STAGE).odb
 
-# The check must reject a layout with a turned macro and a pin on the wrong edge.
-check-floorplan-bad: $(FLOW)/place.odb
-	@if CHECK_DAMAGE=tests/cases/floorplan_bad/damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
-	  > $(FLOW)/logs/check_floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan passed a damaged layout"; exit 1; \
-	else \
-	  grep -E '^FAIL' $(FLOW)/logs/check_floorplan_bad.log; \
-	  echo "check_floorplan rejected the damaged layout, as it must"; \
-	fi
+check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
+	CHECK_DATABASE=$(FLOW)/$(CHECK_STAGE).odb CHECK_LEGAL=$(CHECK_LEGAL) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a layout with a turned macro, a pin on the wrong
+# edge and a halo without its blockage, each by its own target.
+check-floorplan-bad: $(FLOW)/$(CHECK_STAGE).odb
+	@mkdir -p $(FLOW)/logs
+	@status=0; \
+	CHECK_DATABASE=$(FLOW)/$(CHECK_STAGE).odb CHECK_LEGAL=$(CHECK_LEGAL) \
+	  CHECK_DAMAGE=tests/cases/floorplan_bad/damage.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/logs/check_floorplan_bad.log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(FLOW)/logs/check_floorplan_bad.log || true; \
+	if [ $$status -eq 0 ]; then echo "check_floorplan passed a damaged layout"; exit 1; fi; \
+	for target in "macro quat_even" "pin edges" "halo blockages"; do \
+	  grep -q "^FAIL $$target:" $(FLOW)/logs/check_floorplan_bad.log \
+	    || { echo "check_floorplan missed the damage to $$target"; exit 1; }; \
+	done; \
+	echo "check_floorplan rejected the damaged layout, as it must"
 
 signoff-design:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci: signoff-design place early check-floorplan check-floorplan-bad
+ci: signoff-design global early check-floorplan check-floorplan-bad
 	@echo "ci: 5 passed, 0 failed"
 
 # later stages

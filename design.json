@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

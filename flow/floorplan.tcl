@@ -95,12 +95,12 @@ foreach key [array names instance] {
 cut_rows -halo_width_x $edge_halo -halo_width_y $edge_halo
 
 # keep-outs: the pin edges, and the gap of the back-to-back pair
-proc block_area {x0 y0 x1 y1 {density ""}} {
+proc block_area {x0 y0 x1 y1 {kind hard}} {
   set box [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
-  if {$density eq ""} {
-    create_blockage -region $box
+  if {$kind eq "soft"} {
+    create_blockage -region $box -soft
   } else {
-    create_blockage -region $box -max_density $density
+    create_blockage -region $box
   }
 }
 
@@ -120,14 +120,18 @@ foreach key [array names instance] {
 block_area $left(lower,west) [expr {$row_y(lower) + $height(lower)}] $pair_east $row_y(upper)
 
 # Row-end channels: 80 um on the west for the pose writes, the rest of the
-# width on the east for the search result and the transform.
+# width on the east for the search result and the transform. The blockages
+# are soft, so global placement leaves the channels to the wires and
+# legalization may still use them. With a density limit instead, global
+# placement filled the east channel with cells that the detailed placer
+# then failed to place (DPL-0036).
 set west_x0 $core_x0
 set west_x1 $left(north,west)
 set east_x0 $pair_east
 set east_x1 $core_x1
 set channel_y0 [expr {$row_y(lower) - $pin_halo}]
-block_area $west_x0 $row_y(upper) $west_x1 $core_y1 $channel_density
-block_area $east_x0 $channel_y0 $east_x1 $core_y1 $channel_density
+block_area $west_x0 $row_y(upper) $west_x1 $core_y1 soft
+block_area $east_x0 $channel_y0 $east_x1 $core_y1 soft
 
 # Channels inside a row are too narrow for logic.
 foreach row {north upper lower south} {
@@ -138,7 +142,8 @@ foreach row {north upper lower south} {
 
 # pins: core_clk at the south-west corner, the rest by edge
 set die_y0 [lindex $die_area 1]
-place_pin -pin_name core_clk -layer Metal4 -location [list $clock_pin_x $die_y0] -pin_size {0.4 2.0}
+place_pin -pin_name core_clk -layer Metal4 -location [list $clock_pin_x [expr {$die_y0 + 1.0}]] \
+  -pin_size {0.4 2.0}
 place_ports
 
 # checks
@@ -147,4 +152,13 @@ check_constrained
 
 puts "floorplan: [llength [$block getInsts]] instances"
 report_design_area
+
+# Standard cells wait for global placement. The tie cells that
+# repair_tie_fanout placed would otherwise stand over the SRAMs and fail the
+# power grid's check.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    $inst setPlacementStatus NONE
+  }
+}
 write_stage floorplan

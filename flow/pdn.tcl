@@ -35,9 +35,10 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Every supply pin is on VDD or VSS. The grid's own check waits for legal
-# placement in place.tcl, since the tie cells still stand where
-# repair_tie_fanout left them.
+# checks
 check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 write_stage pdn

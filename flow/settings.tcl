@@ -50,10 +50,6 @@ set pair_gap [expr {2 * $row_height}]
 set pin_halo 40.0
 set edge_halo 4.0
 
-# Row-end channels carry the north-south traffic, so the placer may fill
-# them only partly.
-set channel_density 40
-
 # pins: edge, and the span along it in um
 set clock_pin_x 30.0
 set south_pin_span {36 420}

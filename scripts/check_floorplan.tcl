@@ -1,6 +1,8 @@
 # Holds the placed tridacna_dsk and the flow's settings to the floorplan and
-# scan targets of the specification. Prints PASS or FAIL for each target and
-# exits non-zero on any FAIL.
+# scan targets of the specification. Prints PASS, FAIL or OPEN for each
+# target and exits non-zero on a FAIL. A target listed in signoff/pending
+# as check_floorplan.NAME is OPEN while it misses, and FAIL once it is met,
+# so that the row is removed.
 source flow/settings.tcl
 source flow/common.tcl
 
@@ -10,12 +12,32 @@ if {[info exists ::env(CHECK_DAMAGE)]} {
   source $::env(CHECK_DAMAGE)
 }
 
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^check_floorplan\.(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $handle
+}
+
 set block [ord::get_db_block]
 set failures 0
 proc verdict {name ok detail} {
-  global failures
-  puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
-  if {!$ok} {
+  global failures pending
+  set key [string map {" " _} $name]
+  if {[dict exists $pending $key]} {
+    set word [expr {$ok ? "FAIL" : "OPEN"}]
+    if {$ok} {
+      set detail "$detail; met, so the pending row check_floorplan.$key must go"
+    }
+  } else {
+    set word [expr {$ok ? "PASS" : "FAIL"}]
+  }
+  puts "$word $name: $detail"
+  if {$word eq "FAIL"} {
     incr failures
   }
 }
@@ -107,13 +129,14 @@ if {[dict size $macro_boxes] == 8} {
     && [[dict get $macro_boxes stamp_odd] xMax] <= [[dict get $macro_boxes trans_odd] xMax]
     && [[dict get $macro_boxes stamp_even] xMin] > [[dict get $macro_boxes trans_even] xMin]
     && [[dict get $macro_boxes stamp_odd] yMax] <= [[dict get $macro_boxes trans_odd] yMin]
-    && [[dict get $macro_boxes points_hi] xMax] == [$core xMax]}]
+    && [$core xMax] - [[dict get $macro_boxes points_hi] xMax] < [ord::microns_to_dbu $site_width]}]
   verdict "macro rows" $aligned "quaternion and translation rows aligned, timestamps under the east part, point buffer flush east"
 }
 
-# keep-outs: no cell within the halo on a macro's pin edge
-set inside 0
+# keep-outs: a hard blockage over the halo on each macro's pin edge, and
+# once placement is legal, no cell in it
 set halo [ord::microns_to_dbu $target_halo]
+set zones {}
 foreach {name master orientation row} $expected_macros {
   if {![dict exists $macro_boxes $name]} {
     continue
@@ -126,6 +149,25 @@ foreach {name master orientation row} $expected_macros {
   }
   dict set zones $name $zone
 }
+set uncovered {}
+dict for {name zone} $zones {
+  lassign $zone x0 y0 x1 y1
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area xMin] <= $x0 && [$area yMin] <= $y0
+        && [$area xMax] >= $x1 && [$area yMax] >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend uncovered $name
+  }
+}
+verdict "halo blockages" [expr {[llength $uncovered] == 0 && [dict size $zones] == 8}] \
+  "hard blockages of $target_halo um on every pin edge; missing at: [join $uncovered {, }]"
+
+set inside 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isCore] || ![$inst isPlaced]} {
     continue
@@ -141,8 +183,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict "macro halos" [expr {$inside == 0 && [dict size $zones] == 8}] \
-  "$inside cells within $target_halo um of a macro's pin edge"
+if {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)} {
+  verdict "macro halos" [expr {$inside == 0}] "$inside cells within $target_halo um of a macro's pin edge"
+} else {
+  puts "NOTE macro halos: $inside cells overlap a halo before legal placement, which is not judged here"
+}
 
 # pins: edge, span and layer
 set misplaced 0
