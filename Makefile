@@ -89,8 +89,9 @@ $(FLOW)/reports/place_%.txt: $(FLOW)/reports/place_%.stamp
 
 # global-route congestion and a picture of the placed block, outside CI
 congestion: $(FLOW)/place.odb
-	MODE=func STAGE=place CONGESTION=1 IMAGE=$(FLOW)/reports/place.png \
-	  $(OPENROAD) flow/report.tcl 2>&1 | tee $(FLOW)/logs/congestion_place.log
+	MODE=func STAGE=place CONGESTION=1 $(OPENROAD) flow/report.tcl 2>&1 \
+	  | tee $(FLOW)/logs/congestion_place.log
+	QT_QPA_PLATFORM=offscreen STAGE=place IMAGE=$(FLOW)/reports/place.png $(OPENROAD) flow/image.tcl
 
 # checks, on the globally placed database unless CHECK_STAGE=place
 CHECK_STAGE ?= global

@@ -1,5 +1,5 @@
 # Timing of a stage's database in one mode at the slow corner, with
-# placement parasitics; optionally global-route congestion and a picture
+# placement parasitics; optionally global-route congestion
 source flow/settings.tcl
 source flow/common.tcl
 
@@ -11,9 +11,19 @@ read_db $flow_dir/$stage.odb
 read_libraries slow
 read_constraints constraints/$mode.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# congestion from a global route that is not kept
+if {[info exists ::env(CONGESTION)]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $flow_dir/reports/${stage}_congestion.rpt
+}
 
 # timing
+estimate_parasitics -placement
 sta::redirect_file_begin $report
 puts "$stage, mode $mode, slow corner, placement parasitics"
 report_tns -digits 3
@@ -29,17 +39,3 @@ sta::redirect_file_end
 puts "timing report in $report"
 report_tns -digits 3
 report_wns -digits 3
-
-# congestion from a global route that is not kept
-if {[info exists ::env(CONGESTION)]} {
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $flow_dir/reports/${stage}_congestion.rpt
-}
-
-if {[info exists ::env(IMAGE)]} {
-  save_image -resolution 2.0 $::env(IMAGE)
-}

@@ -45,8 +45,9 @@ proc um {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# targets
+# targets; the ceiling leaves room for the clock tree and timing repair
 set target_utilization 0.53
+set utilization_tolerance 0.02
 set utilization_ceiling 0.70
 set target_halo 40.0
 set south_pin_limit 420.0
@@ -89,9 +90,25 @@ foreach inst [$block getInsts] {
 set core_area_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area_um2}]
 verdict utilization [expr {$utilization <= $utilization_ceiling}] [format \
-  "%.1f%% of the core (cells %.0f um2, macros %.0f um2); starting target %.0f%%, ceiling %.0f%%" \
-  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $target_utilization}] \
-  [expr {100 * $utilization_ceiling}]]
+  "%.1f%% of the core (cells %.0f um2, macros %.0f um2), ceiling %.0f%%" \
+  [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_ceiling}]]
+
+# starting utilization: the synthesized cells and macros over the core
+set synth_report build/flow/orfs/reports/ihp-sg13g2/tridacna_dsk/base/synth_stat.txt
+set synth_area ""
+if {[file exists $synth_report]} {
+  set handle [open $synth_report]
+  regexp {Chip area for top module '[^']*': ([0-9.]+)} [read $handle] -> synth_area
+  close $handle
+}
+if {$synth_area eq ""} {
+  verdict "starting utilization" 0 "no area in $synth_report"
+} else {
+  set start [expr {$synth_area / $core_area_um2}]
+  verdict "starting utilization" [expr {abs($start - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.1f%% of the core at synthesis (%.0f um2), target %.0f%%" [expr {100 * $start}] \
+      $synth_area [expr {100 * $target_utilization}]]
+}
 
 # macros: kit cell, orientation, row
 set macro_boxes {}
@@ -165,7 +182,8 @@ dict for {name zone} $zones {
   }
 }
 verdict "halo blockages" [expr {[llength $uncovered] == 0 && [dict size $zones] == 8}] \
-  "hard blockages of $target_halo um on every pin edge; missing at: [join $uncovered {, }]"
+  [expr {[llength $uncovered] ? "no hard blockage over the halo of [join $uncovered {, }]"
+    : "hard blockages of $target_halo um on every pin edge"}]
 
 set inside 0
 foreach inst [$block getInsts] {
