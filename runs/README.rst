@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is OpenSTA at
+the slow corner (slow_1p08V_125C) with placement parasitics, ideal clocks,
+the sign-off SDC of the mode named, 5% derates and 0.2 ns setup uncertainty.
+Overflow comes from a global route that is not kept (``make congestion``).
+The flow ends at legal placement so far, so no run has a DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `pdn_metal5 <pdn_metal5.rst>`_
+     - stand-ins for the units not yet written
+     - power grid failed (PDN-0179)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+   * - `channel_blockages <channel_blockages.rst>`_
+     - stand-ins for the units not yet written
+     - legal placement failed (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+   * - `row_lanes_3 <row_lanes_3.rst>`_
+     - ROW_LANES = 3, before commit ac2dbe4
+     - legal placement failed (DPL-0036)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 1,066,796 cells, 706,955 macros (74.8%)
+   * - `first_placement <first_placement.rst>`_
+     - ac2dbe4, ROW_LANES = 1
+     - legal placement
+     - -5.890 (func)
+     - -237.806 (func)
+     - -0.524
+     - 462
+     - not run
+     - 829,177 cells, 706,955 macros (64.8%)
+
+The picture ``place.png`` shows the placed block of the last row. It is
+written by ``make congestion`` (``flow/image.tcl``) and copied here.
