@@ -42,7 +42,7 @@ Units at synthesis (hierarchical, so each unit keeps its cells):
      - 32,347
    * - eight SRAMs with their tie cells
      - 30
-     - 707,013
+     - 707,115
    * - top level
      - 21
      - 345
