@@ -27,10 +27,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
-# Synthesis maps at the slow corner. The speed script gave slow logic on this
-# kit, so ABC runs its area script, which maps for delay. Units keep their
-# hierarchy, so the per-lane matrix copies of the rotation array are not
-# merged into one register that fans out over the whole array.
+# Synthesis maps at the slow corner. ABC runs its area script, whose mapping
+# is for delay. Units keep their hierarchy, so that equal registers of
+# different units or lanes, such as the per-lane matrix copies of the
+# rotation array, are not merged into one that fans out over the die.
 export ABC_CLOCK_PERIOD_IN_PS = 7143
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
