@@ -98,7 +98,7 @@ CHECK_STAGE ?= global
 CHECK_LEGAL := $(if $(filter place,$(CHECK_STAGE)),1,0)
 
 early: $(FLOW)/$(CHECK_STAGE).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/$(CHECK_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(FLOW)/$(CHECK_STAGE).odb
 
 check-floorplan: $(FLOW)/$(CHECK_STAGE).odb
 	CHECK_DATABASE=$(FLOW)/$(CHECK_STAGE).odb CHECK_LEGAL=$(CHECK_LEGAL) $(OPENROAD) scripts/check_floorplan.tcl
@@ -120,7 +120,7 @@ check-floorplan-bad: $(FLOW)/$(CHECK_STAGE).odb
 	echo "check_floorplan rejected the damaged layout, as it must"
 
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench
 
 ci: signoff-design global early check-floorplan check-floorplan-bad
 	@echo "ci: 5 passed, 0 failed"
