@@ -1,8 +1,4 @@
 # tridacna_dsk build
-#
-# Every stage depends on a stamp that scripts/stamp.py rewrites only when
-# the sha256 of the stage's inputs changes, so a stage is redone when the
-# content of its inputs changes and never for a date alone.
 
 NUM_CORES ?= 8
 export NUM_CORES
@@ -19,7 +15,6 @@ export TMPDIR := /tmp
 FLOW := build/flow
 ORFS_WORK := $(FLOW)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/tridacna_dsk/base
-ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/tridacna_dsk/base
 SIGNOFF_CONFIG := signoff/tridacna_dsk.toml
 
 STAMP := python3 scripts/stamp.py
@@ -29,27 +24,22 @@ RTL := rtl/tridacna_pkg.sv $(filter-out rtl/tridacna_pkg.sv,$(sort $(wildcard rt
 CONSTRAINTS := constraints/common.sdc constraints/flow.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
-# SCRATCH=1 takes the committed RTL and throw-away stand-ins from
-# build/flow/scratch/rtl for the units that are not committed yet.
-SYNTH_FILES := $(RTL)
-ifdef SCRATCH
-COMMITTED_RTL := $(filter $(shell git ls-files 'rtl/*.sv'),$(RTL))
-SYNTH_FILES := $(COMMITTED_RTL) $(filter-out $(patsubst rtl/%,$(FLOW)/scratch/rtl/%,$(COMMITTED_RTL)),$(sort $(wildcard $(FLOW)/scratch/rtl/*.sv)))
-ORFS_FILES = VERILOG_FILES="$(foreach file,$(SYNTH_FILES),$(abspath $(file)))"
-endif
-
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
-  NUM_CORES=$(NUM_CORES) $(ORFS_FILES)
+  NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci \
   signoff-design cts route gds signoff views clean-flow FORCE
 
 all: place
 
+# Every stage depends on a stamp that scripts/stamp.py rewrites only when
+# the sha256 of the stage's inputs changes, so a stage is redone when the
+# content of its inputs changes and never for a date alone.
+
 # synthesis in ORFS
 $(FLOW)/synth.stamp: FORCE
-	@$(STAMP) $@ $(SYNTH_FILES) flow/config.mk $(CONSTRAINTS) --text "$(SYNTH_FILES)"
+	@$(STAMP) $@ $(RTL) flow/config.mk $(CONSTRAINTS) --text "$(RTL)"
 
 $(FLOW)/synth.v: $(FLOW)/synth.stamp
 	rm -rf $(ORFS_WORK)

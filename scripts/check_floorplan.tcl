@@ -1,8 +1,4 @@
-# Holds the placed tridacna_dsk and the flow's settings to the floorplan and
-# scan targets of the specification. Prints PASS, FAIL or OPEN for each
-# target and exits non-zero on a FAIL. A target listed in signoff/pending
-# as check_floorplan.NAME is OPEN while it misses, and FAIL once it is met,
-# so that the row is removed.
+# Floorplan and scan targets held against the placed tridacna_dsk and the flow's settings
 source flow/settings.tcl
 source flow/common.tcl
 
@@ -12,6 +8,8 @@ if {[info exists ::env(CHECK_DAMAGE)]} {
   source $::env(CHECK_DAMAGE)
 }
 
+# A target listed in signoff/pending as check_floorplan.NAME is OPEN while
+# it misses, and fails once it is met, so that the row gets removed.
 set pending {}
 if {[file exists signoff/pending]} {
   set handle [open signoff/pending]
