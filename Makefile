@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci \
+.PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes \
   signoff-design cts route gds signoff views clean-flow FORCE
 
 all: place
@@ -110,10 +110,21 @@ check-floorplan-bad: $(FLOW)/$(CHECK_STAGE).odb
 	echo "check_floorplan rejected the damaged layout, as it must"
 
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants
 
-ci: signoff-design global early check-floorplan check-floorplan-bad
-	@echo "ci: 5 passed, 0 failed"
+# reference model tests, and the cases it writes must equal the committed ones
+model-test:
+	python3 -m pytest -q model
+
+# testbench runs outside the sign-off command, and at every lane count
+sim:
+	bash tb/run_bench.sh
+
+sim-lanes:
+	bash scripts/sim_lanes.sh
+
+ci: model-test signoff-design global early check-floorplan check-floorplan-bad
+	@echo "ci: 6 passed, 0 failed"
 
 # later stages
 cts route gds signoff views:

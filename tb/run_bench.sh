@@ -3,13 +3,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+# RTL_DIR takes the RTL from a copy, as the lane-count runs do
+rtl_dir=${RTL_DIR:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=${PERIOD_NS:-7.143}
 mkdir -p "$build"
 
 # sources in the order design.json lists them
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s#^rtl/#$rtl_dir/#")
 models=(
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
