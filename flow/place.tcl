@@ -33,10 +33,39 @@ if {$place_step eq "global"} {
   report_design_area
   write_stage global
 } else {
-  # repair
+  # repair, without the platform's excluded cells
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
   estimate_parasitics -placement
   buffer_ports
   repair_design
+  detailed_placement
+
+  # Setup is repaired on legal positions, since legalizing after repair
+  # cost up to 1 ns on the transform's paths. The margin is for the tree and
+  # the wires still to come.
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.1
+
+  # Repair strings rebuffer chains onto side paths that then become the
+  # worst ones (185 buffers, -0.98 ns on u_transform/operand_b1). They go,
+  # and a second pass sizes and swaps without new buffers.
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]} {
+      lappend chained [$inst getName] [[$driver getInst] getName]
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "place: [llength $chained] chained rebuffers removed"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.1 -skip_buffering
   global_connect
 
   # legal placement
