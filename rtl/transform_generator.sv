@@ -1,9 +1,9 @@
 // Transform generator. For each bracket we read both poses from the pose ring,
 // interpolate and renormalize the quaternion, form the Q1.15 rotation matrix
-// and interpolate the translation. Two 17x17 multipliers, registered on both
-// sides, are shared by all products under a step counter, and each product
-// carries a tag that tells the last stage what to make of it. The result is
-// built in a holding buffer and moves to mx_* once the previous one is taken.
+// and interpolate the translation. Two 17x17 multipliers, each a Booth tree
+// stage followed by a carry-propagate stage, are shared by all products under
+// a 26-step program. The next bracket is read while the program runs, and its
+// program follows the last step directly when the finished result can leave.
 module transform_generator (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,38 +39,49 @@ module transform_generator (
 
   localparam int LAST_STEP = 25;
 
+  // The translation of z, issued at step 18, takes alpha one cycle on and T0
+  // from the pose ring three cycles on. Released at step 18, the bracket
+  // registers change two cycles on and the next pose words four cycles on.
+  localparam int RELEASE_STEP = 18;
+
   localparam logic [1:0] W = 2'd0;
   localparam logic [1:0] X = 2'd1;
   localparam logic [1:0] Y = 2'd2;
   localparam logic [1:0] Z = 2'd3;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    REQUEST,
-    COMPUTE,
-    DONE
-  } state_t;
+  // index 3 is no axis and reads zero
+  localparam logic [1:0] NO_AXIS = 2'd3;
 
-  // Multiplier operands
   typedef enum logic [1:0] {
-    FIRST_ALPHA,
-    FIRST_QUAT,
-    FIRST_LO_QUAT
+    EMPTY,
+    REQUEST,
+    READY,
+    ACTIVE
+  } bracket_t;
+
+  // Multiplicand and multiplier sources
+  typedef enum logic [2:0] {
+    A_LO_QUAT,
+    A_HI_QUAT,
+    A_IDENTITY,
+    A_DELTA,
+    A_QUAT
   } first_t;
 
   typedef enum logic [2:0] {
-    SECOND_QUAT,
-    SECOND_HI_QUAT,
-    SECOND_QUAT_DELTA,
-    SECOND_TRANS_DELTA,
-    SECOND_SCALE
+    B_HI_QUAT,
+    B_IDENTITY,
+    B_ALPHA,
+    B_SCALE,
+    B_QUAT
   } second_t;
 
-  // What the last stage makes of a product pair
+  // What the later stages make of a product pair
   typedef enum logic [3:0] {
     USE_NONE,
     USE_DOT_FIRST,
     USE_DOT_LAST,
+    USE_DIFFERENCE,
     USE_TRANS,
     USE_INTERPOLATE,
     USE_NORM_FIRST,
@@ -80,42 +91,70 @@ module transform_generator (
     USE_CROSS
   } use_t;
 
-  // Carry that turns value >>> shift into a round half to even
-  function automatic logic round_carry(input logic [49:0] value, input int shift);
-    logic [49:0] below_half;
-    below_half = (50'd1 << (shift - 1)) - 50'd1;
-    return value[shift - 1] && (((value & below_half) != '0) || value[shift]);
-  endfunction
-
-  // satq(rne(value, 31)). The limits are compared on the value before
-  // rounding, beside the increment rather than after it.
-  function automatic logic signed [15:0] round_quat(input logic signed [49:0] value);
-    if (value >= (50'sd32767 <<< 31) + (50'sd1 <<< 30)) begin
+  // sat(rne(x, 14), 16) from {total[33:13], total[12:0] == 0}, where the
+  // total already holds x + 2^13. Bits [33:14] are x rounded half up, and a
+  // zero fraction marks a tie, for which clearing bit 0 rounds to even.
+  function automatic logic signed [15:0] round_entry(input logic [21:0] rounded);
+    logic signed [19:0] value;
+    logic tie;
+    value = rounded[21:2];
+    tie = !rounded[1] && rounded[0];
+    if (!value[19] && (value[18:15] != 4'b0000)) begin
       return 16'sd32767;
     end
-    if (value <= -(50'sd32767 <<< 31) - (50'sd1 <<< 30)) begin
-      return -16'sd32767;
-    end
-    return 16'(value >>> 31) + 16'(round_carry(value, 31));
-  endfunction
-
-  // sat(rne(value, 14), 16), limits compared the same way. A tie at
-  // -32768.5 rounds to -32768, so that value is inside the range.
-  function automatic logic signed [15:0] round_entry(input logic signed [33:0] value);
-    if (value >= (34'sd32767 <<< 14) + (34'sd1 <<< 13)) begin
-      return 16'sd32767;
-    end
-    if (value < -(34'sd32768 <<< 14) - (34'sd1 <<< 13)) begin
+    if (value[19] && (value[18:15] != 4'b1111)) begin
       return -16'sd32768;
     end
-    return 16'(value >>> 14) + 16'(round_carry(50'(value), 14));
+    return {value[15:1], value[0] && !tie};
   endfunction
 
-  state_t state;
+  // satq(rne(x, 31)) in the same way, from the aligned total that holds
+  // x / 2^16 + 2^14, and whether the dropped low half of x is zero
+  function automatic logic signed [15:0] round_quat(input logic [21:0] rounded, input logic low_zero);
+    logic signed [18:0] even;
+    logic tie;
+    tie = !rounded[2] && !rounded[1] && rounded[0] && low_zero;
+    even = {rounded[21:4], rounded[3] && !tie};
+    if (!even[18] && (even[17:15] != 3'b000)) begin
+      return 16'sd32767;
+    end
+    if (even[18] && ((even[17:15] != 3'b111) || (even[14:0] == '0))) begin
+      return -16'sd32767;
+    end
+    return even[15:0];
+  endfunction
+
+  // 3:2 compressor on whole rows, {carry, sum}
+  function automatic logic [67:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic signed [16:0] pose_part(input logic [63:0] word, input logic [1:0] part);
+    return 17'($signed(word[16 * part +: 16]));
+  endfunction
+
+  // identity quaternion (32767, 0, 0, 0)
+  function automatic logic signed [16:0] identity_part(input logic [1:0] part);
+    return (part == W) ? 17'sd32767 : 17'sd0;
+  endfunction
+
+  function automatic logic signed [20:0] trans_part(input logic [63:0] word, input logic [1:0] axis);
+    if (axis == NO_AXIS) begin
+      return '0;
+    end
+    return word[21 * axis +: 21];
+  endfunction
+
+  bracket_t bracket_state;
+  logic running;
+  logic tail;
+  logic complete;
   logic [4:0] step;
   logic accept;
-  logic compute;
+  logic start;
   logic transfer;
+  logic last_write;
+  logic in_flight;
 
   logic bracket_clk;
   logic [15:0] alpha;
@@ -123,49 +162,87 @@ module transform_generator (
   logic identity;
 
   // Sequencer
-  assign br_ready = (state == IDLE);
-  assign tq_req = (state == REQUEST);
+  assign br_ready = (bracket_state == EMPTY);
+  assign tq_req = (bracket_state == REQUEST);
   assign accept = br_valid && br_ready;
-  assign compute = (state == COMPUTE);
-  assign transfer = (state == DONE) && (!mx_valid || mx_ready);
+  assign transfer = complete && (!mx_valid || mx_ready);
+  assign in_flight = running || tail || complete;
+
+  // A program overwrites the translation six cycles after its start, before
+  // the previous result is complete. It may therefore only start while that
+  // result is sure to leave for mx_* as soon as it is complete, which holds
+  // when mx_* is empty, since nothing else fills it.
+  assign start = ((bracket_state == READY) || ((bracket_state == REQUEST) && tq_grant))
+              && (!running || (step == 5'(LAST_STEP)))
+              && (!in_flight || !mx_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      step <= '0;
+      bracket_state <= EMPTY;
     end else begin
-      case (state)
-        IDLE: begin
+      case (bracket_state)
+        EMPTY: begin
           // the identity needs no read
-          if (br_valid && br_identity) begin
-            state <= COMPUTE;
-          end else if (br_valid) begin
-            state <= REQUEST;
+          if (accept && br_identity) begin
+            bracket_state <= READY;
+          end else if (accept) begin
+            bracket_state <= REQUEST;
           end
-          step <= '0;
         end
         // Step 0 selects its operands one cycle on, which is the second
         // cycle after the grant, when the pose words arrive.
         REQUEST: begin
-          if (tq_grant) begin
-            state <= COMPUTE;
+          if (start) begin
+            bracket_state <= ACTIVE;
+          end else if (tq_grant) begin
+            bracket_state <= READY;
           end
         end
-        COMPUTE: begin
-          if (step == 5'(LAST_STEP)) begin
-            state <= DONE;
+        READY: begin
+          if (start) begin
+            bracket_state <= ACTIVE;
           end
-          step <= step + 5'd1;
         end
-        DONE: begin
-          if (transfer) begin
-            state <= IDLE;
+        ACTIVE: begin
+          if (step == 5'(RELEASE_STEP)) begin
+            bracket_state <= EMPTY;
           end
         end
         default: begin
-          state <= IDLE;
+          bracket_state <= EMPTY;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      step <= '0;
+      tail <= 1'b0;
+      complete <= 1'b0;
+    end else begin
+      if (start) begin
+        running <= 1'b1;
+        step <= '0;
+      end else if (running) begin
+        if (step == 5'(LAST_STEP)) begin
+          running <= 1'b0;
+        end
+        step <= step + 5'd1;
+      end
+
+      if (running && (step == 5'(LAST_STEP))) begin
+        tail <= 1'b1;
+      end else if (last_write) begin
+        tail <= 1'b0;
+      end
+
+      if (last_write) begin
+        complete <= 1'b1;
+      end else if (transfer) begin
+        complete <= 1'b0;
+      end
     end
   end
 
@@ -195,354 +272,314 @@ module transform_generator (
   end
 
   // Step program
-  first_t step_first;
-  logic [1:0] step_a1;
-  logic [1:0] step_b1;
-  logic [1:0] step_a2;
-  logic [1:0] step_b2;
-  second_t step_second;
   use_t step_use;
   logic [1:0] step_index;
+  first_t step_a1;
+  first_t step_a2;
+  second_t step_b1;
+  second_t step_b2;
+  logic [1:0] step_a1_part;
+  logic [1:0] step_a2_part;
+  logic [1:0] step_b1_part;
+  logic [1:0] step_b2_part;
 
   // Each step issues two products and names their use. The index is the
-  // translation axis, the quaternion pair or component, or the matrix group.
+  // translation axis, the quaternion component or the matrix group.
   always_comb begin
-    step_first = FIRST_QUAT;
-    step_a1 = W;
-    step_b1 = W;
-    step_a2 = X;
-    step_b2 = X;
-    step_second = SECOND_QUAT;
     step_use = USE_NONE;
     step_index = 2'd0;
+    step_a1 = A_QUAT;
+    step_a2 = A_QUAT;
+    step_b1 = B_QUAT;
+    step_b2 = B_QUAT;
+    step_a1_part = W;
+    step_a2_part = W;
+    step_b1_part = W;
+    step_b2_part = W;
 
-    if (compute) begin
+    if (running) begin
       case (step)
         // dot product of q0 and q1
         5'd0: begin
-          step_first = FIRST_LO_QUAT;
-          step_second = SECOND_HI_QUAT;
           step_use = USE_DOT_FIRST;
+          step_a1 = A_LO_QUAT;
+          step_b1 = B_HI_QUAT;
+          step_a2 = A_LO_QUAT;
+          step_b2 = B_HI_QUAT;
+          step_a2_part = X;
+          step_b2_part = X;
         end
         5'd1: begin
-          step_a1 = Y;
-          step_b1 = Y;
-          step_a2 = Z;
-          step_b2 = Z;
-          step_first = FIRST_LO_QUAT;
-          step_second = SECOND_HI_QUAT;
           step_use = USE_DOT_LAST;
+          step_a1 = A_LO_QUAT;
+          step_b1 = B_HI_QUAT;
+          step_a2 = A_LO_QUAT;
+          step_b2 = B_HI_QUAT;
+          step_a1_part = Y;
+          step_b1_part = Y;
+          step_a2_part = Z;
+          step_b2_part = Z;
         end
 
-        // translation x and y while the sign of q1 is formed
-        5'd2: begin
-          step_first = FIRST_ALPHA;
-          step_second = SECOND_TRANS_DELTA;
-          step_use = USE_TRANS;
-          step_index = 2'd0;
-        end
-        5'd3: begin
-          step_first = FIRST_ALPHA;
-          step_second = SECOND_TRANS_DELTA;
-          step_use = USE_TRANS;
-          step_index = 2'd1;
+        // T1 - T0 of an axis in the combine stage, four steps ahead of its
+        // translation, with both products zero
+        5'd2, 5'd9, 5'd11: begin
+          step_use = USE_DIFFERENCE;
+          step_index = (step == 5'd2) ? 2'd0 : ((step == 5'd9) ? 2'd1 : 2'd2);
+          step_a1 = A_IDENTITY;
+          step_a2 = A_IDENTITY;
+          step_a1_part = X;
+          step_a2_part = X;
         end
 
-        // interpolation qa, then translation z
-        5'd4: begin
-          step_first = FIRST_ALPHA;
-          step_second = SECOND_QUAT_DELTA;
+        // qa from alpha * q0 and alpha * q1, one component per step
+        5'd3, 5'd4, 5'd5, 5'd6: begin
           step_use = USE_INTERPOLATE;
-          step_index = 2'd0;
-        end
-        5'd5: begin
-          step_first = FIRST_ALPHA;
-          step_b1 = Y;
-          step_b2 = Z;
-          step_second = SECOND_QUAT_DELTA;
-          step_use = USE_INTERPOLATE;
-          step_index = 2'd1;
-        end
-        5'd6: begin
-          step_first = FIRST_ALPHA;
-          step_second = SECOND_TRANS_DELTA;
-          step_use = USE_TRANS;
-          step_index = 2'd2;
+          step_index = 2'(step - 5'd3);
+          step_a1 = A_LO_QUAT;
+          step_b1 = B_ALPHA;
+          step_a2 = A_HI_QUAT;
+          step_b2 = B_ALPHA;
+          step_a1_part = 2'(step - 5'd3);
+          step_a2_part = 2'(step - 5'd3);
         end
 
-        // squared norm of qa, and f in the accumulator
-        5'd7: begin
-          step_use = USE_NORM_FIRST;
+        // translation of each axis in a free slot after its difference
+        5'd7, 5'd13, 5'd18: begin
+          step_use = USE_TRANS;
+          step_index = (step == 5'd7) ? 2'd0 : ((step == 5'd13) ? 2'd1 : 2'd2);
+          step_a1 = A_DELTA;
+          step_b1 = B_ALPHA;
+          step_a2 = A_DELTA;
+          step_b2 = B_ALPHA;
         end
+
+        // |qa|^2 as soon as the components are ready
         5'd8: begin
-          step_a1 = Y;
-          step_b1 = Y;
-          step_a2 = Z;
-          step_b2 = Z;
+          step_use = USE_NORM_FIRST;
+          step_a2_part = X;
+          step_b2_part = X;
+        end
+        5'd10: begin
           step_use = USE_NORM_LAST;
+          step_a1_part = Y;
+          step_b1_part = Y;
+          step_a2_part = Z;
+          step_b2_part = Z;
         end
 
         // qn = qa * f, with f split at bit 16 over the two multipliers
-        5'd11: begin
-          step_a1 = X;
-          step_a2 = X;
-          step_second = SECOND_SCALE;
+        5'd14, 5'd15, 5'd16, 5'd17: begin
           step_use = USE_NORMALIZE;
-          step_index = X;
-        end
-        5'd12: begin
-          step_a1 = Y;
-          step_a2 = Y;
-          step_second = SECOND_SCALE;
-          step_use = USE_NORMALIZE;
-          step_index = Y;
-        end
-        5'd13: begin
-          step_a1 = Z;
-          step_a2 = Z;
-          step_second = SECOND_SCALE;
-          step_use = USE_NORMALIZE;
-          step_index = Z;
-        end
-        5'd14: begin
-          step_a1 = W;
-          step_a2 = W;
-          step_second = SECOND_SCALE;
-          step_use = USE_NORMALIZE;
-          step_index = W;
+          step_index = 2'(step - 5'd13);
+          step_a1_part = 2'(step - 5'd13);
+          step_a2_part = 2'(step - 5'd13);
+          step_b1 = B_SCALE;
+          step_b2 = B_SCALE;
         end
 
         // diagonal R22, R11, R00 as soon as their components are ready
-        5'd16: begin
-          step_a1 = X;
-          step_b1 = X;
-          step_a2 = Y;
-          step_b2 = Y;
+        5'd20: begin
           step_use = USE_DIAGONAL;
           step_index = 2'd2;
+          step_a1_part = X;
+          step_b1_part = X;
+          step_a2_part = Y;
+          step_b2_part = Y;
         end
-        5'd17: begin
-          step_a1 = X;
-          step_b1 = X;
-          step_a2 = Z;
-          step_b2 = Z;
+        5'd21: begin
           step_use = USE_DIAGONAL;
           step_index = 2'd1;
+          step_a1_part = X;
+          step_b1_part = X;
+          step_a2_part = Z;
+          step_b2_part = Z;
         end
-        5'd18: begin
-          step_a1 = Y;
-          step_b1 = Y;
-          step_a2 = Z;
-          step_b2 = Z;
+        5'd22: begin
           step_use = USE_DIAGONAL;
           step_index = 2'd0;
+          step_a1_part = Y;
+          step_b1_part = Y;
+          step_a2_part = Z;
+          step_b2_part = Z;
         end
 
         // off-diagonal pairs (xy, wz), (xz, wy), (yz, wx)
-        5'd19: begin
-          step_a1 = X;
-          step_b1 = Y;
-          step_a2 = W;
-          step_b2 = Z;
+        5'd23: begin
           step_use = USE_CROSS;
           step_index = 2'd0;
+          step_a1_part = X;
+          step_b1_part = Y;
+          step_b2_part = Z;
         end
-        5'd20: begin
-          step_a1 = X;
-          step_b1 = Z;
-          step_a2 = W;
-          step_b2 = Y;
+        5'd24: begin
           step_use = USE_CROSS;
           step_index = 2'd1;
+          step_a1_part = X;
+          step_b1_part = Z;
+          step_b2_part = Y;
         end
-        5'd21: begin
-          step_a1 = Y;
-          step_b1 = Z;
-          step_a2 = W;
-          step_b2 = X;
+        5'd25: begin
           step_use = USE_CROSS;
           step_index = 2'd2;
+          step_a1_part = Y;
+          step_b1_part = Z;
+          step_b2_part = X;
         end
         default: begin
         end
       endcase
+
+      // the identity takes constants for its pose words
+      if (identity) begin
+        if ((step_a1 == A_LO_QUAT) || (step_a1 == A_HI_QUAT)) begin
+          step_a1 = A_IDENTITY;
+        end
+        if ((step_a2 == A_LO_QUAT) || (step_a2 == A_HI_QUAT)) begin
+          step_a2 = A_IDENTITY;
+        end
+        if (step_b1 == B_HI_QUAT) begin
+          step_b1 = B_IDENTITY;
+        end
+        if (step_b2 == B_HI_QUAT) begin
+          step_b2 = B_IDENTITY;
+        end
+      end
     end
   end
 
-  // Issue, multiply and combine stages, each with its own copy of the tag
-  first_t issue_first;
-  logic [1:0] issue_a1;
-  logic [1:0] issue_b1;
-  logic [1:0] issue_a2;
-  logic [1:0] issue_b2;
-  second_t issue_second;
+  // Stage tags
   use_t issue_use;
   logic [1:0] issue_index;
+  logic issue_identity;
+  first_t issue_a1;
+  first_t issue_a2;
+  second_t issue_b1;
+  second_t issue_b2;
+  logic [1:0] issue_a1_part;
+  logic [1:0] issue_a2_part;
+  logic [1:0] issue_b1_part;
+  logic [1:0] issue_b2_part;
   use_t operand_use;
   logic [1:0] operand_index;
+  logic operand_identity;
+  use_t tree_use;
+  logic [1:0] tree_index;
+  logic tree_identity;
   use_t product_use;
   logic [1:0] product_index;
+  use_t round_use;
+  logic [1:0] round_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_first <= FIRST_QUAT;
-      issue_a1 <= W;
-      issue_b1 <= W;
-      issue_a2 <= W;
-      issue_b2 <= W;
-      issue_second <= SECOND_QUAT;
       issue_use <= USE_NONE;
       issue_index <= 2'd0;
+      issue_identity <= 1'b0;
+      issue_a1 <= A_QUAT;
+      issue_a2 <= A_QUAT;
+      issue_b1 <= B_QUAT;
+      issue_b2 <= B_QUAT;
+      issue_a1_part <= W;
+      issue_a2_part <= W;
+      issue_b1_part <= W;
+      issue_b2_part <= W;
       operand_use <= USE_NONE;
       operand_index <= 2'd0;
+      operand_identity <= 1'b0;
+      tree_use <= USE_NONE;
+      tree_index <= 2'd0;
+      tree_identity <= 1'b0;
       product_use <= USE_NONE;
       product_index <= 2'd0;
+      round_use <= USE_NONE;
+      round_index <= 2'd0;
     end else begin
-      issue_first <= step_first;
-      issue_a1 <= step_a1;
-      issue_b1 <= step_b1;
-      issue_a2 <= step_a2;
-      issue_b2 <= step_b2;
-      issue_second <= step_second;
       issue_use <= step_use;
       issue_index <= step_index;
+      issue_identity <= identity;
+      issue_a1 <= step_a1;
+      issue_a2 <= step_a2;
+      issue_b1 <= step_b1;
+      issue_b2 <= step_b2;
+      issue_a1_part <= step_a1_part;
+      issue_a2_part <= step_a2_part;
+      issue_b1_part <= step_b1_part;
+      issue_b2_part <= step_b2_part;
       operand_use <= issue_use;
       operand_index <= issue_index;
-      product_use <= operand_use;
-      product_index <= operand_index;
+      operand_identity <= issue_identity;
+      tree_use <= operand_use;
+      tree_index <= operand_index;
+      tree_identity <= operand_identity;
+      product_use <= tree_use;
+      product_index <= tree_index;
+      round_use <= product_use;
+      round_index <= product_index;
     end
-  end
-
-  // Pose words, or the identity (32767, 0, 0, 0) with zero translation. The
-  // pose ring holds its words until our next read, so they are not copied.
-  logic signed [15:0] lo_quat [4];
-  logic signed [15:0] hi_quat [4];
-  logic signed [20:0] lo_trans [3];
-  logic signed [20:0] hi_trans [3];
-
-  for (genvar j = 0; j < 4; j++) begin : g_pose_quat
-    if (j == 0) begin : g_real
-      assign lo_quat[j] = identity ? 16'sd32767 : tq_lo_quat[16 * j +: 16];
-      assign hi_quat[j] = identity ? 16'sd32767 : tq_hi_quat[16 * j +: 16];
-    end else begin : g_imaginary
-      assign lo_quat[j] = identity ? 16'sd0 : tq_lo_quat[16 * j +: 16];
-      assign hi_quat[j] = identity ? 16'sd0 : tq_hi_quat[16 * j +: 16];
-    end
-  end
-
-  for (genvar i = 0; i < 3; i++) begin : g_pose_trans
-    assign lo_trans[i] = identity ? 21'sd0 : tq_lo_trans[21 * i +: 21];
-    assign hi_trans[i] = identity ? 21'sd0 : tq_hi_trans[21 * i +: 21];
   end
 
   // Operand selection
+  logic signed [21:0] delta;
   logic signed [15:0] quat [4];
   logic signed [32:0] scale;
   logic flip;
-  logic signed [15:0] quat_a1;
-  logic signed [15:0] quat_a2;
-  logic signed [15:0] quat_b1;
-  logic signed [15:0] quat_b2;
-  logic signed [15:0] lo_quat_b1;
-  logic signed [15:0] lo_quat_b2;
-  logic signed [15:0] hi_quat_b1;
-  logic signed [15:0] hi_quat_b2;
-  logic signed [16:0] quat_delta_b1;
-  logic signed [16:0] quat_delta_b2;
-  logic signed [21:0] trans_delta;
   logic signed [16:0] select_a1;
   logic signed [16:0] select_a2;
   logic signed [16:0] select_b1;
   logic signed [16:0] select_b2;
 
-  assign quat_a1 = quat[issue_a1];
-  assign quat_a2 = quat[issue_a2];
-  assign quat_b1 = quat[issue_b1];
-  assign quat_b2 = quat[issue_b2];
-  assign lo_quat_b1 = lo_quat[issue_b1];
-  assign lo_quat_b2 = lo_quat[issue_b2];
-  assign hi_quat_b1 = hi_quat[issue_b1];
-  assign hi_quat_b2 = hi_quat[issue_b2];
-
-  assign quat_delta_b1 = (flip ? -17'(hi_quat_b1) : 17'(hi_quat_b1)) - 17'(lo_quat_b1);
-  assign quat_delta_b2 = (flip ? -17'(hi_quat_b2) : 17'(hi_quat_b2)) - 17'(lo_quat_b2);
-  assign trans_delta = 22'(hi_trans[issue_index]) - 22'(lo_trans[issue_index]);
-
   always_comb begin
-    case (issue_first)
-      FIRST_ALPHA: begin
-        select_a1 = $signed({1'b0, alpha});
-        select_a2 = $signed({1'b0, alpha});
-      end
-      FIRST_LO_QUAT: begin
-        select_a1 = 17'(lo_quat[issue_a1]);
-        select_a2 = 17'(lo_quat[issue_a2]);
-      end
-      default: begin
-        select_a1 = 17'(quat_a1);
-        select_a2 = 17'(quat_a2);
-      end
+    case (issue_a1)
+      A_LO_QUAT: select_a1 = pose_part(tq_lo_quat, issue_a1_part);
+      A_HI_QUAT: select_a1 = pose_part(tq_hi_quat, issue_a1_part);
+      A_IDENTITY: select_a1 = identity_part(issue_a1_part);
+      A_DELTA: select_a1 = 17'(delta >>> 16);
+      default: select_a1 = 17'(quat[issue_a1_part]);
     endcase
   end
 
-  // wide operands split at bit 16, high part signed
-  logic signed [16:0] trans_delta_high;
-  logic signed [16:0] trans_delta_low;
-  logic signed [16:0] scale_high;
-  logic signed [16:0] scale_low;
-
-  assign trans_delta_high = 17'(trans_delta >>> 16);
-  assign trans_delta_low = $signed({1'b0, trans_delta[15:0]});
-  assign scale_high = scale[32:16];
-  assign scale_low = $signed({1'b0, scale[15:0]});
-
   always_comb begin
-    case (issue_second)
-      SECOND_HI_QUAT: begin
-        select_b1 = 17'(hi_quat_b1);
-        select_b2 = 17'(hi_quat_b2);
-      end
-      SECOND_QUAT_DELTA: begin
-        select_b1 = quat_delta_b1;
-        select_b2 = quat_delta_b2;
-      end
-      SECOND_TRANS_DELTA: begin
-        select_b1 = trans_delta_high;
-        select_b2 = trans_delta_low;
-      end
-      SECOND_SCALE: begin
-        select_b1 = scale_high;
-        select_b2 = scale_low;
-      end
-      default: begin
-        select_b1 = 17'(quat_b1);
-        select_b2 = 17'(quat_b2);
-      end
+    case (issue_a2)
+      A_LO_QUAT: select_a2 = pose_part(tq_lo_quat, issue_a2_part);
+      A_HI_QUAT: select_a2 = pose_part(tq_hi_quat, issue_a2_part);
+      A_IDENTITY: select_a2 = identity_part(issue_a2_part);
+      A_DELTA: select_a2 = $signed({1'b0, delta[15:0]});
+      default: select_a2 = 17'(quat[issue_a2_part]);
     endcase
   end
 
-  // Multipliers
+  always_comb begin
+    case (issue_b1)
+      B_HI_QUAT: select_b1 = pose_part(tq_hi_quat, issue_b1_part);
+      B_IDENTITY: select_b1 = identity_part(issue_b1_part);
+      B_ALPHA: select_b1 = $signed({1'b0, alpha});
+      B_SCALE: select_b1 = scale[32:16];
+      default: select_b1 = 17'(quat[issue_b1_part]);
+    endcase
+  end
+
+  always_comb begin
+    case (issue_b2)
+      B_HI_QUAT: select_b2 = pose_part(tq_hi_quat, issue_b2_part);
+      B_IDENTITY: select_b2 = identity_part(issue_b2_part);
+      B_ALPHA: select_b2 = $signed({1'b0, alpha});
+      B_SCALE: select_b2 = $signed({1'b0, scale[15:0]});
+      default: select_b2 = 17'(quat[issue_b2_part]);
+    endcase
+  end
+
   logic operand_clk;
-  logic product_clk;
   logic signed [16:0] operand_a1;
   logic signed [16:0] operand_b1;
   logic signed [16:0] operand_a2;
   logic signed [16:0] operand_b2;
-  logic signed [32:0] product_a;
-  logic signed [32:0] product_b;
 
   clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (issue_use != USE_NONE),
     .test_enable (test_enable),
     .gclk        (operand_clk)
-  );
-
-  clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (operand_use != USE_NONE),
-    .test_enable (test_enable),
-    .gclk        (product_clk)
   );
 
   always_ff @(posedge operand_clk) begin
@@ -552,114 +589,204 @@ module transform_generator (
     operand_b2 <= select_b2;
   end
 
-  // The products fit 33 bits: alpha and every difference are at most 65535 in
-  // magnitude, every other operand at most 32767.
+  // Multipliers, radix-4 Booth on the multiplier operand. That operand lies
+  // in [-32768, 65535], so its top digit is 0 or +1 and has no negation bit.
+  // Each partial product has its sign bit inverted, and the constant this
+  // leaves, -2^17 times the sum of 4^k, sits in the first row's upper bits.
+  // We reduce the rows here rather than in a carry_save_tree instance,
+  // because the flow keeps a module that size apart and would not simplify
+  // its constant bits.
+  logic tree_clk;
+  logic [33:0] product [2];
+  logic product_b_negative;
+
+  clock_gate u_tree_gate (
+    .clk         (clk),
+    .enable      (operand_use != USE_NONE),
+    .test_enable (test_enable),
+    .gclk        (tree_clk)
+  );
+
+  for (genvar m = 0; m < 2; m++) begin : g_multiplier
+    logic signed [16:0] multiplicand;
+    logic signed [16:0] multiplier;
+    logic [7:0] negate;
+    logic [8:0][33:0] partial;
+    logic [1:0][33:0] reduced;
+    logic [1:0][33:0] rows;
+
+    assign multiplicand = (m == 0) ? operand_a1 : operand_a2;
+    assign multiplier = (m == 0) ? operand_b1 : operand_b2;
+
+    for (genvar k = 0; k < 8; k++) begin : g_digit
+      logic [2:0] triple;
+      logic one;
+      logic two;
+      logic [17:0] multiple;
+      logic [17:0] term;
+
+      if (k == 0) begin : g_first
+        assign triple = {multiplier[1:0], 1'b0};
+      end else begin : g_next
+        assign triple = multiplier[2 * k + 1 -: 3];
+      end
+
+      assign one = triple[1] ^ triple[0];
+      assign two = (triple[2] & ~triple[1] & ~triple[0]) | (~triple[2] & triple[1] & triple[0]);
+      assign negate[k] = triple[2] & ~(triple[1] & triple[0]);
+      assign multiple = ({18{one}} & 18'(multiplicand)) | ({18{two}} & {multiplicand, 1'b0});
+      assign term = multiple ^ {18{negate[k]}};
+
+      if (k == 0) begin : g_row_first
+        assign partial[k] = {14'h1555, ~term[17], term[17], term[17], term[16:0]};
+      end else begin : g_row_next
+        assign partial[k] = (34'({~term[17], term[16:0]}) << (2 * k)) | (34'(negate[k - 1]) << (2 * k - 2));
+      end
+    end
+
+    // top digit
+    logic [17:0] top;
+
+    assign top = (multiplier[15] && !multiplier[16]) ? 18'(multiplicand) : 18'd0;
+    assign partial[8] = (34'({~top[17], top[16:0]}) << 16) | (34'(negate[7]) << 14);
+
+    // 9, 6, 4, 3, then 2 rows
+    logic [5:0][33:0] level_1;
+    logic [3:0][33:0] level_2;
+    logic [2:0][33:0] level_3;
+
+    assign level_1[1:0] = compress(partial[0], partial[1], partial[2]);
+    assign level_1[3:2] = compress(partial[3], partial[4], partial[5]);
+    assign level_1[5:4] = compress(partial[6], partial[7], partial[8]);
+    assign level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
+    assign level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
+    assign level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
+    assign level_3[2] = level_2[3];
+    assign reduced = compress(level_3[0], level_3[1], level_3[2]);
+
+    always_ff @(posedge tree_clk) begin
+      rows <= reduced;
+    end
+
+    assign product[m] = rows[0] + rows[1];
+  end
+
+  // The aligned products have an unsigned multiplier, so the sign of
+  // product_b is known a stage early and does not wait for the carry chain.
+  always_ff @(posedge tree_clk) begin
+    product_b_negative <= operand_a2[16] && (operand_b2 != '0);
+  end
+
+  // Product stage. A product that the combine stage subtracts is inverted
+  // here and its +1 enters there. product_b holds the value whose negation
+  // the total takes, so the sum of the cross terms can use it as it is.
+  logic product_clk;
+  logic negate_a;
+  logic invert_b;
+  logic align;
+  logic signed [33:0] aligned_b;
+  logic trans_carry;
+  logic signed [33:0] base_next;
+  logic signed [15:0] interpolate_base;
+  logic signed [20:0] trans_base;
+  logic signed [20:0] trans_end;
+  logic signed [33:0] product_a;
+  logic signed [33:0] product_b;
+  logic signed [33:0] base;
+  logic base_accumulator;
+  logic carry_a;
+  logic carry_in;
+  logic low_zero;
+
+  assign negate_a = (tree_use == USE_INTERPOLATE) || (tree_use == USE_NORM_FIRST) || (tree_use == USE_NORM_LAST)
+                 || (tree_use == USE_DIAGONAL);
+  assign invert_b = (tree_use == USE_DOT_FIRST) || (tree_use == USE_DOT_LAST) || (tree_use == USE_TRANS)
+                 || (tree_use == USE_NORMALIZE) || ((tree_use == USE_INTERPOLATE) && !flip);
+  assign align = (tree_use == USE_TRANS) || (tree_use == USE_NORMALIZE);
+  assign aligned_b = align ? {{16{product_b_negative}}, product[1][33:16]} : $signed(product[1]);
+
+  // A wide product is product_a * 2^16 + product_b. The translation rounds
+  // alpha * (T1 - T0) alone, so its carry comes from the product bits.
+  assign trans_carry = product[1][15] && ((product[1][14:0] != '0) || (product[0][0] ^ product[1][16]));
+
+  // Base of the total: T0, q0 * 2^16 with the half for rounding, or a constant
+  assign interpolate_base = tree_identity ? 16'(identity_part(tree_index)) : 16'(pose_part(tq_lo_quat, tree_index));
+  assign trans_base = tree_identity ? 21'sd0 : trans_part(tq_lo_trans, tree_index);
+  assign trans_end = tree_identity ? 21'sd0 : trans_part(tq_hi_trans, tree_index);
+
+  always_comb begin
+    case (tree_use)
+      USE_DIFFERENCE: base_next = 34'(trans_end);
+      USE_TRANS: base_next = 34'(trans_base);
+      USE_INTERPOLATE: base_next = {18'(interpolate_base), 16'h8000};
+      USE_NORM_FIRST: base_next = 34'sd3 <<< 30;
+      USE_NORMALIZE: base_next = 34'sd1 <<< 14;
+      USE_DIAGONAL: base_next = (34'sd1 <<< 29) + (34'sd1 <<< 13);
+      USE_CROSS: base_next = 34'sd1 <<< 13;
+      default: base_next = '0;
+    endcase
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (tree_use != USE_NONE),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
   always_ff @(posedge product_clk) begin
-    product_a <= operand_a1 * operand_b1;
-    product_b <= operand_a2 * operand_b2;
+    product_a <= negate_a ? ~product[0] : product[0];
+    if (tree_use == USE_DIFFERENCE) begin
+      product_b <= 34'(trans_base);
+    end else begin
+      product_b <= invert_b ? ~aligned_b : aligned_b;
+    end
+    base <= base_next;
+    base_accumulator <= (tree_use == USE_DOT_LAST) || (tree_use == USE_NORM_LAST);
+    carry_a <= negate_a;
+    carry_in <= !invert_b || ((tree_use == USE_TRANS) && trans_carry);
+    low_zero <= (product[1][15:0] == '0);
   end
 
   // Combine stage
   logic signed [33:0] accumulator;
-  logic align;
-  logic signed [33:0] product_b_aligned;
-  logic negate_a;
-  logic negate_b;
-  logic signed [33:0] total_base;
-  logic trans_carry;
-  logic signed [33:0] addend_a;
-  logic signed [33:0] addend_b;
+  logic [33:0] row;
   logic [33:0] partial_sum;
   logic [32:0] partial_carry;
   logic signed [33:0] total;
+  logic [33:0] cross_sum;
+  logic [32:0] cross_carry;
   logic signed [33:0] sum;
-  logic signed [15:0] interpolate_base_a;
-  logic signed [15:0] interpolate_base_b;
-  logic [16:0] interpolate_tie_a;
-  logic [16:0] interpolate_tie_b;
-  logic signed [15:0] interpolate_a;
-  logic signed [15:0] interpolate_b;
+  logic tie;
+  logic signed [15:0] interpolate_result;
 
-  // Controls of the combine stage, decoded one stage early
-  logic base_accumulator;
-  logic base_trans;
-  logic signed [20:0] trans_base;
-  logic trans_base_clk;
-  logic base_norm;
-  logic base_half;
+  // total = row + product_a - product_b + carries, with row the base or the
+  // accumulator. Three operands in carry-save form, then one adder whose
+  // carry input rides on an extra low bit.
+  assign row = base | ({34{base_accumulator}} & accumulator);
+  assign partial_sum = row ^ product_a ^ ~product_b;
+  assign partial_carry = 33'((row & product_a) | (row & ~product_b) | (product_a & ~product_b));
+  assign total = 34'(({partial_sum, carry_in} + {partial_carry, carry_a, carry_in}) >> 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      align <= 1'b0;
-      negate_a <= 1'b0;
-      negate_b <= 1'b0;
-      base_accumulator <= 1'b0;
-      base_trans <= 1'b0;
-      base_norm <= 1'b0;
-      base_half <= 1'b0;
-    end else begin
-      align <= (operand_use == USE_TRANS) || (operand_use == USE_NORMALIZE);
-      negate_a <= (operand_use == USE_NORM_FIRST) || (operand_use == USE_NORM_LAST) || (operand_use == USE_DIAGONAL);
-      negate_b <= (operand_use == USE_NORM_FIRST) || (operand_use == USE_NORM_LAST) || (operand_use == USE_DIAGONAL)
-               || (operand_use == USE_CROSS);
-      base_accumulator <= (operand_use == USE_DOT_LAST) || (operand_use == USE_NORM_LAST);
-      base_trans <= (operand_use == USE_TRANS);
-      base_norm <= (operand_use == USE_NORM_FIRST);
-      base_half <= (operand_use == USE_DIAGONAL);
-    end
-  end
+  // sum of the cross terms plus the half for rounding
+  localparam logic [33:0] CROSS_HALF = 34'd1 << 13;
 
-  // T0 is registered a stage early, to keep the pose ring's output off the
-  // adder path.
-  clock_gate u_trans_base_gate (
-    .clk         (clk),
-    .enable      (operand_use == USE_TRANS),
-    .test_enable (test_enable),
-    .gclk        (trans_base_clk)
-  );
+  assign cross_sum = product_a ^ product_b ^ CROSS_HALF;
+  assign cross_carry = 33'((product_a & product_b) | (product_a & CROSS_HALF) | (product_b & CROSS_HALF));
+  assign sum = $signed(cross_sum + {cross_carry, 1'b0});
 
-  always_ff @(posedge trans_base_clk) begin
-    trans_base <= lo_trans[operand_index];
-  end
+  // qa = rne(total, 16), the half being in the base
+  assign tie = (total[15:0] == '0);
+  assign interpolate_result = {total[31:17], total[16] && !tie};
 
-  // total = base +/- product_a +/- product_b, sum = product_a + product_b.
-  // At most one base is selected.
-  assign total_base = ({34{base_accumulator}} & accumulator)
-                    | ({34{base_trans}} & 34'(trans_base))
-                    | ({34{base_norm}} & (34'sd3 <<< 30))
-                    | ({34{base_half}} & (34'sd1 <<< 29));
-
-  // A wide product is product_a * 2^16 + product_b
-  assign product_b_aligned = align ? 34'(product_b >>> 16) : 34'(product_b);
-
-  // translation rounds alpha * (T1 - T0) alone, so only the product bits decide a tie
-  assign trans_carry = round_carry(50'({product_a[0] ^ product_b[16], product_b[15:0]}), 16);
-
-  // Three operands in carry-save form, then one adder. A negated operand is
-  // inverted here and its +1 enters as a carry.
-  assign addend_a = negate_a ? ~34'(product_a) : 34'(product_a);
-  assign addend_b = negate_b ? ~product_b_aligned : product_b_aligned;
-  assign partial_sum = total_base ^ addend_a ^ addend_b;
-  assign partial_carry = 33'((total_base & addend_a) | (total_base & addend_b) | (addend_a & addend_b));
-  assign total = $signed(partial_sum) + $signed({partial_carry, negate_a}) + 34'(negate_b || (base_trans && trans_carry));
-
-  assign sum = 34'(product_a) + product_b_aligned;
-
-  // q0 is part of the rounded value, so its bit 0 enters the tie decision
-  assign interpolate_base_a = lo_quat[{product_index[0], 1'b0}];
-  assign interpolate_base_b = lo_quat[{product_index[0], 1'b1}];
-  assign interpolate_tie_a = {product_a[16] ^ interpolate_base_a[0], product_a[15:0]};
-  assign interpolate_tie_b = {product_b[16] ^ interpolate_base_b[0], product_b[15:0]};
-  assign interpolate_a = interpolate_base_a + product_a[31:16] + 16'(round_carry(50'(interpolate_tie_a), 16));
-  assign interpolate_b = interpolate_base_b + product_b[31:16] + 16'(round_carry(50'(interpolate_tie_b), 16));
-
-  // Accumulator, f and the sign of q1
+  // Accumulator, f, T1 - T0 and the sign of q1
   logic accumulator_clk;
   logic scale_clk;
+  logic delta_clk;
 
   clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (product_use == USE_DOT_FIRST || product_use == USE_NORM_FIRST),
+    .enable      ((product_use == USE_DOT_FIRST) || (product_use == USE_NORM_FIRST)),
     .test_enable (test_enable),
     .gclk        (accumulator_clk)
   );
@@ -679,6 +806,17 @@ module transform_generator (
     scale <= total[32:0];
   end
 
+  clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (product_use == USE_DIFFERENCE),
+    .test_enable (test_enable),
+    .gclk        (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta <= total[21:0];
+  end
+
   always_ff @(posedge clk) begin
     if (product_use == USE_DOT_LAST) begin
       flip <= total[33];
@@ -686,25 +824,13 @@ module transform_generator (
   end
 
   // Rounding stage, for qn and the matrix
-  use_t round_use;
-  logic [1:0] round_index;
   logic round_clk;
   logic [21:0] round_total;
   logic [21:0] round_sum;
-  logic round_low;
+  logic round_low_zero;
   logic signed [15:0] total_entry;
   logic signed [15:0] sum_entry;
   logic signed [15:0] normalize_result;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      round_use <= USE_NONE;
-      round_index <= 2'd0;
-    end else begin
-      round_use <= product_use;
-      round_index <= product_index;
-    end
-  end
 
   clock_gate u_round_gate (
     .clk         (clk),
@@ -713,17 +839,18 @@ module transform_generator (
     .gclk        (round_clk)
   );
 
-  // Below bit 13 a rounding or a limit only asks whether the bits are all
-  // zero, so they are kept as one sticky bit.
+  // Below bit 13 a rounding only asks whether the bits are all zero
   always_ff @(posedge round_clk) begin
-    round_total <= {total[33:13], total[12:0] != '0};
-    round_sum <= {sum[33:13], sum[12:0] != '0};
-    round_low <= (product_b[15:0] != '0);
+    round_total <= {total[33:13], total[12:0] == '0};
+    round_sum <= {sum[33:13], sum[12:0] == '0};
+    round_low_zero <= low_zero;
   end
 
-  assign total_entry = round_entry({round_total[21:1], 12'd0, round_total[0]});
-  assign sum_entry = round_entry({round_sum[21:1], 12'd0, round_sum[0]});
-  assign normalize_result = round_quat({round_sum[21:1], 12'd0, round_sum[0], 15'd0, round_low});
+  assign total_entry = round_entry(round_total);
+  assign sum_entry = round_entry(round_sum);
+  assign normalize_result = round_quat(round_total, round_low_zero);
+
+  assign last_write = (round_use == USE_CROSS) && (round_index == 2'd2);
 
   // qa, then qn, one component register each
   for (genvar j = 0; j < 4; j++) begin : g_quat
@@ -732,7 +859,7 @@ module transform_generator (
     logic quat_clk;
     logic signed [15:0] value;
 
-    assign interpolate_write = (product_use == USE_INTERPOLATE) && (product_index[0] == 1'(j / 2));
+    assign interpolate_write = (product_use == USE_INTERPOLATE) && (product_index == 2'(j));
     assign normalize_write = (round_use == USE_NORMALIZE) && (round_index == 2'(j));
 
     clock_gate u_quat_gate (
@@ -744,7 +871,7 @@ module transform_generator (
 
     always_ff @(posedge quat_clk) begin
       if (interpolate_write) begin
-        value <= (j % 2 == 1) ? interpolate_b : interpolate_a;
+        value <= interpolate_result;
       end else begin
         value <= normalize_result;
       end
@@ -753,8 +880,9 @@ module transform_generator (
     assign quat[j] = value;
   end
 
-  // Translation
+  // Translation and status of the result
   logic signed [20:0] trans [3];
+  logic [3:0] result_status;
 
   for (genvar i = 0; i < 3; i++) begin : g_trans
     logic trans_clk;
@@ -772,6 +900,12 @@ module transform_generator (
     end
 
     assign trans[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((product_use == USE_TRANS) && (product_index == 2'd0)) begin
+      result_status <= status;
+    end
   end
 
   // Matrix holding buffer. The differences R01, R20, R12 come from total, the
@@ -830,13 +964,28 @@ module transform_generator (
     for (int i = 0; i < 3; i++) begin
       mx_trans[21 * i +: 21] <= trans[i];
     end
-    mx_status <= status;
+    mx_status <= result_status;
   end
 
   // pose ring grants only a pending read
   always @(posedge clk) begin
     if (tq_grant) begin
       assert (tq_req) else $error("tq_grant without tq_req");
+    end
+  end
+
+  // Booth top digit needs the multiplier operand in [-32768, 65535]
+  always @(posedge clk) begin
+    if (operand_use != USE_NONE) begin
+      assert (!(operand_b1[16] && !operand_b1[15]) && !(operand_b2[16] && !operand_b2[15]))
+        else $error("multiplier operand below -32768");
+    end
+  end
+
+  // a result completes only into an empty holding buffer
+  always @(posedge clk) begin
+    if (last_write) begin
+      assert (!complete) else $error("result completed over a pending one");
     end
   end
 

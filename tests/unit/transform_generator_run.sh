@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/transform
+out=build/transform2
 seed=${SEED:-1}
 count=${COUNT:-600}
 simulator=${SIMULATOR:-verilator}

@@ -116,8 +116,10 @@ module transform_generator_tb;
     return lo_index_of(k) + 9'd1;
   endfunction
 
-  // Phases: streaming (everything ready) and random stalls
+  // Phases: streaming (everything ready), random stalls, and long output
+  // stalls that hold a finished result while the next bracket waits
   logic random_phase = 1'b0;
+  logic stall_phase = 1'b0;
   logic grant_lottery = 1'b0;
   int errors = 0;
   int passed = 0;
@@ -240,7 +242,9 @@ module transform_generator_tb;
   // Random handshakes, changed away from the active edge
   always @(negedge clk) begin
     grant_lottery <= ($urandom_range(0, 2) != 0);
-    if (random_phase) begin
+    if (stall_phase) begin
+      mx_ready <= ($urandom_range(0, 59) == 0);
+    end else if (random_phase) begin
       mx_ready <= ($urandom_range(0, 3) == 0);
     end else begin
       mx_ready <= 1'b1;
@@ -251,7 +255,7 @@ module transform_generator_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_file)) begin
-      vector_file = "build/transform/vectors.hex";
+      vector_file = "build/transform2/vectors.hex";
     end
     if (!$value$plusargs("count=%d", count)) begin
       count = 400;
@@ -265,6 +269,9 @@ module transform_generator_tb;
     for (int k = 0; k < count; k++) begin
       if (k == count / 2) begin
         random_phase = 1'b1;
+      end
+      if (k == 3 * count / 4) begin
+        stall_phase = 1'b1;
       end
       if (random_phase) begin
         repeat ($urandom_range(0, 40)) @(negedge clk);

@@ -271,7 +271,7 @@ def encode(case):
 
 
 def main():
-    out = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/transform/vectors.hex")
+    out = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/transform2/vectors.hex")
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 400
     seed = int(sys.argv[3]) if len(sys.argv) > 3 else 1
     rng = random.Random(seed)
