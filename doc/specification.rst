@@ -357,7 +357,10 @@ Once its group's matrix is ready and pc_tready is high, a point takes at most
 8 core cycles from its point-buffer read to its output beat, and at most 3
 cycles to that read from the acceptance of the later of itself and the beat
 that follows it (the next point, or the header that closes its group), 11 in
-all. A point sent with pt_tlast needs no following beat.
+all. A point sent with pt_tlast needs no following beat. With fewer than
+three lanes a point can also wait up to 3/ROW_LANES - 1 cycles for the lane
+to finish the point before it, so the bound from acceptance is 13 cycles at
+one lane, for points that arrive no faster than the array takes them.
 
 Throughput
 ~~~~~~~~~~

@@ -328,8 +328,8 @@ def basic():
     case.comment("matrix ready before the points arrive")
     case.header(at(20, 0.5))
     case.sync()
-    case.comment("11 cycles from the beat after each point, which follows it by one cycle here")
-    case.line("latency 12")
+    case.comment("11 cycles from the beat after each point, or from a point with pt_tlast")
+    case.line("latency 11")
     for i in range(40):
         case.point(case.scene_point(), int(i == 39))
     case.sync()

@@ -833,6 +833,12 @@ module tridacna_tb;
   task automatic drive_points();
     foreach (seg_points[i]) begin
       int item = seg_points[i];
+      // A latency segment sends points no faster than the array takes them,
+      // one every 3/ROW_LANES cycles, so no point waits behind another.
+      if (latency_limit >= 0 && i > 0) begin
+        pt_tvalid <= 1'b0;
+        repeat ((3 + tridacna_pkg::ROW_LANES - 1) / tridacna_pkg::ROW_LANES - 1) core_step();
+      end
       if (!(after_reset && i == 0)) begin
         while (stall()) begin
           pt_tvalid <= 1'b0;
@@ -954,7 +960,11 @@ module tridacna_tb;
     if (verbose)
       $display("[%0.3f ns] segment %0d: %0d imu, %0d point, %0d ring items, free %0d", $realtime, seg,
                seg_imu.size(), seg_points.size(), seg_ring.size(), seg_free[seg]);
+    // the case gives the three-lane bound; a point may wait for the lanes
+    // to finish the point before it, up to 3/ROW_LANES - 1 cycles
     latency_limit = seg_latency[seg];
+    if (latency_limit >= 0)
+      latency_limit += (3 + tridacna_pkg::ROW_LANES - 1) / tridacna_pkg::ROW_LANES - 1;
     latency_queue.delete();
     fork
       drive_imu();
