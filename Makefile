@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes \
-  signoff-design cts route gds signoff views clean-flow FORCE
+  signoff-design cts route clock-report gds signoff views clean-flow FORCE
 
 all: place
 
@@ -126,8 +126,29 @@ sim-lanes:
 ci: model-test signoff-design global early check-floorplan check-floorplan-bad
 	@echo "ci: 6 passed, 0 failed"
 
+$(eval $(call stage,cts,cts,$(FLOW)/place.odb))
+$(eval $(call stage,final,route,$(FLOW)/cts.odb))
+
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/final.odb
+
+# clock figures of a built stage against their limits
+CLOCK_STAGE ?= cts
+clock-report: $(FLOW)/$(CLOCK_STAGE).odb
+	CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	  | tee $(FLOW)/logs/clock_report_$(CLOCK_STAGE).log
+
+# GDS streamed from the routed DEF
+$(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
+	@$(STAMP) $@ scripts/stream_gds.sh $(FLOW)/final.odb
+
+$(FLOW)/final.gds: $(FLOW)/gds.stamp
+	bash scripts/stream_gds.sh 2>&1 | tee $(FLOW)/logs/gds.log
+
+gds: $(FLOW)/final.gds
+
 # later stages
-cts route gds signoff views:
+signoff views:
 	@echo "$@: not built yet"; exit 1
 
 clean-flow:
