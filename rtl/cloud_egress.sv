@@ -8,6 +8,7 @@ module cloud_egress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        ob_valid,
   input  logic [95:0] ob_data,
@@ -49,33 +50,49 @@ module cloud_egress #(
 
   // output register
   logic [96:0] head_next;
+  logic        head_clk;
 
   assign head_next = store_empty ? {ob_last, ob_data} : store[store_read];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (test_enable),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       pc_tvalid <= 1'b0;
       pc_tlast <= 1'b0;
-    end else if (head_free) begin
+    end else begin
       pc_tvalid <= !store_empty || ob_valid;
       pc_tlast <= head_next[96];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      pc_tdata <= head_next[95:0];
-    end
+  always_ff @(posedge head_clk) begin
+    pc_tdata <= head_next[95:0];
   end
 
   // Every beat is written at the FIFO write index, and the index moves on
   // only when the beat stays there, so pc_tready reaches no store enable.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < STORE; e++) begin
-      if (ob_valid && (store_write == INDEX_BITS'(e))) begin
-        store[e] <= {ob_last, ob_data};
-      end
+  for (genvar e = 0; e < STORE; e++) begin : g_store
+    logic        entry_clk;
+    logic [96:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (ob_valid && (store_write == INDEX_BITS'(e))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {ob_last, ob_data};
     end
+
+    assign store[e] = entry;
   end
 
   logic [COUNT_BITS-1:0] count_next;

@@ -191,6 +191,7 @@ module point_ingress (
   logic [15:0] entry_closed;
   logic [15:0] entry_empty;
   logic [15:0] entry_skipped;
+  logic        skip_seen;
   logic [7:0]  entry_last_addr [16];
 
   for (genvar i = 0; i < 16; i++) begin : g_entry
@@ -237,7 +238,7 @@ module point_ingress (
           entry_closed[i] <= 1'b1;
         end
         if (taken) begin
-          entry_skipped[i] <= hdr_skip;
+          entry_skipped[i] <= skip_seen;
         end
       end
     end
@@ -253,6 +254,18 @@ module point_ingress (
   assign hdr_valid = search_ptr != header_ptr;
   assign hdr_stamp = entry_stamp[search_ptr[3:0]];
   assign hdr_skip = entry_closed[search_ptr[3:0]] && entry_empty[search_ptr[3:0]];
+
+  // The search decides on hdr_skip one cycle before it raises hdr_take, and
+  // the next header can close the entry empty in between. The entry records
+  // the value the search saw, so that a matrix that comes for it is
+  // discarded by the array rather than taken for the next group.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skip_seen <= 1'b0;
+    end else begin
+      skip_seen <= hdr_skip;
+    end
+  end
 
   // The array reads its entry from a copy that follows every open, close
   // and take of that entry, so no FIFO select sits in the array's read
@@ -291,7 +304,7 @@ module point_ingress (
     assign taking = hdr_take && (search_ptr[3:0] == index);
     assign next_closed[c] = opening ? head_last : (base_closed[c] || closing);
     assign next_empty[c] = opening ? head_last : (closing ? (!write_point && !group_has_points) : base_empty[c]);
-    assign next_skipped[c] = !opening && (taking ? hdr_skip : base_skipped[c]);
+    assign next_skipped[c] = !opening && (taking ? skip_seen : base_skipped[c]);
     assign next_last_addr[c] = closing ? close_addr : base_last_addr[c];
   end
 

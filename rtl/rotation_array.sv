@@ -72,6 +72,9 @@ module rotation_array #(
   assign group_live = grp_valid && !grp_skipped;
   assign group_empty = grp_closed && grp_empty;
   assign matrix_ready = slot_unread[group_slot];
+  // A group emptied by pt_tlast on its header never gets a last address, so
+  // at_last is used only together with issue, to keep that unwritten value
+  // out of ob_last.
   assign at_last = grp_closed && (read_ptr[7:0] == grp_last_addr);
 
   // An open group keeps its newest point back, because only the next beat
@@ -158,7 +161,7 @@ module rotation_array #(
     end else begin
       flight_valid <= {flight_valid[FINAL-1:1], issue};
       flight_slot <= {flight_slot[FINAL-1:1], group_slot};
-      flight_last <= {flight_last[FINAL-1:1], at_last};
+      flight_last <= {flight_last[FINAL-1:1], issue && at_last};
     end
   end
 

@@ -330,6 +330,7 @@ module tridacna_dsk (
   cloud_egress u_cloud_egress (
     .clk       (core_clk),
     .rst_n     (core_reset_n),
+    .test_enable (scan_en),
     .ob_valid  (ob_valid),
     .ob_data   (ob_data),
     .ob_last   (ob_last),

@@ -24,7 +24,7 @@ module point_path_tb;
   always #3.5 clk = !clk;
 
   // stimulus and expected beats
-  logic [67:0]  beats [BEAT_MAX];
+  logic [69:0]  beats [BEAT_MAX];
   logic [211:0] matrices [GROUP_MAX];
   logic [99:0]  expected [EXPECT_MAX];
   logic [31:0]  counts [5];
@@ -136,16 +136,17 @@ module point_path_tb;
   cloud_egress #(
     .ROW_LANES (ROW_LANES)
   ) u_cloud_egress (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .ob_valid  (ob_valid),
-    .ob_data   (ob_data),
-    .ob_last   (ob_last),
-    .eg_space  (eg_space),
-    .pc_tvalid (pc_tvalid),
-    .pc_tready (pc_tready),
-    .pc_tdata  (pc_tdata),
-    .pc_tlast  (pc_tlast)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .ob_valid    (ob_valid),
+    .ob_data     (ob_data),
+    .ob_last     (ob_last),
+    .eg_space    (eg_space),
+    .pc_tvalid   (pc_tvalid),
+    .pc_tready   (pc_tready),
+    .pc_tdata    (pc_tdata),
+    .pc_tlast    (pc_tlast)
   );
 
   int cycle = 0;
@@ -191,7 +192,7 @@ module point_path_tb;
       end
       beat_index <= next_index;
       if (next_index != beat_index) begin
-        pause = beats[next_index][66] ? 12 : 0;
+        pause = int'(beats[next_index][69:66]);
       end
       if (pt_tvalid && !pt_tready) begin
         pt_tvalid <= 1'b1;
@@ -222,15 +223,19 @@ module point_path_tb;
     end
   end
 
-  // search: takes entries in order, skipping those closed and empty
+  // Search: takes entries in order, skipping those closed and empty. Like
+  // the bracket search, it decides on hdr_skip in the cycle before it raises
+  // hdr_take, and an entry it took while open gets a matrix even if it has
+  // closed empty since.
   int entries_taken = 0;
   int search_wait = 0;
   int matrix_queue [$];
+  bit skip_decided = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
       if (hdr_take) begin
-        if (!hdr_skip) begin
+        if (!skip_decided) begin
           matrix_queue.push_back(entries_taken);
         end
         entries_taken <= entries_taken + 1;
@@ -238,6 +243,7 @@ module point_path_tb;
         search_wait <= $urandom_range(search_delay);
       end else if (hdr_valid && (search_wait == 0)) begin
         hdr_take <= 1'b1;
+        skip_decided <= hdr_skip;
       end else if (search_wait > 0) begin
         search_wait <= search_wait - 1;
       end
@@ -350,6 +356,12 @@ module point_path_tb;
     $readmemh({folder, "/expected.hex"}, expected);
     $readmemh({folder, "/counts.hex"}, counts);
 
+    // missing vectors must not pass
+    if ($isunknown(counts[0]) || (counts[0] == 0)) begin
+      $display("FAIL point_path ROW_LANES=%0d no vectors in %s", ROW_LANES, folder);
+      $finish;
+    end
+
     // points of open groups in stream order
     begin
       int points;
@@ -368,7 +380,7 @@ module point_path_tb;
       end
     end
 
-    while (!expected[second_group_first][96]) second_group_first++;
+    while ((second_group_first < EXPECT_MAX - 1) && !expected[second_group_first][96]) second_group_first++;
     second_group_first++;
 
     pt_tvalid = 1'b0;

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Stimulus and expected beats for the point path testbench.
 
-Writes beats.hex (point stream, bit 66 asks for an idle pause before the
+Writes beats.hex (point stream, bits 69:66 give the idle cycles before the
 beat), matrices.hex (one per header), expected.hex (point-cloud beats) and
 counts.hex into the given folder. The world points
 follow the rotation array arithmetic of the Tridacna-DSK specification.
@@ -118,8 +118,8 @@ class Scenario:
                 if last:
                     self.flush()
 
-    def pause(self):
-        self.gap = 1
+    def pause(self, cycles=12):
+        self.gap = cycles
 
     def take_gap(self):
         gap = self.gap
@@ -207,11 +207,35 @@ def latency(rng):
     return sc
 
 
+def empty(rng):
+    # Empty groups ahead of a group closed by the next header. The search may
+    # take the header-only group while it is still open, in the cycle its
+    # closing header arrives, and then a matrix comes for it. The gaps move
+    # that header across the search's decision.
+    sc = Scenario(rng)
+    for step in range(48):
+        sc.header()
+        sc.points(rng.randint(1, 6), True)
+        sc.header(close_empty=True)          # empty by pt_tlast on its header
+        sc.header()                          # empty, closed by the next header
+        sc.pause(step % 6)
+        sc.header()
+        sc.points(rng.randint(1, 6), True)
+        sc.points(2, False)                  # after a closed group
+        sc.pause(step // 6 % 4)
+        sc.header()
+        sc.points(rng.randint(1, 6), False)
+    sc.header()
+    sc.points(3, True)
+    sc.finish()
+    return sc
+
+
 def write(folder, sc):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "beats.hex"), "w") as f:
         for gap, last, user, data in sc.beats:
-            f.write(f"{(gap << 66) | (last << 65) | (user << 64) | data:017x}\n")
+            f.write(f"{(gap << 66) | (last << 65) | (user << 64) | data:018x}\n")
     with open(os.path.join(folder, "matrices.hex"), "w") as f:
         for rot, trans, status in sc.matrices:
             word = status
@@ -231,12 +255,12 @@ def write(folder, sc):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("scenario", choices=["basic", "rate", "latency"])
+    parser.add_argument("scenario", choices=["basic", "rate", "latency", "empty"])
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    sc = {"basic": basic, "rate": rate, "latency": latency}[args.scenario](rng)
+    sc = {"basic": basic, "rate": rate, "latency": latency, "empty": empty}[args.scenario](rng)
     write(args.folder, sc)
     print(f"{args.scenario}: {len(sc.beats)} beats, {len(sc.matrices)} headers, "
           f"{len(sc.expected)} output beats, {sc.dropped} dropped")
