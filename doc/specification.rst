@@ -545,7 +545,7 @@ Header FIFO, search side (point_ingress to bracket_search)::
     hdr_valid            an entry waits for the search
     hdr_stamp[32]        its timestamp
     hdr_skip             the entry is closed and empty
-    hdr_take   (in)      the search takes it, or skips it when hdr_skip
+    hdr_take   (in)      the search takes it, or skips it when hdr_skip was high in the cycle before
 
 Header FIFO, array side (point_ingress to rotation_array). An entry stays in
 the FIFO until the array finishes it::
