@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Timing is OpenSTA at
-the slow corner (slow_1p08V_125C) with placement parasitics, ideal clocks,
-the sign-off SDC of the mode named, 5% derates and 0.2 ns setup uncertainty.
-Overflow comes from a global route that is not kept (``make congestion``).
-The flow ends at legal placement so far, so no run has a DRC count.
+the slow corner (slow_1p08V_125C) with 5% derates and 0.2 ns setup
+uncertainty. Up to legal placement it uses placement parasitics, ideal
+clocks and the sign-off SDC of the mode named. From the clock tree on it
+uses propagated clocks and the flow SDC, with the parasitics of the stage
+named. Overflow comes from a global route that is not kept
+(``make congestion``) or from the route stage's own.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +57,24 @@ The flow ends at legal placement so far, so no run has a DRC count.
      - 462
      - not run
      - 829,177 cells, 706,955 macros (64.8%)
+   * - `place_repair <place_repair.rst>`_
+     - 1a9d415 with the transform generator's rework uncommitted
+     - legal placement with setup repair
+     - -0.013 (func)
+     - -0.013 (func)
+     - -0.389 (ideal clocks)
+     - not routed
+     - not run
+     - 1,546,086 with macros (65%)
+   * - `clock_tree <clock_tree.rst>`_
+     - as place_repair
+     - clock tree with setup and hold repair
+     - -0.584 (flow SDC)
+     - -5.431 (flow SDC)
+     - 0.081
+     - not routed
+     - not run
+     - 1,642,485 with macros (69%)
 
-The picture ``place.png`` shows the placed block of the last row. It is
+The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
