@@ -309,6 +309,11 @@ def basic():
     case.comment("points after a closed group are dropped")
     case.point(case.scene_point())
     case.point(case.scene_point(), 1)
+    case.comment("points after a header that closed its own group are dropped")
+    case.header(at(19, 0.25), 1)
+    for i in range(2):
+        case.point(case.scene_point(), i)
+    case.group(at(19, 0.75), 3)
     case.comment("group closed by the next header")
     case.group(at(8, 0.4), 7, last=False)
     case.header(at(9, 0.5))
@@ -560,6 +565,20 @@ def order():
     case.snapshot()
     case.rd(0x13)
     case.sync()
+
+    case.comment("half turns about z and then x, so that every matrix entry takes both signs")
+    t = 40000
+    for axis in (2, 0):
+        start = t
+        for _ in range(56):
+            t += 8192
+            gyro = [0, 0, 0]
+            gyro[axis] = 28000
+            case.imu(t, tuple(gyro), (0, 0, 10042))
+        case.sync()
+        for k in range(1, 56, 5):
+            case.group(start + 8192 * k + 3000, 4)
+        case.sync()
     case.end()
     return case
 
@@ -739,6 +758,21 @@ def reset_core():
     feed_imu(case, motion, 0x00000400, 6)
     for i in range(4):
         case.group(offset(0x00000400, 600 + i * IMU_PERIOD), 6)
+    case.sync()
+
+    case.comment("after a reset the SRAMs still hold old poses beyond the new newest")
+    for t in range(0x00200000, 0x00200000 + 40 * 1000, 1000):
+        case.imu(t)
+    case.sync()
+    case.reset("core")
+    case.wr(tm.REG_TIMEOUT, 300)
+    case.apply()
+    case.imu(0x00205000)
+    case.imu(0x00206000)
+    case.sync()
+    case.group(0x00208000, 3)
+    case.sync()
+    case.group(0x00205800, 3)
     case.sync()
     case.end()
     return case
