@@ -110,7 +110,7 @@ check-floorplan-bad: $(FLOW)/$(CHECK_STAGE).odb
 	echo "check_floorplan rejected the damaged layout, as it must"
 
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
 
 # reference model tests, and the cases it writes must equal the committed ones
 model-test:

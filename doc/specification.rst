@@ -656,5 +656,6 @@ script, hierarchy kept), before scan and placement repair:
 
 Every count is above the plan, so ROW_LANES is 1. The array then delivers one
 point every three cycles, 46.7 million points per second at 140 MHz. The
-largest units at one lane are the integrator (10,023 cells), the transform
-generator (9,284) and the array with its lane (about 11,500 with the egress).
+largest units at one lane were the integrator (10,023 cells), the array with
+its lane (11,547) and the transform generator (9,284, later 7,071 once its
+multipliers were split into two stages).
