@@ -8,7 +8,7 @@ them to every point of the group, so the points leave in world coordinates.
 It is one flat hard macro, `tridacna_dsk`, on IHP SG13G2 with a 140 MHz core
 clock, eight SRAMs and a 25 MHz register ring.
 
-![placed layout](runs/place.png)
+![placed layout](runs/layout_small.png)
 
 **Status: not signed off.** The block is taken through placement and a clock
 tree. Routing, GDS and the full sign-off run have not been made yet; the
