@@ -61,7 +61,7 @@ Figures
 -------
 
 Measured by ``signoff run --only lock,design,bench,coverage,mutants`` on
-commit 76846ea:
+commit 964c8eb (a clean clone, as CI runs it):
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ commit 76846ea:
    * - bench
      - 12 of 12 runs pass; point_cycles 15,565 against point_bound 15,591
    * - coverage
-     - passed (90% of lines and branches or more)
+     - 99.4% of lines and 98.9% of branches (bar 90%)
    * - mutants, all modules
      - 26 of 30 caught
    * - mutants, control logic
