@@ -1,0 +1,72 @@
+# tridacna_dsk routing, antenna repair and fill
+source flow/settings.tcl
+source flow/common.tcl
+
+read_db $flow_dir/cts.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_thread_count $::env(NUM_CORES)
+set report_dir $flow_dir/reports
+
+# global route, signals on Metal1 to Metal5 and nothing above
+set_routing_layers -signal Metal1-Metal5 -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment Metal1 0.9
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[catch {global_route -congestion_iterations 30 -verbose \
+      -congestion_report_file $report_dir/route_congestion.rpt} message]} {
+  utl::error FLW 40 "global route overflows, no detailed route: $message"
+}
+
+# Setup reads worse on the routed wires than at placement, so it is
+# repaired again on the global route's parasitics.
+estimate_parasitics -global_routing
+report_wns -digits 3
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# Detailed routing starts only on a global route that nearly meets setup.
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -min -digits 3
+set setup_floor -0.3
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst < $setup_floor} {
+  utl::error FLW 41 [format "setup misses by %.3f ns after global route, no detailed route" $worst]
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 3
+check_antennas
+
+# Plain fill ahead of detailed routing; decap cells break M1.b.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 -verbose 1
+check_antennas
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_stage final
+write_def $flow_dir/final.def
+
+# routed timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
