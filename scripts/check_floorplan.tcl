@@ -365,10 +365,11 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
 verdict "scan coverage" [expr {$unchained == 0}] "$unchained scan flops on no chain"
 
-# shift enable: every scan flop's SCE comes from scan_en through buffers only
+# shift enable: every scan flop's SCE comes from scan_en through buffers only;
+# repair builds chains of 40 and more buffers from this 6,500-pin net
 proc source_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]
