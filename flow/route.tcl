@@ -24,14 +24,16 @@ if {[catch {global_route -congestion_iterations 30 -verbose \
 }
 
 # Setup reads worse on the routed wires than at placement, so it is
-# repaired again on the global route's parasitics.
+# repaired again on the global route's parasitics. Legalizing the repair
+# moves cells up to 320 um, and an incremental route of that had not ended
+# after 17 minutes, so the block is routed again from scratch (73 s).
 estimate_parasitics -global_routing
 report_wns -digits 3
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 # Detailed routing starts only on a global route that nearly meets setup.
 estimate_parasitics -global_routing

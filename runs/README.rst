@@ -75,6 +75,15 @@ named. Overflow comes from a global route that is not kept
      - not routed
      - not run
      - 1,642,485 with macros (69%)
+   * - `route_global <route_global.rst>`_
+     - as place_repair
+     - global route, stopped before detailed routing
+     - -1.048 (flow SDC, global route)
+     - -14.6 (flow SDC, global route)
+     - 0.051
+     - 0, and 272 after repair
+     - not run
+     - not measured
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
