@@ -50,7 +50,7 @@ if {$worst < $setup_floor} {
 repair_antennas sg13g2_antennanp -iterations 3
 check_antennas
 
-# Plain fill ahead of detailed routing; decap cells break M1.b.
+# Plain fill goes in ahead of detailed routing, because decap cells break M1.b.
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -44,7 +44,7 @@ proc verdict {label value limit {unit ns}} {
   puts [format "%s %-44s %7.3f %s (limit %s)" $status $label $value $unit $limit]
 }
 
-# Late clock arrival at a pin, slow corner; empty where the pin sees no clock
+# late clock arrival at a pin, empty where no clock reaches it
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} {
