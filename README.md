@@ -10,9 +10,12 @@ clock, eight SRAMs and a 25 MHz register ring.
 
 ![placed layout](runs/layout_small.png)
 
-**Status: not signed off.** The block is taken through placement and a clock
-tree. Routing, GDS and the full sign-off run have not been made yet; the
-open items stand in `signoff/pending` and in the run records.
+**Status: not signed off.** The block is taken through placement, a clock
+tree and a global route. Detailed routing, GDS and the full sign-off run have
+not been made yet: after the clock tree, setup misses by 1.05 ns at global
+route in the integrator's operand paths, and a repeated global route after
+repair overflowed. The open items stand in `signoff/pending` and in the run
+records under `runs/`.
 
 ## Targets and measured results
 
@@ -26,7 +29,8 @@ open items stand in `signoff/pending` and in the run records.
 | Cells | about 32,000 (ceiling 64,000) | 43,128 after synthesis at ROW_LANES = 1 | runs/first_placement.rst |
 | Outline | 3:2, 53% starting utilization | 1,950 x 1,300 um planning die, 57.4% at synthesis | runs/first_placement.rst |
 | Clock insertion | at most 2.7 ns | 2.89 ns, stock tree (planned trunk not built) | runs/clock_tree.rst |
-| Clock skew | within 0.6 ns | not measured on a routed database | |
+| Clock skew | within 0.6 ns | 0.477 ns on the clock-tree database | runs/clock_tree.rst |
+| Setup at global route | met | WNS -1.048 ns after repair, no overflow before repair | runs/route_global.rst |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS | clean | not run | |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | doc/verification.rst |
