@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes \
+.PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE
 
 all: place
@@ -123,8 +123,12 @@ sim:
 sim-lanes:
 	bash scripts/sim_lanes.sh
 
-ci: model-test signoff-design global early check-floorplan check-floorplan-bad
-	@echo "ci: 6 passed, 0 failed"
+# four-state Icarus run: no control output unknown after reset
+fourstate:
+	bash tests/fourstate/run.sh
+
+ci: model-test fourstate signoff-design global early check-floorplan check-floorplan-bad
+	@echo "ci: 7 passed, 0 failed"
 
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb))
 $(eval $(call stage,final,route,$(FLOW)/cts.odb))

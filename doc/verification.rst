@@ -123,6 +123,9 @@ Own checks
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets, and ``make check-floorplan-bad`` shows it failing on a damaged
 layout. The unit testbenches under ``tests/unit/`` check each unit against
-the specification's formulas. The scan shift simulation through every chain,
-the four-state Icarus simulation of the whole block and the clock report on a
-routed database have not been run yet.
+the specification's formulas. ``make fourstate`` runs the whole block in Icarus from
+reset with idle, known inputs and fails if pt_tready, imu_ready, pc_tvalid,
+ring_out_valid or scan_out is unknown after the release; with the resets
+left undriven it failed on 2,800 samples, as it must. The scan shift
+simulation through every chain and the clock report on a routed database
+have not been run yet.
