@@ -63,7 +63,7 @@ Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input test |
+| `make ci` | the test command: model tests, the four-state run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input test |
 | `make sim` | the twelve testbench runs (`tb/run_bench.sh`) |
 | `make sim-lanes` | the testbench at ROW_LANES 1, 2 and 3 |
 | `make place` | synthesis, floorplan, scan, power grid and placement with repair |
