@@ -1,6 +1,6 @@
 # tridacna_dsk settings shared by the flow's stages and its checks
 
-set flow_dir build/flow
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -17,9 +17,10 @@ foreach cell $sram_cells {
   lappend liberty(fast) $sram_dir/lib/${cell}_fast_1p32V_m55C.lib
 }
 
-# outline: the planning die until RTL freeze, core on the site and track grid
-set die_area {0 0 1950 1300}
-set core_area {24.96 26.46 1924.80 1273.86}
+# outline fixed at RTL freeze for 53% starting utilization, core on the
+# site and row grid (see the specification's floorplan section)
+set die_area {0 0 2025 1350}
+set core_area {24.96 26.46 1999.68 1323.00}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78

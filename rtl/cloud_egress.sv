@@ -50,29 +50,25 @@ module cloud_egress #(
 
   // output register
   logic [96:0] head_next;
-  logic        head_clk;
 
   assign head_next = store_empty ? {ob_last, ob_data} : store[store_read];
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_free),
-    .test_enable (test_enable),
-    .gclk        (head_clk)
-  );
-
-  always_ff @(posedge head_clk or negedge rst_n) begin
+  // The head loads through an enable, since pc_tready reaches it and port
+  // registers must be clocked with the mean of the tree.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pc_tvalid <= 1'b0;
       pc_tlast <= 1'b0;
-    end else begin
+    end else if (head_free) begin
       pc_tvalid <= !store_empty || ob_valid;
       pc_tlast <= head_next[96];
     end
   end
 
-  always_ff @(posedge head_clk) begin
-    pc_tdata <= head_next[95:0];
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      pc_tdata <= head_next[95:0];
+    end
   end
 
   // Every beat is written at the FIFO write index, and the index moves on

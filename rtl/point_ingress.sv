@@ -45,22 +45,18 @@ module point_ingress (
   assign accept = pt_tvalid && pt_tready;
 
   for (genvar e = 0; e < 2; e++) begin : g_skid
-    logic        entry_clk;
     logic [63:0] data;
     logic        user;
     logic        last;
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (accept && (skid_write == 1'(e))),
-      .test_enable (test_enable),
-      .gclk        (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      data <= pt_tdata;
-      user <= pt_tuser;
-      last <= pt_tlast;
+    // Port registers load through an enable, not a clock gate, so that
+    // their clock arrives with the mean of the tree.
+    always_ff @(posedge clk) begin
+      if (accept && (skid_write == 1'(e))) begin
+        data <= pt_tdata;
+        user <= pt_tuser;
+        last <= pt_tlast;
+      end
     end
   end
 

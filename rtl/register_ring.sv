@@ -68,7 +68,6 @@ module register_ring (
   logic [7:0] served_address;
   logic register_write;
   logic [31:0] read_value;
-  logic output_gate;
 
   assign command_beat = ring_in_valid && (position == AFTER_IDLE);
   assign data_beat = ring_in_valid && (position == AFTER_COMMAND);
@@ -104,19 +103,15 @@ module register_ring (
 
   // Forwarded beat. A one-beat frame for this node also leaves with done
   // set, because its end is not known when the command is forwarded.
-  clock_gate u_output_gate (
-    .clk         (ring_clk),
-    .enable      (ring_in_valid),
-    .test_enable (test_enable),
-    .gclk        (output_gate)
-  );
-
-  always_ff @(posedge output_gate) begin
+  // Registers that ring_in_valid or ring_in_data enable load through an
+  // enable rather than a clock gate, so that port registers are clocked
+  // with the mean of the tree.
+  always_ff @(posedge ring_clk) begin
     if (command_beat && for_this_node) begin
       ring_out_data <= {ring_in_data[31:23], 1'b1, ring_in_data[21:0]};
     end else if (data_beat && served && !served_write) begin
       ring_out_data <= read_value;
-    end else begin
+    end else if (ring_in_valid) begin
       ring_out_data <= ring_in_data;
     end
   end
@@ -125,23 +120,14 @@ module register_ring (
 
   logic [15:0] shadow [SHADOWS];
   logic [23:0] timeout_shadow;
-  logic timeout_gate;
 
   for (genvar i = 0; i < SHADOWS; i++) begin : g_shadow
-    logic shadow_gate;
     logic [15:0] value;
 
-    clock_gate u_shadow_gate (
-      .clk         (ring_clk),
-      .enable      (register_write && (served_address == FIRST_SHADOW + 8'(i))),
-      .test_enable (test_enable),
-      .gclk        (shadow_gate)
-    );
-
-    always_ff @(posedge shadow_gate or negedge ring_rst_n) begin
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
       if (!ring_rst_n) begin
         value <= SHADOW_RESET[16 * i +: 16];
-      end else begin
+      end else if (register_write && (served_address == FIRST_SHADOW + 8'(i))) begin
         value <= ring_in_data[15:0];
       end
     end
@@ -149,17 +135,10 @@ module register_ring (
     assign shadow[i] = value;
   end
 
-  clock_gate u_timeout_gate (
-    .clk         (ring_clk),
-    .enable      (register_write && (served_address == TIMEOUT)),
-    .test_enable (test_enable),
-    .gclk        (timeout_gate)
-  );
-
-  always_ff @(posedge timeout_gate or negedge ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       timeout_shadow <= TIMEOUT_RESET;
-    end else begin
+    end else if (register_write && (served_address == TIMEOUT)) begin
       timeout_shadow <= ring_in_data[23:0];
     end
   end
@@ -235,20 +214,13 @@ module register_ring (
   end
 
   // Apply holding register, loaded as the request rises
-  logic apply_hold_gate;
-
-  clock_gate u_apply_hold_gate (
-    .clk         (ring_clk),
-    .enable      (apply_start),
-    .test_enable (test_enable),
-    .gclk        (apply_hold_gate)
-  );
-
-  always_ff @(posedge apply_hold_gate) begin
-    for (int i = 0; i < SHADOWS; i++) begin
-      apply_hold[16 * i +: 16] <= shadow[i];
+  always_ff @(posedge ring_clk) begin
+    if (apply_start) begin
+      for (int i = 0; i < SHADOWS; i++) begin
+        apply_hold[16 * i +: 16] <= shadow[i];
+      end
+      apply_hold[16 * SHADOWS +: 24] <= timeout_shadow;
     end
-    apply_hold[16 * SHADOWS +: 24] <= timeout_shadow;
   end
 
   // Snapshot registers, copied from the core's holding register

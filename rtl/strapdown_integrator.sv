@@ -329,19 +329,14 @@ module strapdown_integrator (
   // sample register
   logic [127:0] sample;
   logic [31:0] sample_time;
-  logic sample_gate;
 
   assign sample_time = sample[31:0];
 
-  clock_gate u_sample_gate (
-    .clk         (clk),
-    .enable      (imu_valid & imu_ready),
-    .test_enable (test_enable),
-    .gclk        (sample_gate)
-  );
-
-  always_ff @(posedge sample_gate) begin
-    sample <= imu_data;
+  // loaded through an enable, being a port register
+  always_ff @(posedge clk) begin
+    if (imu_valid && imu_ready) begin
+      sample <= imu_data;
+    end
   end
 
   // state and configuration views
@@ -538,7 +533,20 @@ module strapdown_integrator (
   logic [15:0] corrected_subtrahend;
   control_t issue_control;
 
-  assign instruction = PROGRAM[step * STEP_WIDTH +: STEP_WIDTH];
+  logic issued;
+
+  // The program is read a cycle ahead of the operand select, which takes the
+  // step decode off the 33-bit operand paths. Every step moves by one cycle,
+  // so the program's spacing between a write and its later reads holds.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      instruction <= '0;
+      issued <= 1'b0;
+    end else begin
+      instruction <= PROGRAM[step * STEP_WIDTH +: STEP_WIDTH];
+      issued <= issuing;
+    end
+  end
 
   // g - bg or a - ba, 17 bits
   always_comb begin
@@ -589,7 +597,7 @@ module strapdown_integrator (
   end
 
   always_comb begin
-    issue_control.write = issuing && instruction.last;
+    issue_control.write = issued && instruction.last;
     issue_control.first = instruction.first;
     issue_control.rescale = instruction.rescale;
     issue_control.subtract = instruction.subtract;
