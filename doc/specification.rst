@@ -659,3 +659,290 @@ point every three cycles, 46.7 million points per second at 140 MHz. The
 largest units at one lane were the integrator (10,023 cells), the array with
 its lane (11,547) and the transform generator (9,284, later 7,071 once its
 multipliers were split into two stages).
+
+Floorplan and clocking
+----------------------
+
+The eight SRAMs stand in four rows across the block, and the logic fills the
+two bands between them. Band A, between the quaternion and translation rows,
+holds the transform generator. Band B, between the timestamp row and the
+point buffer, holds the rest. Coordinates are in um from the die's
+lower-left corner.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze from the synthesized area, so that the
+cells and SRAMs fill 53% of the core. ORFS synthesis of the frozen RTL gives
+1,351,758 um^2 for the whole block, of which the eight SRAMs take 706,955 um^2
+and the standard cells 644,803 um^2. The core must then hold
+
+    1,351,758 / 0.53 = 2,550,487 um^2.
+
+The die is a 3:2 rectangle with the wide side horizontal, and the core keeps
+about 25 um to the die edge on every side for the supply ring. The core's
+corners sit on the 0.48 um site grid and the 3.78 um row grid. The smallest
+such die with round dimensions is 2,025 x 1,350 um, whose core runs from
+(24.96, 26.46) to (1,999.68, 1,323.00) um:
+
+    1,974.72 x 1,296.54 = 2,560,284 um^2, so the starting utilization is 52.8%.
+
+Compared with the planning die of 1,950 x 1,300 um, the extra height goes to
+band B, between the timestamp row and the point buffer, and the extra width
+to the east channel. The macro rows keep their order and orientation.
+
+Macro rows and data flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every kit SRAM has its pins on its lower long edge, so R0 faces them south
+and MX north, and each row is turned to face the logic that uses it. The
+instances are the ``macro`` cells of the SRAM wrappers:
+
+========== =============================== =============== ===== =============== =========== ========
+Instance   Kit macro                       Size (um)       Row   Lower-left (um) Orientation Pin edge
+========== =============================== =============== ===== =============== =========== ========
+quat_even  RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78 north 105.12, 1202.04 R0          south
+quat_odd   RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78 north 930.72, 1202.04 R0          south
+trans_even RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78 upper 105.12, 831.60  MX          north
+trans_odd  RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78 upper 930.72, 831.60  MX          north
+stamp_even RM_IHPSG13_1P_256x48_c2_bm_bist 596.48 x 118.78 lower 480.48, 703.08  R0          south
+stamp_odd  RM_IHPSG13_1P_256x48_c2_bm_bist 596.48 x 118.78 lower 1118.40, 703.08 R0          south
+points_lo  RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97 south 552.48, 26.46   MX          north
+points_hi  RM_IHPSG13_2P_256x32_c2_bm_bist 702.83 x 136.97 south 1296.48, 26.46  MX          north
+========== =============================== =============== ===== =============== =========== ========
+
+The rows are placed by rule on the site and row grid, with 41 um between the
+two macros of a row. The quaternion row is flush with the top of the core,
+80 um in from its west edge. The translation row is 250 um lower, so the two
+rows face each other across band A (251.66 um) and the transform generator
+reads both poses of a bracket over short wires. The timestamp row sits back
+to back under the east part of the translation row, flush with its east end,
+and faces south onto the bracket search and its stamp window. The point
+buffer is flush with the south-east corner and faces north.
+
+Band B follows the points from west to east: the point ingress by the pt_*
+pins, the integrator and the register ring in the south-west by the IMU and
+ring pins, the bracket search under the timestamps, and the rotation array
+and egress in the east by the pc_* pins. In the sketch (30 um a character
+across) W marks the west channel, and ``v`` or ``^`` a macro's pin edge::
+
+           +-------------------------------------------------------------------+
+           | W +------------------------+ +-------------------------+          |
+           | W |     quat_even  R0      | |      quat_odd  R0       |          |
+           | W +vvvvvvvvvvvvvvvvvvvvvvvv+ +vvvvvvvvvvvvvvvvvvvvvvvvv+          |
+           | W                                                                 |
+           | W      band A: transform generator                       east     |
+           | W                                                        channel  |
+           | W +^^^^^^^^^^^^^^^^^^^^^^^^+ +^^^^^^^^^^^^^^^^^^^^^^^^^+          |
+           | W |     trans_even  MX     | |      trans_odd  MX      |          |
+           | W +------------------------+ +-------------------------+          |
+           |               +------------------+ +-------------------+          |
+           >               |  stamp_even  R0  | |   stamp_odd  R0   |          >
+           >               +vvvvvvvvvvvvvvvvvv+ +vvvvvvvvvvvvvvvvvvv+          >
+           >                                                                   >
+      pt_* >  ingress      bracket search                rotation array,       > pc_*
+           >                                             egress                >
+           >  band B                                                           >
+           >  integrator,    +^^^^^^^^^^^^^^^^^^^^^^+ +^^^^^^^^^^^^^^^^^^^^^^^+>
+           |  register ring  |    points_lo  MX     | |     points_hi  MX     ||
+           |                 +----------------------+ +-----------------------+|
+           +*=============-----------------------------------------------------+
+            ^ core_clk    south pins
+
+Channels and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit SRAMs obstruct Metal1 to Metal4, so Metal5 is the only signal layer
+across a macro, and it runs east-west. No wire crosses a macro row from north
+to south, and the gaps inside the rows do not line up from the translation
+row to the timestamp row. Band A is reached through the two row-end channels
+only:
+
+- The west channel, 80.16 um wide beside the quaternion and translation
+  rows, carries the pose writes from the integrator.
+- The east channel, 284.48 um wide from x = 1715.20 um and from the
+  timestamp row's pin halo up, carries the bracket to the transform
+  generator and the matrix back to the rotation array.
+
+Both channels have soft placement blockages, so global placement leaves them
+to the wires and legalization can still use them. With a density limit
+instead, global placement filled the east channel with cells that the
+detailed placer could not place (DPL-0036).
+
+A hard placement blockage 40 um deep covers each macro's pin edge, which
+leaves the pin wires room to escape before they meet cells. Cell rows stop
+4 um short of every macro edge. The 9.74 um gap of the back-to-back pair and
+the gaps inside the rows are blocked too, as they are too narrow for logic.
+Between the pin halos, band A keeps about 170 um of cell rows and band B
+459.65 um.
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port group has its span next to the unit it serves. Pins are placed
+again after the first global placement, so that they move next to their
+logic within the span.
+
+======= =============== ============== ==================================================
+Edge    Span (um)       Layer          Ports
+======= =============== ============== ==================================================
+south   x = 30          Metal4         core_clk, at the south-west corner
+south   x = 36 to 420   Metal2, Metal4 core_rst_n, ring_clk, ring_rst_n, imu_*, ring_in_*,
+                                       ring_out_*, scan_*
+west    y = 170 to 650  Metal3         pt_*
+east    y = 170 to 650  Metal3         pc_*
+======= =============== ============== ==================================================
+
+Signal wires use Metal1 to Metal5 and clock wires Metal2 to Metal5, and
+nothing above Metal5 carries a signal. The global route reduces the capacity
+of Metal1 by 90%, Metal2 by 65%, Metal3 by 50%, and Metal4 and Metal5 by 15%.
+
+Power grid
+~~~~~~~~~~
+
+The block has one supply domain, and the SRAMs' VDD!, VDDARRAY! and VSS!
+pins join VDD and VSS.
+
+=================== ================================= ======== ==========================
+Layer               Shapes                            Width    Pitch
+=================== ================================= ======== ==========================
+Metal1              rails along the cell rows         0.44 um  7.56 um per net
+TopMetal1           vertical straps, out to the ring  2.2 um   75.6 um, first at 13.6 um
+Metal5              horizontal straps over each SRAM  2.0 um   20.0 um, first at 6.0 um
+Metal5, TopMetal1   ring, 4.5 um outside the core     5.0 um   2.0 um spacing
+=================== ================================= ======== ==========================
+
+The rails are joined to the TopMetal1 straps by via stacks. Over an SRAM the
+Metal5 straps cross the macro's upright Metal4 supply pins and are joined to
+them and to the TopMetal1 straps above. The block's supply pins are on
+TopMetal1, and TopMetal2 is left empty for the SoC's grid.
+
+No Metal5 straps run over the cell rows. With them, pdngen could not place
+the rail vias to TopMetal1 within about two rows of each Metal5 strap
+(PDN-0178) and stopped, so the rows take their supply from TopMetal1 alone.
+
+Static IR drop must stay within 3% of the supply on each rail, VDD and VSS,
+from the block's pins. In a hierarchy this limit is shared between levels,
+so the SoC must budget the drop of its own grid down to these pins on top.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+core_clk enters at the south-west corner. Most of its sinks lie in band B
+and the east, and from the pin band A is reached only through the west
+channel. A single tree rooted in band B was estimated at 2.8 to 3.2 ns of
+insertion delay, so the clock tree stage first builds a trunk of two
+buffered branches:
+
+- The north branch runs up the middle of the west channel (x = 64.96 um)
+  and east along band A to the centre of band A's sinks.
+- The east branch runs north to 10 um above the point buffer's pin halo
+  (y = 213.43 um), east above the point buffer row, and north to the centre
+  of band B's sinks.
+
+Sinks above the translation row (y > 950.38 um) go to the north branch and
+all others to the east branch. A centre is the middle of the bounding box
+of the branch's sinks. The trunk has an sg13g2_buf_16 at the start of each
+branch and then every 400 um, but none within 150 um of the centre, where
+the tree builder puts its sg13g2_buf_16 root. Below each root the builder
+clusters up to 8 sinks within 100 um and places sg13g2_buf_8 and
+sg13g2_buf_16 at most 400 um apart, balancing the gated branches against
+the rest.
+
+The builder also buffers the pin's net, which drives only the two branch
+inputs beside the pin. After the tree is built, trunk_bypass takes these
+buffers (clkbuf_*) off the path from the pin to each branch and keeps the
+delay buffers (delaybuf_*) that balance one branch against the other.
+
+The kit's Liberty sets a fanout limit of 8, which holds on clock nets too.
+With dummy loads off (CTS-0118), the builder still leaves some nets of the
+gated trees with 16 to 32 loads. The buffer of such a net is copied onto the
+same input net for every further 8 loads, and the loads are shared out by
+position, so no sink gets an extra level.
+
+The SRAM clock pins leave the clock before the tree is built, because the
+builder would give them a tree of their own, apart from the registers that
+read them. Afterwards each pin joins the buffer-driven net behind the same
+clock gates whose arrival is nearest the mean arrival at its capture
+registers (the flops fed by its read data, or the registers that launch a
+write port's address), counting 0.5 ps per um of distance. When a full net
+fits better by more than 0.05 ns, its buffer is copied next to the SRAM.
+Note that capture registers behind a clock gate of their own are clocked
+later than any net of the SRAM's gating, so such a pin is early by that gate
+and its subtree.
+
+ring_clk enters on the south edge next to the register ring and gets a small
+tree in the south-west, without a trunk.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The insertion delay of core_clk is planned against a target of 2.7 ns:
+
+=============================== ============
+Part                            Budget (ns)
+=============================== ============
+Input buffer                    about 0.15
+Trunk, pin to root              at most 1.5
+Leaf levels and clock gates     about 0.8
+Insertion delay, total          2.45
+=============================== ============
+
+The limits below hold at the slow corner. scripts/clock_report.tcl measures
+them on the clock-tree and routed databases, and the run records keep the
+figures.
+
+============================================================ ===========
+Figure                                                       Limit (ns)
+============================================================ ===========
+Insertion delay, latest register clock pin, each clock       2.7
+Skew, latest to earliest register clock pin, each clock      0.6
+Registers on port paths, from their clock's mean arrival     0.3
+Local skew of the bracket search's stamp window              0.05
+SRAM clock pin, from its capture registers                   0.1
+============================================================ ===========
+
+Port budgets count from the mean clock arrival at the registers once the
+tree is built, so a port register clocked away from the mean loses the
+difference from its path. A clock gate would add its delay and subtree,
+which is why the registers behind pt_tvalid, imu_valid, pc_tready and the
+ring input load through enable muxes instead. The stamp window closes the
+compare-and-step loop in one cycle (see Bracket search), so its flops need
+nearly the same clock edge.
+
+Timing modes and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times a functional mode (core_clk 7.143 ns, ring_clk 40 ns,
+scan_en and scan_mode at 0) and a shift mode (both clocks 40 ns, both
+controls at 1). The flow's constraints leave the controls free and time no
+setup from them, so that shift paths and the reset bypass are repaired with
+the functional paths. Every mode has a setup uncertainty of 0.2 ns, a hold
+uncertainty of 0.05 ns and a derate of 5% on cell and net delays. Inputs
+are driven by an sg13g2_buf_4 and outputs load 15 fF. The external delays,
+at most (and 0 at least), are:
+
+===================================== ================== ===========
+Ports                                 Clock              Delay (ns)
+===================================== ================== ===========
+pt_*                                  core_clk           2.5
+imu_*                                 core_clk           3.9
+pc_*                                  core_clk           3.2
+ring_in_*, ring_out_*                 ring_clk           18.0
+scan_in, scan_out                     the chain's clock  2.0
+scan_en, scan_mode                    both               2.0
+===================================== ================== ===========
+
+Paths between the two clocks, which pass through synchronizers or steady
+holding registers, and paths from core_rst_n and ring_rst_n are bounded to
+7.0 ns without clock latency, so that a value settles within one core cycle.
+They have no hold or removal check.
+
+Test
+~~~~
+
+The chains are given under Scan. The scan flops replace the plain flops
+right after the floorplan, ahead of the power grid, because scan_replace
+crashes on this kit once the grid exists. After global placement each
+clock's flops are ordered along a serpentine of 60 um horizontal bands and
+cut into chains of equal length.
