@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
-  signoff-design cts route clock-report gds signoff views clean-flow FORCE
+  signoff-design cts route clock-report gds signoff views clean-flow FORCE \
+  clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global
 
 all: place
 
@@ -123,14 +124,27 @@ sim:
 sim-lanes:
 	bash scripts/sim_lanes.sh
 
+# scan shift through every chain of the routed netlist, and the same run on
+# a netlist with one chain broken, which must fail
+scan-sim: $(FLOW)/final.odb
+	bash tests/scan/run.sh
+
+scan-sim-bad: $(FLOW)/final.odb
+	bash tests/scan/run_bad.sh
+
+# the same pair on the globally placed database, for CI
+scan-sim-global: $(FLOW)/global.odb
+	SCAN_DATABASE=$(FLOW)/global.odb bash tests/scan/run.sh
+	SCAN_DATABASE=$(FLOW)/global.odb bash tests/scan/run_bad.sh
+
 # four-state Icarus run: no control output unknown after reset
 fourstate:
 	bash tests/fourstate/run.sh
 
-ci: model-test fourstate signoff-design global early check-floorplan check-floorplan-bad
-	@echo "ci: 7 passed, 0 failed"
+ci: model-test fourstate signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
+	@echo "ci: 8 passed, 0 failed"
 
-$(eval $(call stage,cts,cts,$(FLOW)/place.odb))
+$(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
 $(eval $(call stage,final,route,$(FLOW)/cts.odb))
 
 cts: $(FLOW)/cts.odb
@@ -151,9 +165,47 @@ $(FLOW)/final.gds: $(FLOW)/gds.stamp
 
 gds: $(FLOW)/final.gds
 
-# later stages
-signoff views:
-	@echo "$@: not built yet"; exit 1
+# hand-off views of the routed block: LEF, netlists and SPEF, then Liberty
+# at each corner in a session of its own
+VIEWS := $(FLOW)/views
+
+$(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
+	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) constraints/common.sdc constraints/func.sdc $(FLOW)/final.odb
+
+$(VIEWS)/tridacna_dsk.lef: $(FLOW)/views.stamp
+	VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_abstract.log
+
+$(VIEWS)/tridacna_dsk_%.lib: $(FLOW)/views.stamp
+	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
+
+$(VIEWS)/constraints.stamp: FORCE
+	@mkdir -p $(VIEWS)
+	@$(STAMP) $@ constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+
+$(VIEWS)/func.sdc: $(VIEWS)/constraints.stamp
+	cp constraints/common.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+
+views: $(FLOW)/final.gds $(VIEWS)/tridacna_dsk.lef $(VIEWS)/tridacna_dsk_slow.lib \
+  $(VIEWS)/tridacna_dsk_fast.lib $(VIEWS)/func.sdc
+
+# The full rebuild to GDS and views, then the project's own checks and the
+# sign-off command. Every check runs, and the summary lists those that failed.
+OWN_CHECKS := clock-report-final check-floorplan-place fourstate scan-sim scan-sim-bad
+
+clock-report-final: $(FLOW)/final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
+
+check-floorplan-place: $(FLOW)/place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=place
+
+signoff: views
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -10,6 +10,28 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
+# The clock gates between a clock net and its port, nearest first
+proc gate_chain {net} {
+  set gates {}
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      lappend gates [$inst getName]
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $gates
+}
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # apart from the registers that read them. Their clock pins leave the net
 # here and join the register tree next to their capture flops afterwards.
@@ -26,21 +48,85 @@ foreach inst [$block getInsts] {
     if {[clock_root $iterm] ne "core_clk"} {
       continue
     }
-    lappend sram_clocks [list $inst $pin [$iterm getNet]]
+    lappend sram_clocks [list $inst $pin [$iterm getNet] [gate_chain [$iterm getNet]]]
     $iterm disconnect
   }
 }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 
-# tree
+# trunk from the pin to the roots of band A and band B
+set clock_fanout 8
+source flow/clock_trunk.tcl
+
+# tree below the roots, and the small ring_clk tree
 repair_clock_inverters
 # The kit's fanout limit of 8 holds on the clock too. Dummy loads stop the
-# builder here (CTS-0118), and the strong buffers cut the latency of the
-# widest branches from 3.09 to 2.66 ns.
+# builder here (CTS-0118). The builder walks down through the trunk and
+# builds below each root, balancing the gated branches against the rest.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 -distance_between_buffers 200 -balance_levels \
+  -sink_clustering_max_diameter 100 -distance_between_buffers $tree_buffer_distance \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+trunk_bypass
+# The builder leaves some nets of the gated trees with 16 to 32 loads, over
+# the kit's fanout limit of 8. Such a net's buffer is copied onto the same
+# input net, once for every further 8 loads, and the loads are shared out
+# in order of position, so that no sink gets a level more.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      utl::warn FLW 54 "[$net getName] has [llength $loads] loads behind [$buffer getName], which is not a buffer"
+      continue
+    }
+    set source [[$buffer findITerm A] getNet]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set copy [odb::dbInst_create $block $master [$buffer getName]_split_$group]
+      set output [odb::dbNet_create $block [$net getName]_split_$group]
+      $output setSigType CLOCK
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+      }
+      $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $source
+      [$copy findITerm X] connect $output
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr copies
+    }
+  }
+  puts "clock tree: $copies buffer copies for nets over $limit loads"
+}
+
+split_clock_fanout $clock_fanout
 
 # SRAM ports: the registers that capture the read data, or for a write
 # port, the ones that launch its address
@@ -69,56 +155,101 @@ proc flops_of {pins} {
   return [lsort -unique $registers]
 }
 
-set clock_fanout 8
+proc mean_arrival {registers} {
+  set total 0.0
+  set count 0
+  foreach register $registers {
+    set value [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# Arrivals of the built tree, to choose each SRAM pin's net
+set ::clock_tree_built 1
+read_constraints constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Each SRAM clock pin goes on a buffer-driven net of the same gating as its
+# old net, whose arrival is nearest the mean arrival at its capture
+# registers, counting 0.5 ps for every um from the pin. Capture registers
+# behind a clock gate are clocked later than any net of the SRAM's own
+# gating, so such an SRAM clock pin is early by the gate's delay and subtree.
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set value [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend candidates [list $net $value $x $y [gate_chain $net]]
+}
+
 set twins 0
 foreach entry $sram_clocks {
-  lassign $entry inst pin old_net
+  lassign $entry inst pin old_net gates
   set iterm [$inst findITerm $pin]
-  set leaves {}
-  foreach register [port_registers $inst $pin] {
-    set net [[$register findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-      dict incr leaves [$net getName]
-    }
-  }
-  if {![dict size $leaves]} {
+  set target [mean_arrival [port_registers $inst $pin]]
+  if {$target eq ""} {
     $iterm connect $old_net
-    utl::warn FLW 30 "[$inst getName]/$pin has no registers and stays at the root"
+    utl::warn FLW 30 "[$inst getName]/$pin has no timed registers and stays on [$old_net getName]"
     continue
   }
-  set leaves [lsort -stride 2 -index 1 -integer -decreasing $leaves]
-
-  # the leaf with the most of these registers that has room
-  set chosen ""
-  foreach {name count} $leaves {
-    set net [$block findNet $name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_score 1e9
+  set best_full ""
+  set best_full_score 1e9
+  foreach candidate $candidates {
+    lassign $candidate net value x y chain
+    if {$chain ne $gates} {
+      continue
+    }
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set score [expr {abs($value - $target) + 0.0005 * $distance}]
     if {[llength [$net getITerms]] - 1 < $clock_fanout} {
-      set chosen $net
-      break
+      if {$score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    } elseif {$score < $best_full_score} {
+      set best_full $net
+      set best_full_score $score
     }
   }
-  if {$chosen ne ""} {
-    $iterm connect $chosen
-    puts "clock tree: [$inst getName]/$pin on [$chosen getName]"
-    continue
+  if {$best eq "" && $best_full eq ""} {
+    utl::error FLW 31 "no clock net of the same gating for [$inst getName]/$pin"
   }
 
-  # Every such leaf is full, so the pin gets a copy of the busiest leaf's
-  # buffer on the same parent net.
-  set leaf [$block findNet [lindex $leaves 0]]
-  set driver [$leaf getFirstOutput]
-  set buffer [$driver getInst]
-  set twin [odb::dbInst_create $block [$buffer getMaster] clkbuf_sram_$twins]
-  set twin_net [odb::dbNet_create $block clknet_sram_$twins]
-  $twin_net setSigType CLOCK
-  set box [$iterm getBBox]
-  $twin setLocation [$box xMin] [$box yMin]
-  $twin setPlacementStatus PLACED
-  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
-  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
-  $iterm connect $twin_net
-  puts "clock tree: [$inst getName]/$pin on a copy of [$buffer getName]"
-  incr twins
+  # A full net that fits better than any with room gets a copy of its
+  # buffer on the same parent net, next to the SRAM pin.
+  if {$best eq "" || $best_full_score + 0.05 < $best_score} {
+    set driver [$best_full getFirstOutput]
+    set buffer [$driver getInst]
+    set twin [odb::dbInst_create $block [$buffer getMaster] clkbuf_sram_$twins]
+    set best [odb::dbNet_create $block clknet_sram_$twins]
+    $best setSigType CLOCK
+    $twin setLocation $pin_x $pin_y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm [[$driver getMTerm] getName]] connect $best
+    puts "clock tree: [$inst getName]/$pin on a copy of [$buffer getName]"
+    incr twins
+  } else {
+    puts [format "clock tree: %s/%s on %s, score %.3f ns" [$inst getName] $pin [$best getName] $best_score]
+  }
+  $iterm connect $best
 }
 global_connect
 
@@ -141,7 +272,7 @@ report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin 0.05
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 
 # The hold buffers crowd the rows, and legalizing them moved cells up to
