@@ -23,8 +23,9 @@ Testbench runs
        point_bound, activity for power (DR-01)
    * - basic
      - groups of 1, 32, 33, 64 and 256 points, a group longer than the
-       buffer, empty groups, dropped points, the latency bound (DR-04, DR-05,
-       DR-17)
+       buffer, empty groups, dropped points, the latency bound, and a group
+       still open when the array finishes the one before, at each of the 16
+       header FIFO entries (DR-04, DR-05, DR-17)
    * - backpressure
      - random stalls on every stream, each beat exactly once (DR-06)
    * - ring
@@ -35,9 +36,12 @@ Testbench runs
    * - rate
      - points ahead of the IMU on both sides of the rate rule (DR-03)
    * - order
-     - step down, clamp, and half turns about two axes (DR-09)
+     - step down, clamp, and half turns about z, x and z again, so that the
+       renormalization changes the matrix through each quaternion component
+       (DR-09)
    * - stale
-     - timeout, stale mark, no pose and a single pose (DR-08, DR-10)
+     - timeout, stale mark, no pose and a single pose, and 16 waiting groups
+       that fill the header FIFO (DR-08, DR-10)
    * - interval
      - interval limits, gaps, rebases, biases, gravity, saturation (DR-11,
        DR-18, DR-19)
@@ -56,6 +60,14 @@ pc_tvalid are low through a core reset and ring_out_valid through a ring
 reset, that valid is driven in the first cycle after a reset, and that the
 IMU link is never held longer than one sample's processing while no group is
 pending. ``make sim-lanes`` runs all twelve at ROW_LANES 1, 2 and 3.
+
+A ``held N`` line in a case requires pt_tready to keep the next point-stream
+beat waiting for at least N cycles. The stale run uses it on the header that
+follows 16 waiting groups, which must stay out until the first group times
+out (about 1,500 cycles at a TIMEOUT of 1,500). ``bash tb/run_bench.sh
+--negative`` runs the cases in ``tests/cases/negative/``, each of which the
+bench must fail with the message named in the case. The one there puts a
+``held`` line on a header that the idle block takes at once.
 
 Figures
 -------
@@ -80,42 +92,57 @@ commit 964c8eb (a clean clone, as CI runs it):
 Surviving mutants
 -----------------
 
-Each survivor below still needs a test or a proof; none has been shown to
-be equivalent.
+``signoff run signoff/tridacna_dsk.toml --only bench,coverage,mutants`` with
+the cases above catches 26 of 30 mutants over all modules and 19 of 20 in
+control logic. The full header FIFO in the stale run, the open groups at
+every FIFO entry in basic and the third half turn in order were added for
+mutants that had survived (the FIFO never reading full, an entry closed by
+any point while open, and a lost write of the renormalized x component).
+The five that remain have been analysed and none is caught by a test. Three
+are equivalent at the ports in a zero-delay simulation, and two change only
+the cycle of an event that the specification does not fix.
 
 .. list-table::
    :header-rows: 1
 
    * - Place
      - Change
-     - Why no run catches it yet
+     - Why no run catches it
    * - clock_gate, integrator midpoint gate
      - clock inverted at the gate's CLK pin
-     - the registers then load half a cycle early, and in a zero-delay
-       simulation nothing reads them in between
+     - Equivalent in RTL simulation. The register then loads at the falling
+       edge the value it would load at the next rising edge, and the
+       integrator's fixed step program never reads a midpoint register in
+       the cycle it is written. Only static timing would see the half-cycle
+       path.
    * - bracket_search, ``state == FINISH``
-     - one state bit inverted in the freeze condition
-     - no run has a pose write in the finishing cycle of a search
+     - FINISH no longer freezes the window
+     - Timing only. A rebase that arrives while a bracket is being finished
+       moves the window to the oldest pose in FINISH instead of one cycle
+       later in IDLE. The bracket is already registered, so at most the
+       next group's refill, and with it its bracket, comes a cycle sooner.
    * - pose_ring, transform even read
      - the even bank is read for every bracket
-     - the extra read's data is not used; a test would need a pose write to
-       collide with it
+     - Equivalent. For a bracket of two odd poses the extra read only
+       reloads the even capture registers, and the bank select keeps both
+       outputs on the odd bank until the next grant, which reloads the bank
+       it uses. The read cannot meet a pose write, because a write takes the
+       cycle and tq_grant stays low.
    * - bracket_search, window valid bits
-     - every refilled entry marked valid
-     - the case with old words after a reset does not make the window hold
-       an entry beyond the newest pose when the search reaches it
+     - every refilled entry marked valid, also for a pose not retained
+     - Equivalent. The step reads only entries from its index, never below
+       the oldest pose, up to the newest pose of its late view. A pose
+       enters that view three cycles after its write, and by then its own
+       fill has replaced a word read before the write, or the slot has been
+       retargeted, which clears the valid bit.
    * - bracket_search handoff
-     - br_ready inverted
-     - not yet analysed
-   * - transform_generator, normalize write
-     - one row of the renormalized quaternion never written
-     - not yet analysed
-   * - point_ingress, close by point
-     - every open entry closed by a point's pt_tlast
-     - not yet analysed
-   * - point_ingress, FIFO full
-     - the header FIFO never reads full
-     - no case fills all 16 entries
+     - br_ready inverted, so the search index is not held in the cycle
+       after a handoff
+     - Timing only. With 512 poses retained, a bracket whose lower pose is
+       o + 1 and no other header waiting, a pending pose write drops pose o
+       one cycle sooner, before the bracket is read. The bracket does not
+       use pose o, so imu_ready rises a cycle earlier and the bracket read
+       follows a cycle later, with the same values.
 
 Own checks
 ----------

@@ -171,6 +171,10 @@ class Case:
     def resetmid(self, kind, ns, cycles):
         self.line(f"resetmid {kind} {ns} {cycles}")
 
+    def held(self, cycles):
+        """The next point-stream beat must find pt_tready low for this many cycles."""
+        self.line(f"held {cycles}")
+
     def end(self):
         self.line("end")
 
@@ -212,6 +216,7 @@ class Case:
 
     def write(self):
         path = os.path.join(CASE_DIR, f"{self.name}.txt")
+        os.makedirs(os.path.dirname(path), exist_ok=True)
         with open(path, "w") as handle:
             handle.write("\n".join(self.lines) + "\n")
         return path
@@ -338,6 +343,18 @@ def basic():
     for i in range(40):
         case.point(case.scene_point(), int(i == 39))
     case.sync()
+
+    # The array copies the next header FIFO entry when it finishes a group.
+    # Here that entry is still open, and long enough that the array reaches
+    # the points written by then before the group closes. The empty header
+    # moves the pairs onto the other eight entries.
+    case.comment("a group still open when the array finishes the one before, at every FIFO entry")
+    for pair in range(16):
+        if pair == 8:
+            case.header(at(21, 0.1), 1)
+        case.group(at(21 + pair % 8, 0.3), 1)
+        case.group(at(21 + pair % 8, 0.6), 300)
+        case.sync()
     case.end()
     return case
 
@@ -566,9 +583,10 @@ def order():
     case.rd(0x13)
     case.sync()
 
-    case.comment("half turns about z and then x, so that every matrix entry takes both signs")
+    case.comment("half turns about z, x and z again, so that every matrix entry takes both signs")
+    case.comment("and the renormalization moves each quaternion component")
     t = 40000
-    for axis in (2, 0):
+    for axis in (2, 0, 2):
         start = t
         for _ in range(56):
             t += 8192
@@ -607,6 +625,14 @@ def stale():
     case.sync()
     case.group(offset(case.stamps()[-1], 400), 7)
     case.step(t, motion)
+    case.sync()
+
+    case.comment("16 waiting groups fill the header FIFO, so the next header waits for the timeout")
+    newest = case.stamps()[-1]
+    for i in range(16):
+        case.group(offset(newest, 100 + 10 * i), 1)
+    case.held(1000)
+    case.group(offset(newest, 300), 2)
     case.sync()
 
     case.reset("core")
@@ -940,8 +966,23 @@ def reset_both():
     return case
 
 
+def held_negative():
+    case = Case("negative/held", "a held line on a header that the idle block takes at once", 113)
+    case.comment("fails with: pt_tready should have held it")
+    feed_imu(case, Motion(case.rng), 0x00700000, 4)
+    case.sync()
+    case.held(50)
+    case.group(offset(case.stamps()[1], 300), 2)
+    case.sync()
+    case.end()
+    return case
+
+
 CASES = (workload, basic, backpressure, ring, imu_idle, rate, order, stale,
          interval, reset_core, reset_ring, reset_both)
+
+# runs that the bench must fail, checked by tb/run_bench.sh --negative
+NEGATIVE_CASES = (held_negative,)
 
 
 def main():
@@ -953,6 +994,10 @@ def main():
         total += case.beats
         print(f"{case.name:14s} {case.beats:6d} beats {len(case.lines):6d} lines")
     print(f"{'total':14s} {total:6d} beats")
+    for make in NEGATIVE_CASES:
+        case = make()
+        case.write()
+        print(f"{case.name:14s} {case.beats:6d} beats {len(case.lines):6d} lines")
 
 
 if __name__ == "__main__":

@@ -190,6 +190,18 @@ def test_rebase_on_fourth_non_advancing():
     assert model.counters["time_rebases"] == 1
 
 
+def test_full_header_fifo_after_timeout():
+    model = three_poses()
+    short_timeout(model, 1500)
+    for i in range(tm.FIFO_DEPTH + 1):
+        model.header(12100 + 10 * i, 0)
+        model.point(tm.point_word(256, 0, 0, 0), 1)
+    assert statuses(model) == []                 # the first group waits
+    model.sync()
+    assert statuses(model) == [tm.EXTRAPOLATED] * (tm.FIFO_DEPTH + 1)
+    assert model.counters["groups_extrapolated"] == tm.FIFO_DEPTH + 1
+
+
 def test_timing_hazard_is_caught():
     model = three_poses()
     short_timeout(model)
@@ -201,10 +213,39 @@ def test_timing_hazard_is_caught():
 
 # Committed cases
 
+def test_order_renormalizes_every_component():
+    import make_cases
+
+    # Each quaternion component must move the matrix through the Newton
+    # step in some bracket, or a lost write of that component goes unseen.
+    moved = set()
+    interpolate = tm.interpolate
+
+    def spy(pose0, pose1, alpha):
+        q0, q1 = pose0.quat, pose1.quat
+        if sum(a * b for a, b in zip(q0, q1)) < 0:
+            q1 = tuple(-c for c in q1)
+        qa = [tm.rne(a * 65536 + alpha * (b - a), 16) for a, b in zip(q0, q1)]
+        f = 3 * (1 << 30) - sum(c * c for c in qa)
+        qn = [tm.satq(tm.rne(c * f, 31)) for c in qa]
+        for j in range(4):
+            kept = qn[:j] + [qa[j]] + qn[j + 1:]
+            if tm.matrix(kept) != tm.matrix(qn):
+                moved.add(j)
+        return interpolate(pose0, pose1, alpha)
+
+    tm.interpolate = spy
+    try:
+        make_cases.order()
+    finally:
+        tm.interpolate = interpolate
+    assert moved == {0, 1, 2, 3}
+
+
 def test_cases_match_generator():
     import make_cases
 
-    for make in make_cases.CASES:
+    for make in make_cases.CASES + make_cases.NEGATIVE_CASES:
         case = make()
         path = f"{make_cases.CASE_DIR}/{case.name}.txt"
         with open(path) as handle:

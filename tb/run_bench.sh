@@ -29,9 +29,25 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 fi
 
+# --negative runs the cases that the bench must fail, each with its own message
+negative=0
+if [ "${1:-}" = "--negative" ]; then
+  negative=1
+  shift
+fi
+
 # one entry per run, as listed for the sign-off bench check in design.json
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-if [ -n "${CASE:-}" ]; then
+if [ $negative -eq 1 ]; then
+  runs=()
+  for path in tests/cases/negative/*.txt; do
+    [ -e "$path" ] && runs+=("+case=$path")
+  done
+  if [ ${#runs[@]} -eq 0 ]; then
+    echo "no negative cases in tests/cases/negative"
+    exit 1
+  fi
+elif [ -n "${CASE:-}" ]; then
   runs=("+case=$CASE")
 elif [ $# -gt 0 ]; then
   wanted=()
@@ -56,7 +72,17 @@ for entry in "${runs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator's own closing report follows the bench's last line
   verdict=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+  if [ $negative -eq 1 ]; then
+    # the run must end in BENCH FAIL with the message its case names
+    message=$(sed -n 's/^# fails with: //p' "${entry#+case=}" | head -n 1)
+    if [ -n "$message" ] && [ "$verdict" = "BENCH FAIL" ] && grep -q " FAIL .*$message" "$log"; then
+      passed=$((passed + 1))
+      result=pass
+    else
+      failed=$((failed + 1))
+      result=FAIL
+    fi
+  elif [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     passed=$((passed + 1))
     result=pass
   else

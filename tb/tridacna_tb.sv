@@ -112,6 +112,7 @@ module tridacna_tb;
   int           item_line[$];
   int           item_seg[$];
   int           item_raw[$];
+  int           item_hold[$];
 
   logic [31:0]  raw_in[$];
   logic [31:0]  raw_out[$];
@@ -219,6 +220,7 @@ module tridacna_tb;
     item_line.push_back(line);
     item_seg.push_back(seg);
     item_raw.push_back(-1);
+    item_hold.push_back(0);
   endfunction
 
   function automatic void new_segment();
@@ -255,6 +257,7 @@ module tridacna_tb;
     bit in_alt = 1'b0;
     bit ended = 1'b0;
     int raw_open = -1;
+    int hold = 0;
     string text;
     string words[$];
 
@@ -278,6 +281,7 @@ module tridacna_tb;
       if (words.size() == 0) continue;
       target = traffic ? seg + 1 : seg;
       if (raw_open >= 0 && words[0] != "rawexp") case_error(line, "rawring without rawexp");
+      if (hold > 0 && words[0] != "hdr" && words[0] != "pt") case_error(line, "held must precede hdr or pt");
 
       case (words[0])
         "cfg": begin
@@ -306,7 +310,16 @@ module tridacna_tb;
           push_item(words[0] == "hdr" ? ITEM_HDR : ITEM_PT, line, seg);
           item_data[$] = value;
           item_last[$] = flag;
+          item_hold[$] = hold;
+          hold = 0;
           traffic = 1'b1;
+        end
+
+        // the next point-stream beat must wait this long for pt_tready
+        "held": begin
+          if (words.size() != 2 || !parse_decimal(words[1], number) || number == 0)
+            case_error(line, "held needs a cycle count above 0");
+          hold = number;
         end
 
         "wr", "rd": begin
@@ -833,6 +846,7 @@ module tridacna_tb;
   task automatic drive_points();
     foreach (seg_points[i]) begin
       int item = seg_points[i];
+      longint presented;
       // A latency segment sends points no faster than the array takes them,
       // one every 3/ROW_LANES cycles, so no point waits behind another.
       if (latency_limit >= 0 && i > 0) begin
@@ -851,7 +865,11 @@ module tridacna_tb;
       pt_tlast <= item_last[item];
       if (item_kind[item] == ITEM_HDR) pt_tdata <= {$urandom, item_data[item][31:0]};
       else pt_tdata <= item_data[item][63:0];
+      presented = cycle;
       await_handshake(pt_fire, item_line[item]);
+      if (item_hold[item] > 0 && !segment_free && cycle - presented < item_hold[item])
+        fail($sformatf("beat from case line %0d taken after %0d cycles, pt_tready should have held it for %0d",
+                       item_line[item], cycle - presented, item_hold[item]));
     end
     pt_tvalid <= 1'b0;
     pt_tuser <= 1'b0;
