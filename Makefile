@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE \
-  clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global
+  clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative
 
 all: place
 
@@ -124,6 +124,10 @@ sim:
 sim-lanes:
 	bash scripts/sim_lanes.sh
 
+# the bench must fail a case whose held-port check is broken
+sim-negative:
+	bash tb/run_bench.sh --negative
+
 # scan shift through every chain of the routed netlist, and the same run on
 # a netlist with one chain broken, which must fail
 scan-sim: $(FLOW)/final.odb
@@ -141,8 +145,8 @@ scan-sim-global: $(FLOW)/global.odb
 fourstate:
 	bash tests/fourstate/run.sh
 
-ci: model-test fourstate signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
-	@echo "ci: 8 passed, 0 failed"
+ci: model-test sim-negative fourstate signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
+	@echo "ci: 9 passed, 0 failed"
 
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
 $(eval $(call stage,final,route,$(FLOW)/cts.odb))
