@@ -72,8 +72,8 @@ bench must fail with the message named in the case. The one there puts a
 Figures
 -------
 
-Measured by ``signoff run --only lock,design,bench,coverage,mutants`` on
-commit 964c8eb (a clean clone, as CI runs it):
+Measured by ``signoff run --only lock,design,bench,coverage,mutants`` in
+``make ci`` on commit cb8f26a (a clean clone, as CI runs it):
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +83,11 @@ commit 964c8eb (a clean clone, as CI runs it):
    * - bench
      - 12 of 12 runs pass; point_cycles 15,565 against point_bound 15,591
    * - coverage
-     - 99.4% of lines and 98.9% of branches (bar 90%)
+     - 99.4% of lines and 98.8% of branches (bar 90%)
    * - mutants, all modules
-     - 26 of 30 caught
+     - 26 of 30 caught (86.7%)
    * - mutants, control logic
-     - 16 of 20 caught
+     - 19 of 20 caught (95%)
 
 Surviving mutants
 -----------------
@@ -153,6 +153,23 @@ layout. The unit testbenches under ``tests/unit/`` check each unit against
 the specification's formulas. ``make fourstate`` runs the whole block in Icarus from
 reset with idle, known inputs and fails if pt_tready, imu_ready, pc_tvalid,
 ring_out_valid or scan_out is unknown after the release; with the resets
-left undriven it failed on 2,800 samples, as it must. The scan shift
-simulation through every chain and the clock report on a routed database
-have not been run yet.
+left undriven it failed on 2,800 samples, as it must.
+
+``make scan-sim`` writes the netlist of a flow database (the routed one by
+default, ``SCAN_DATABASE`` otherwise) and shifts a marker and a
+pseudo-random pattern, 64 bits longer than the chain, through each of the
+eight chains in Icarus with the kit's cell and SRAM models. Each chain is
+traced from scan_out back to scan_in in the database, so its length is not
+assumed, and it is clocked by its own clock at 40 ns with scan_mode and
+scan_en high and the resets released. The kit's flop models get a 100 ps
+output delay, since with zero-delay flops the clock tree's buffers let bits
+race through. ``make scan-sim-bad`` cuts one flop out of chain 3 in a copy
+of the netlist and passes only if that chain, and no other, fails one clock
+short. CI runs both on the globally placed database, where chains 0 to 6
+hold 890 or 891 core_clk flops and chain 7 holds 487 ring_clk flops. The
+simulation checks shift connectivity only, not capture or timing.
+
+``make clock-report`` measures the clock tree of a stage's database against
+the specification's clock budgets (insertion delay, skew, port registers
+against their mean arrival, the bracket window's local skew and each SRAM
+clock pin against its registers); results are in the run records.
