@@ -68,8 +68,7 @@ global_connect
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # Long routed nets can break the antenna rule where the global route did
 # not. Such nets get diodes, with the fill taken out for room, and are
@@ -79,8 +78,7 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 3
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $report_dir/route_drc_$round.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer Metal5 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 1
 }
 check_antennas
 

@@ -30,7 +30,7 @@ if {$view eq "abstract"} {
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_timing_model -library_name tridacna_dsk_$corner -corner $corner \
+  write_timing_model -library_name tridacna_dsk_$corner \
     $view_dir/tridacna_dsk_$corner.lib
 } else {
   utl::error FLW 60 "unknown view '$view'"
