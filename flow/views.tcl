@@ -21,7 +21,11 @@ if {$view eq "abstract"} {
   # parasitics from the flow's extraction rules
   source $platform_dir/setRC.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file delete -force $view_dir/tridacna_dsk.spef
   write_spef $view_dir/tridacna_dsk.spef
+  if {![file exists $view_dir/tridacna_dsk.spef]} {
+    utl::error FLW 61 "no SPEF written: the database has no extracted wires"
+  }
 } elseif {$view eq "liberty"} {
   set corner $::env(VIEW_CORNER)
   read_libraries $corner
