@@ -674,10 +674,10 @@ Outline at RTL freeze
 
 The outline is fixed at RTL freeze from the synthesized area, so that the
 cells and SRAMs fill 53% of the core. ORFS synthesis of the frozen RTL gives
-1,351,758 um^2 for the whole block, of which the eight SRAMs take 706,955 um^2
-and the standard cells 644,803 um^2. The core must then hold
+1,356,284 um^2 for the whole block, of which the eight SRAMs take 706,955 um^2
+and the standard cells 649,329 um^2. The core must then hold
 
-    1,351,758 / 0.53 = 2,550,487 um^2.
+    1,356,284 / 0.53 = 2,559,026 um^2.
 
 The die is a 3:2 rectangle with the wide side horizontal, and the core keeps
 about 25 um to the die edge on every side for the supply ring. The core's
@@ -685,7 +685,7 @@ corners sit on the 0.48 um site grid and the 3.78 um row grid. The smallest
 such die with round dimensions is 2,025 x 1,350 um, whose core runs from
 (24.96, 26.46) to (1,999.68, 1,323.00) um:
 
-    1,974.72 x 1,296.54 = 2,560,284 um^2, so the starting utilization is 52.8%.
+    1,974.72 x 1,296.54 = 2,560,284 um^2, so the starting utilization is 53.0%.
 
 Compared with the planning die of 1,950 x 1,300 um, the extra height goes to
 band B, between the timestamp row and the point buffer, and the extra width

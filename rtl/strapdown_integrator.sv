@@ -115,8 +115,8 @@ module strapdown_integrator (
   } post_t;
 
   localparam int STEP_WIDTH = $bits(step_t);
-  localparam int STEP_COUNT = 88;
-  localparam int POSE_STEP = 81;
+  localparam int STEP_COUNT = 90;
+  localparam int POSE_STEP = 83;
   localparam int DIVIDE_STEPS = 17;
 
   // Two terms c1 c2 of each matrix entry R00 to R22, with w x y z = 0 1 2 3
@@ -286,17 +286,20 @@ module strapdown_integrator (
     steps[n * STEP_WIDTH +: 6 * STEP_WIDTH] = matrix_row(2);
     n += 6;
 
-    // position, as each new velocity is ready
+    // position, as each new velocity is ready; a read comes five steps
+    // after the write that it needs, hence the bubbles
     steps[n * STEP_WIDTH +: STEP_WIDTH] = product_step(A_VELOCITY, 0, B_STEP, T_POSITION, 0);
+    n++;
+    steps[n * STEP_WIDTH +: STEP_WIDTH] = bubble();
     n++;
     steps[n * STEP_WIDTH +: 4 * STEP_WIDTH] = world_row(2);
     n += 4;
     steps[n * STEP_WIDTH +: STEP_WIDTH] = product_step(A_VELOCITY, 1, B_STEP, T_POSITION, 1);
     n++;
-    steps[n * STEP_WIDTH +: STEP_WIDTH] = bubble();
-    n++;
-    steps[n * STEP_WIDTH +: STEP_WIDTH] = bubble();
-    n++;
+    for (int b = 0; b < 3; b++) begin
+      steps[n * STEP_WIDTH +: STEP_WIDTH] = bubble();
+      n++;
+    end
     steps[n * STEP_WIDTH +: STEP_WIDTH] = product_step(A_VELOCITY, 2, B_STEP, T_POSITION, 2);
     n++;
 
@@ -853,25 +856,57 @@ module strapdown_integrator (
 
   assign sum = SUM_WIDTH'(window) + SUM_WIDTH'(offset) + SUM_WIDTH'(tie && window[0]);
 
-  // out of range when the bits above the result width differ from its sign
-  assign high_32 = (sum[SUM_WIDTH-1:31] != '0) && (sum[SUM_WIDTH-1:31] != '1);
-  assign high_21 = (sum[SUM_WIDTH-1:20] != '0) && (sum[SUM_WIDTH-1:20] != '1);
-  assign high_16 = (sum[SUM_WIDTH-1:15] != '0) && (sum[SUM_WIDTH-1:15] != '1);
-  assign low_quat = sum[SUM_WIDTH-1] && (high_16 || (sum[14:0] == '0));
+  // Write-back register. The state, matrix and pose registers that take the
+  // result lie across the block, the pose registers by the SRAMs in band A,
+  // so the result gets a cycle of its own to reach them. The program spaces
+  // each read one step further from the write that it depends on.
+  logic result_gate;
+  logic signed [SUM_WIDTH-1:0] result;
+  logic [30:0] result_theta;
+  logic write;
+  target_e write_target;
+  logic [3:0] write_index;
 
-  assign saturated_32 = high_32 ? {sum[SUM_WIDTH-1], {31{!sum[SUM_WIDTH-1]}}} : sum[31:0];
-  assign saturated_21 = high_21 ? {sum[SUM_WIDTH-1], {20{!sum[SUM_WIDTH-1]}}} : sum[20:0];
-  assign saturated_16 = high_16 ? {sum[SUM_WIDTH-1], {15{!sum[SUM_WIDTH-1]}}} : sum[15:0];
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (control_post.write),
+    .test_enable (test_enable),
+    .gclk        (result_gate)
+  );
+
+  always_ff @(posedge result_gate) begin
+    result <= sum;
+    result_theta <= accumulator[30:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      write_target <= T_THETA;
+      write_index <= '0;
+    end else begin
+      write <= control_post.write;
+      write_target <= control_post.target;
+      write_index <= control_post.target_index;
+    end
+  end
+
+  // out of range when the bits above the result width differ from its sign
+  assign high_32 = (result[SUM_WIDTH-1:31] != '0) && (result[SUM_WIDTH-1:31] != '1);
+  assign high_21 = (result[SUM_WIDTH-1:20] != '0) && (result[SUM_WIDTH-1:20] != '1);
+  assign high_16 = (result[SUM_WIDTH-1:15] != '0) && (result[SUM_WIDTH-1:15] != '1);
+  assign low_quat = result[SUM_WIDTH-1] && (high_16 || (result[14:0] == '0));
+
+  assign saturated_32 = high_32 ? {result[SUM_WIDTH-1], {31{!result[SUM_WIDTH-1]}}} : result[31:0];
+  assign saturated_21 = high_21 ? {result[SUM_WIDTH-1], {20{!result[SUM_WIDTH-1]}}} : result[20:0];
+  assign saturated_16 = high_16 ? {result[SUM_WIDTH-1], {15{!result[SUM_WIDTH-1]}}} : result[15:0];
 
   // pose quaternions stay within +/-32767, so a negated pose is still valid
   assign saturated_quat = low_quat ? 16'h8001 : saturated_16;
 
   // Writes
 
-  logic write;
-
-  assign write = control_post.write;
-  assign last_write = write && (control_post.target == T_POSE_TRANS) && (control_post.target_index == 4'd2);
+  assign last_write = write && (write_target == T_POSE_TRANS) && (write_index == 4'd2);
 
   for (genvar j = 0; j < 4; j++) begin : g_quaternion
     logic attitude_gate;
@@ -883,21 +918,21 @@ module strapdown_integrator (
 
     clock_gate u_attitude_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_ATTITUDE) && (control_post.target_index == 4'(j))),
+      .enable      (write && (write_target == T_ATTITUDE) && (write_index == 4'(j))),
       .test_enable (test_enable),
       .gclk        (attitude_gate)
     );
 
     clock_gate u_midpoint_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_MIDPOINT) && (control_post.target_index == 4'(j))),
+      .enable      (write && (write_target == T_MIDPOINT) && (write_index == 4'(j))),
       .test_enable (test_enable),
       .gclk        (midpoint_gate)
     );
 
     clock_gate u_pose_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_POSE_QUAT) && (control_post.target_index == 4'(j))),
+      .enable      (write && (write_target == T_POSE_QUAT) && (write_index == 4'(j))),
       .test_enable (test_enable),
       .gclk        (pose_gate)
     );
@@ -911,7 +946,7 @@ module strapdown_integrator (
     end
 
     always_ff @(posedge midpoint_gate) begin
-      midpoint_value <= sum[32:0];
+      midpoint_value <= result[32:0];
     end
 
     always_ff @(posedge pose_gate) begin
@@ -935,35 +970,35 @@ module strapdown_integrator (
 
     clock_gate u_theta_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_THETA) && (control_post.target_index == 4'(i))),
+      .enable      (write && (write_target == T_THETA) && (write_index == 4'(i))),
       .test_enable (test_enable),
       .gclk        (theta_gate)
     );
 
     clock_gate u_velocity_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_VELOCITY) && (control_post.target_index == 4'(i))),
+      .enable      (write && (write_target == T_VELOCITY) && (write_index == 4'(i))),
       .test_enable (test_enable),
       .gclk        (velocity_gate)
     );
 
     clock_gate u_position_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_POSITION) && (control_post.target_index == 4'(i))),
+      .enable      (write && (write_target == T_POSITION) && (write_index == 4'(i))),
       .test_enable (test_enable),
       .gclk        (position_gate)
     );
 
     clock_gate u_trans_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_POSE_TRANS) && (control_post.target_index == 4'(i))),
+      .enable      (write && (write_target == T_POSE_TRANS) && (write_index == 4'(i))),
       .test_enable (test_enable),
       .gclk        (trans_gate)
     );
 
     // th and ac h are exact, so they skip the rounding
     always_ff @(posedge theta_gate) begin
-      theta_value <= accumulator[30:0];
+      theta_value <= result_theta;
     end
 
     always_ff @(posedge velocity_gate or negedge rst_n) begin
@@ -1000,8 +1035,8 @@ module strapdown_integrator (
 
     clock_gate u_matrix_gate (
       .clk         (clk),
-      .enable      (write && (control_post.target == T_MATRIX) && ((control_post.target_index == 4'(k)) ||
-                    (control_post.target_index == 4'(k + 3)) || (control_post.target_index == 4'(k + 6)))),
+      .enable      (write && (write_target == T_MATRIX) && ((write_index == 4'(k)) ||
+                    (write_index == 4'(k + 3)) || (write_index == 4'(k + 6)))),
       .test_enable (test_enable),
       .gclk        (matrix_gate)
     );
@@ -1017,20 +1052,20 @@ module strapdown_integrator (
 
   clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      (write && (control_post.target == T_SCALE)),
+    .enable      (write && (write_target == T_SCALE)),
     .test_enable (test_enable),
     .gclk        (scale_gate)
   );
 
   always_ff @(posedge scale_gate) begin
-    scale <= sum[32:0];
+    scale <= result[32:0];
   end
 
   // The Newton factor stays near 2^31 because the attitude is renormalized
   // every sample and one step turns at most 0.22 rad, so 33 bits hold it.
   always_ff @(posedge clk) begin
-    if (write && (control_post.target == T_SCALE)) begin
-      assert (sum[SUM_WIDTH-1:32] == '0 || sum[SUM_WIDTH-1:32] == '1)
+    if (write && (write_target == T_SCALE)) begin
+      assert (result[SUM_WIDTH-1:32] == '0 || result[SUM_WIDTH-1:32] == '1)
         else $error("Newton factor outside 33 bits");
     end
   end
