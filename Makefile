@@ -149,7 +149,9 @@ ci: model-test sim-negative fourstate signoff-design global early check-floorpla
 	@echo "ci: 9 passed, 0 failed"
 
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
-$(eval $(call stage,final,route,$(FLOW)/cts.odb))
+# routing, then the timing ECO on the routed database
+$(eval $(call stage,routed,route,$(FLOW)/cts.odb))
+$(eval $(call stage,final,eco,$(FLOW)/routed.odb))
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb

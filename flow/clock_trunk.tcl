@@ -81,7 +81,7 @@ proc build_branch {name path source} {
     if {$stage == [llength $points] / 2 - 1} {
       set output [odb::dbNet_create $block core_clk_$name]
     } else {
-      set output [odb::dbNet_create $block clk_trunk_${name}_$stage]
+      set output [odb::dbNet_create $block clknet_trunk_${name}_$stage]
     }
     $output setSigType CLOCK
     $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]

@@ -128,16 +128,14 @@ proc split_clock_fanout {limit} {
 
 split_clock_fanout $clock_fanout
 
-# SRAM ports: the registers that capture the read data, or for a write
-# port, the ones that launch its address
+# SRAM ports: the registers that launch the port's address, data and
+# enables
 proc port_registers {inst pin} {
   set port [string index $pin 0]
   set name [$inst getName]
-  set registers [flops_of [get_fanout -from [get_pins $name/${port}_DOUT*] -endpoints_only -flat]]
-  if {![llength $registers]} {
-    set registers [flops_of [get_fanin -to [get_pins $name/${port}_ADDR*] -startpoints_only -flat]]
-  }
-  return $registers
+  set inputs [get_pins -quiet [list $name/${port}_ADDR* $name/${port}_DIN* $name/${port}_MEN \
+    $name/${port}_WEN $name/${port}_REN]]
+  return [flops_of [get_fanin -to $inputs -startpoints_only -flat]]
 }
 
 proc flops_of {pins} {
@@ -175,10 +173,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Each SRAM clock pin goes on a buffer-driven net of the same gating as its
-# old net, whose arrival is nearest the mean arrival at its capture
-# registers, counting 0.5 ps for every um from the pin. Capture registers
-# behind a clock gate are clocked later than any net of the SRAM's own
-# gating, so such an SRAM clock pin is early by the gate's delay and subtree.
+# old net, whose arrival is nearest the mean arrival at the registers that
+# launch its inputs, counting 0.5 ps for every um from the pin. Matched to
+# its capture registers instead, which lie behind clock gates, the pin was
+# clocked up to 0.7 ns after its address registers, and hold repair then
+# put 3.4 ns of delay cells into the pose ring's read address (-1.18 ns of
+# setup). The read data gains the capture registers' later clock.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

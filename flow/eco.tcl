@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_db $flow_dir/final.odb
+read_db $flow_dir/routed.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
@@ -78,8 +78,8 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
 check_antennas
 check_placement -verbose
 
-write_stage eco
-write_def $flow_dir/eco.def
+write_stage final
+write_def $flow_dir/final.def
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_tns -digits 3

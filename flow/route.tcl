@@ -82,10 +82,9 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
 }
 check_antennas
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_stage final
-write_def $flow_dir/final.def
+# The database is written before extraction, which drops the router's
+# patches.
+write_stage routed
 
 # routed timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -172,13 +172,13 @@ set window_values [arrivals $window]
 verdict "bracket window local skew ([llength $window])" \
   [expr {[llength $window] ? [spread $window_values] : ""}] $limit(window)
 
-# each SRAM clock pin against its capture flops
-proc capture_pins {inst port} {
-  set flops [port_registers [get_pins [$inst getName]/${port}_DOUT*] in]
-  if {[llength $flops]} {
-    return $flops
-  }
-  return [port_registers [get_pins [$inst getName]/${port}_ADDR*] out]
+# each SRAM clock pin against the registers that launch its inputs, and
+# no later than the registers that capture its read data
+proc launch_pins {inst port} {
+  set name [$inst getName]
+  set inputs [get_pins -quiet [list $name/${port}_ADDR* $name/${port}_DIN* $name/${port}_MEN \
+    $name/${port}_WEN $name/${port}_REN]]
+  return [port_registers $inputs out]
 }
 
 foreach inst [$block getInsts] {
@@ -189,19 +189,27 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm ${port}_CLK] eq "NULL"} {
       continue
     }
-    set label "[$inst getName]/${port}_CLK to its flops"
     set sram_arrival [arrival [get_pins [$inst getName]/${port}_CLK]]
-    set flops [capture_pins $inst $port]
+    set label "[$inst getName]/${port}_CLK to its input registers"
+    set flops [launch_pins $inst $port]
     set flop_values [arrivals $flops]
     if {$sram_arrival eq "" || ![llength $flops] || $flop_values eq ""} {
       verdict $label "" $limit(sram)
+    } else {
+      verdict "$label ([llength $flops])" [expr {abs([mean $flop_values] - $sram_arrival)}] $limit(sram)
+    }
+    set captures [port_registers [get_pins -quiet [$inst getName]/${port}_DOUT*] in]
+    if {![llength $captures]} {
       continue
     }
-    set worst 0.0
-    foreach value $flop_values {
-      set worst [expr {max($worst, abs($value - $sram_arrival))}]
+    set label "[$inst getName]/${port}_CLK after its capture registers"
+    set capture_values [arrivals $captures]
+    if {$sram_arrival eq "" || $capture_values eq ""} {
+      verdict $label "" $limit(sram)
+    } else {
+      verdict "$label ([llength $captures])" \
+        [expr {$sram_arrival - [lindex [lsort -real $capture_values] 0]}] $limit(sram)
     }
-    verdict "$label ([llength $flops])" $worst $limit(sram)
   }
 }
 

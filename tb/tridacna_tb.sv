@@ -666,10 +666,12 @@ module tridacna_tb;
 
     // A two-flop synchronizer releases after the second edge, and the
     // outputs are flops behind it, so they stay low for three samples.
+    // Before the first reset the state is arbitrary (a netlist may start
+    // from any value), so nothing is taken or checked.
     in_reset = core_released <= 3 && power_on_done;
-    core_active = !in_reset;
+    core_active = !in_reset && power_on_done;
 
-    if (in_reset) begin
+    if (!core_active) begin
       group_open = 1'b0;
       group_points = 0;
       groups_with_points = 0;
@@ -677,7 +679,7 @@ module tridacna_tb;
       imu_stall = 0;
       pc_waiting = 1'b0;
       latency_queue.delete();
-      if (cycle >= 3) begin
+      if (in_reset && cycle >= 3) begin
         if (pt_tready !== 1'b0) fail($sformatf("pt_tready is %b during core reset", pt_tready));
         if (imu_ready !== 1'b0) fail($sformatf("imu_ready is %b during core reset", imu_ready));
         if (pc_tvalid !== 1'b0) fail($sformatf("pc_tvalid is %b during core reset", pc_tvalid));
@@ -765,7 +767,7 @@ module tridacna_tb;
   always @(negedge ring_clk) begin
     if (ring_rst_n !== 1'b1) ring_released = 0;
     else if (ring_released < 1000) ring_released++;
-    ring_settled = ring_released >= 4;
+    ring_settled = ring_released >= 4 && power_on_done;
 
     if (ring_rst_n !== 1'b1 && ring_cycle >= 3 && ring_out_valid !== 1'b0)
       fail($sformatf("ring_out_valid is %b during ring reset", ring_out_valid));
