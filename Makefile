@@ -151,7 +151,13 @@ ci: model-test sim-negative fourstate signoff-design global early check-floorpla
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
 # routing, then the timing ECO on the routed database
 $(eval $(call stage,routed,route,$(FLOW)/cts.odb))
-$(eval $(call stage,final,eco,$(FLOW)/routed.odb))
+$(FLOW)/extract.stamp: $(FLOW)/routed.odb FORCE
+	@$(STAMP) $@ flow/extract.tcl $(FLOW_COMMON) $(FLOW)/routed.odb
+
+$(FLOW)/routed.spef: $(FLOW)/extract.stamp
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW)/logs/extract.log
+
+$(eval $(call stage,final,eco,$(FLOW)/routed.odb,$(FLOW)/routed.spef))
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb

@@ -14,8 +14,10 @@ set_thread_count $::env(NUM_CORES)
 set report_dir $flow_dir/reports
 set_routing_layers -signal Metal1-Metal5 -clock $min_routing_layer-$max_routing_layer
 
-# timing on the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# timing on the routed wires, extracted in a session of their own
+foreach corner $::loaded_corners {
+  read_spef -corner $corner $flow_dir/routed.spef
+}
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
@@ -81,7 +83,7 @@ check_placement -verbose
 write_stage final
 write_def $flow_dir/final.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
