@@ -87,7 +87,7 @@ check_antennas
 write_stage routed
 
 # routed timing
-extract_routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
