@@ -2,7 +2,6 @@
 
 proc read_libraries {{corners {slow fast}}} {
   global liberty
-  set ::loaded_corners $corners
   define_corners {*}$corners
   foreach corner $corners {
     foreach file $liberty($corner) {
@@ -165,15 +164,4 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
-}
-
-# Parasitics of the routed wires for both corners. extract_parasitics alone
-# annotates one corner, which left the slow corner without wire delays.
-proc extract_routed {} {
-  global platform_dir flow_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/extracted.spef
-  foreach corner $::loaded_corners {
-    read_spef -corner $corner $flow_dir/extracted.spef
-  }
 }

@@ -15,7 +15,7 @@ set report_dir $flow_dir/reports
 set_routing_layers -signal Metal1-Metal5 -clock $min_routing_layer-$max_routing_layer
 
 # timing on the routed wires, extracted in a session of their own
-foreach corner $::loaded_corners {
+foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/routed.spef
 }
 report_tns -digits 3
@@ -83,7 +83,11 @@ check_placement -verbose
 write_stage final
 write_def $flow_dir/final.def
 
-extract_routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/final.spef
+}
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
