@@ -158,6 +158,7 @@ $(FLOW)/routed.spef: $(FLOW)/extract.stamp
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW)/logs/extract.log
 
 $(eval $(call stage,final,eco,$(FLOW)/routed.odb,$(FLOW)/routed.spef))
+$(FLOW)/final.stamp: $(FLOW)/routed.spef
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb
