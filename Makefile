@@ -203,6 +203,7 @@ views: $(FLOW)/final.gds $(VIEWS)/tridacna_dsk.lef $(VIEWS)/tridacna_dsk_slow.li
 
 # The full rebuild to GDS and views, then the project's own checks and the
 # sign-off command. Every check runs, and the summary lists those that failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := clock-report-final check-floorplan-place fourstate scan-sim scan-sim-bad
 
 clock-report-final: $(FLOW)/final.odb
@@ -216,7 +217,7 @@ signoff: views
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
