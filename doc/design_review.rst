@@ -106,7 +106,8 @@ Findings on the first plan
      - serious
      - The trunk splits at the pin into a north branch through the west gap
        and an east branch, with a 2.45 ns insertion budget.
-     - insertion and skew script on the clock-tree and routed databases
+     - insertion and skew script (``make clock-report``) on the clock-tree
+       and routed databases, run records clock_trunk and first_signoff
    * - DR-13
      - One leaf for the whole search window puts about 400 clock pins on one
        driver, against the fanout limit of 8.
@@ -119,9 +120,12 @@ Findings on the first plan
      - The SRAM read slack is 7.143 - 0.2 - 1.05 x 5.40 - 0.32 = 0.95 ns, not
        1.2 ns.
      - minor
-     - Every SRAM output goes straight into a capture flop at the macro, and
-       the SRAM clock pin is balanced with those flops.
-     - placed and sign-off setup reports of the SRAM read paths
+     - Every SRAM output goes straight into a capture flop at the macro.
+       The capture flops sit behind clock gates, so the SRAM clock pin is
+       clocked with the registers that launch its inputs, which keeps hold
+       at the SRAM, and no later than its capture flops.
+     - placed and sign-off setup reports of the SRAM read paths; both
+       SRAM clock comparisons in the clock report
 
 Second review of the plan
 -------------------------

@@ -84,6 +84,24 @@ named. Overflow comes from a global route that is not kept
      - 0, and 272 after repair
      - not run
      - not measured
+   * - `clock_trunk <clock_trunk.rst>`_
+     - efec72f (frozen outline, before the write-back register)
+     - clock tree with setup and hold repair; global route
+     - -0.024 (flow SDC); -1.687 at global route after repair
+     - not recorded; -137 at global route
+     - 0.031; -0.386 at global route
+     - 0
+     - not run
+     - 1,621,342 with macros (63%)
+   * - `first_signoff <first_signoff.rst>`_
+     - 5a70469 (frozen RTL)
+     - routed, GDS, views, full sign-off run
+     - -2.227 (sign-off, slow corner)
+     - 128.4 over 205 endpoints (sign-off)
+     - -0.571 slow, -0.146 fast (sign-off)
+     - 0
+     - 0 (kit's deck)
+     - 1,633,166 with macros (64%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.

@@ -115,6 +115,19 @@ entries hang under eight gates of their own. Not tried: a shallower gated
 tree (larger clusters below each gate) or gates placed at their subtree's
 centre.
 
+The same database then went through the route stage. The first global
+route had no overflow but read -2.750 ns, at a transform gate driving
+0.36 pF with a 5.3 ns slew on a net that the route took round the middle
+SRAM pair. repair_design and repair_timing on the global route's
+parasitics reached -0.498 ns. Routed again from scratch, the repaired block
+read -2.793 ns (hold -0.548 ns); repaired inside an incremental route, it
+read -1.687 ns, TNS -137 ns, hold -0.386 ns, which stopped the stage at its
+floor of -0.6 ns. The worst endpoints were all in the integrator's post
+stage. Its pose registers lay by the SRAMs in band A (y = 994 to 1,145 um)
+and its accumulator in band B (y about 536 um), so the sum's nets detour
+through the west channel. That led to the integrator's write-back register
+in the frozen RTL (5a70469).
+
 .. list-table::
    :header-rows: 1
 
