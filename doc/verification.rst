@@ -61,6 +61,12 @@ reset, that valid is driven in the first cycle after a reset, and that the
 IMU link is never held longer than one sample's processing while no group is
 pending. ``make sim-lanes`` runs all twelve at ROW_LANES 1, 2 and 3.
 
+The resets start released and fall at 130 ns, so that every flop sees an
+asserting edge. Nothing at the ports is taken or checked before that first
+reset, since a netlist may start from any state: the sign-off command's
+gate-level runs start from random values and from all ones, and before this
+rule the bench counted the beats that such a start put out.
+
 A ``held N`` line in a case requires pt_tready to keep the next point-stream
 beat waiting for at least N cycles. The stale run uses it on the header that
 follows 16 waiting groups, which must stay out until the first group times
