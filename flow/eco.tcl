@@ -69,13 +69,17 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# The router stops after 20 iterations. On the first ECO it spent over 40
+# minutes from iteration 28 on, in ever larger stubborn tiles, on its last
+# two to four violations; those are left to the sign-off routing check.
+set route_iterations 20
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas
 check_placement -verbose
