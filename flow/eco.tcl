@@ -82,6 +82,11 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas
+
+# The antenna repair leaves placement padding round its diodes, which
+# check_placement counts against the cells beside them (DPL-0011); legality
+# is checked without it.
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 write_stage final
