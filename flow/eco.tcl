@@ -33,8 +33,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.02
+# A resized cell may overlap its neighbours, so it moves too.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && ![[$inst getMaster] isBlock]
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -82,11 +85,6 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas
-
-# The antenna repair leaves placement padding round its diodes, which
-# check_placement counts against the cells beside them (DPL-0011); legality
-# is checked without it.
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 write_stage final
