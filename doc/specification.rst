@@ -863,13 +863,15 @@ position, so no sink gets an extra level.
 The SRAM clock pins leave the clock before the tree is built, because the
 builder would give them a tree of their own, apart from the registers that
 read them. Afterwards each pin joins the buffer-driven net behind the same
-clock gates whose arrival is nearest the mean arrival at its capture
-registers (the flops fed by its read data, or the registers that launch a
-write port's address), counting 0.5 ps per um of distance. When a full net
-fits better by more than 0.05 ns, its buffer is copied next to the SRAM.
-Note that capture registers behind a clock gate of their own are clocked
-later than any net of the SRAM's gating, so such a pin is early by that gate
-and its subtree.
+clock gates whose arrival is nearest the mean arrival at the registers that
+launch its address, data and enables, counting 0.5 ps per um of distance.
+When a full net fits better by more than 0.05 ns, its buffer is copied next
+to the SRAM. The pin is then clocked with its input registers, which keeps
+hold at the SRAM without delay cells. The capture registers lie behind
+clock gates of their own and are clocked later, which the read data gains.
+Matched to the capture registers instead, the pins came up to 0.7 ns after
+their address registers, and hold repair then put 3.4 ns of delay cells into
+the pose ring's read address.
 
 ring_clk enters on the south edge next to the register ring and gets a small
 tree in the south-west, without a trunk.
@@ -899,7 +901,8 @@ Insertion delay, latest register clock pin, each clock       2.7
 Skew, latest to earliest register clock pin, each clock      0.6
 Registers on port paths, from their clock's mean arrival     0.3
 Local skew of the bracket search's stamp window              0.05
-SRAM clock pin, from its capture registers                   0.1
+SRAM clock pin, from the mean of its input registers         0.1
+SRAM clock pin, after its earliest capture register          0.1
 ============================================================ ===========
 
 Port budgets count from the mean clock arrival at the registers once the

@@ -102,6 +102,19 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,633,166 with macros (64%)
+   * - `final_signoff <final_signoff.rst>`_
+     - fda7223 (frozen RTL 5a70469, with the timing ECO)
+     - routed with ECO, GDS, views, full sign-off run
+     - -0.652 (sign-off, slow corner)
+     - 7.88 over 53 endpoints (sign-off)
+     - -0.064 slow, -0.0007 fast (sign-off)
+     - 0
+     - 0 (kit's deck)
+     - 1,629,460 with macros (64%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
+``layout_small.png``, the README's picture, shows the routed block of
+final_signoff, written by ``flow/image.tcl`` from its final database and
+scaled down. ``signoff.csv`` holds the main figures of final_signoff, as
+``signoff run --record`` wrote them.

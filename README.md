@@ -8,52 +8,68 @@ them to every point of the group, so the points leave in world coordinates.
 It is one flat hard macro, `tridacna_dsk`, on IHP SG13G2 with a 140 MHz core
 clock, eight SRAMs and a 25 MHz register ring.
 
-![placed layout](runs/layout_small.png)
+![routed layout](runs/layout_small.png)
 
-**Status: not signed off.** The block is taken through placement, a clock
-tree and a global route. Detailed routing, GDS and the full sign-off run have
-not been made yet: after the clock tree, setup misses by 1.05 ns at global
-route in the integrator's operand paths, and a repeated global route after
-repair overflowed. The open items stand in `signoff/pending` and in the run
-records under `runs/`.
+**Status: not signed off.** The last full sign-off run, from `make signoff`
+on a clean clone, ended SIGNOFF FAIL (runs/final_signoff.rst): 24 checks
+passed, slack and clocks were open, and rtl and electrical failed without a
+pending row, which they now have. The routed block has no router, antenna,
+DRC or LVS violation, and equivalence, clock-domain crossings, the
+gate-level runs, power and IR drop pass. Setup misses by 0.652 ns at the
+slow corner on 53 endpoints, where the integrator writes its pose registers
+in band A; hold misses by 64 ps on three scan-data endpoints; 52 pins break
+the slew limit and 17 the capacitance limit; clock skew is 0.774 ns against
+0.6 ns. Every open item, with its figure, stands in `signoff/pending`.
+
+**RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
+starting utilization gives from the synthesized area of that RTL, 3:2 with
+the wide side horizontal, is a 2,025 x 1,350 um die with a 1,974.72 x
+1,296.54 um core (53.0%), derived in the specification (Floorplan and
+clocking, Outline at RTL freeze). Since then only the flow, the
+testbench's first-reset rule and the documents have changed.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | WNS -0.013 ns after placement and repair (ideal clocks); -0.584 ns after the clock tree | runs/place_repair.rst, runs/clock_tree.rst |
-| Hold, fast corner | met, uncertainty 50 ps | +0.081 ns after the clock tree | runs/clock_tree.rst |
-| Register-ring clock | 40 ns, asynchronous | met after placement | runs/first_placement.rst |
+| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | WNS -0.652 ns, 53 of 14,206 endpoints (sign-off, max RC) | runs/final_signoff.rst |
+| Hold, every corner | met, uncertainty 50 ps | -0.064 ns at the slow corner (3 endpoints), -0.0007 ns at the fast corner (1) | runs/final_signoff.rst |
+| Register-ring clock, scan shift | 40 ns | no ring_clk or shift-mode setup path among the misses | runs/final_signoff.rst |
 | Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload` |
-| Point latency, read to beat | at most 8 cycles | 8 at ROW_LANES = 1 (array assertion); 13 from acceptance | bench `+test=basic` |
-| Cells | about 32,000 (ceiling 64,000) | 43,128 after synthesis at ROW_LANES = 1 | runs/first_placement.rst |
-| Outline | 3:2, 53% starting utilization | 1,950 x 1,300 um planning die, 57.4% at synthesis | runs/first_placement.rst |
-| Clock insertion | at most 2.7 ns | 2.89 ns, stock tree (planned trunk not built) | runs/clock_tree.rst |
-| Clock skew | within 0.6 ns | 0.477 ns on the clock-tree database | runs/clock_tree.rst |
-| Setup at global route | met | WNS -1.048 ns after repair, no overflow before repair | runs/route_global.rst |
-| Static IR drop | 3% per rail | not measured | |
-| DRC, LVS | clean | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | doc/verification.rst |
+| Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (bench assertion) | bench `+test=basic` |
+| Cells | about 32,000 (ceiling 64,000) | 41,640 synthesized cells at ROW_LANES = 1 | sign-off `size` |
+| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 53.0% at synthesis, 64% after routing | runs/final_signoff.rst |
+| Clock insertion | at most 2.7 ns | 2.482 ns, routed and extracted | runs/final_signoff.rst |
+| Clock skew | within 0.6 ns | 0.774 ns (routed); 0.535 ns on the clock-tree database | runs/final_signoff.rst, runs/clock_trunk.rst |
+| Port registers against the mean arrival | within 0.3 ns | 0.247 ns (core_clk), 0.046 ns (ring_clk) | runs/final_signoff.rst |
+| Search window local skew | at most 50 ps | 106 ps | runs/final_signoff.rst |
+| Clock-pin slew, typical | at most 150 ps | 392 ps on 56 of 6,799 pins | runs/final_signoff.rst |
+| Power (workload run, typical corner) | measured | 32.4 mW, from the netlist and extracted wires | sign-off `power` |
+| Static IR drop | 3% per rail | 0.09% (VDD), 0.10% (VSS), fed at the TopMetal1 pins | sign-off `ir` |
+| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | runs/final_signoff.rst |
+| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check |
+| Coverage | 90% of lines and branches | 99.4% and 98.8% | doc/verification.rst |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | doc/verification.rst |
 
-The placed timing of place_repair was taken with the transform generator's
-two-stage multipliers before they were committed (fa158f2); the clock-tree
-figures come from the same database.
+The power figure rests on the SRAMs' Liberty views, and the IR drop on
+supplies fed over every TopMetal1 pin of the block; the SoC's own drop to
+those pins comes on top.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `tridacna_dsk` |
-| `tb/` | top-level testbench `tridacna_tb` and its run script |
+| `tb/` | top-level testbench `tridacna_tb`, its run script and the clock gate's model |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | testbench cases written by `model/make_cases.py` |
-| `tests/unit/` | unit testbenches of the RTL units |
+| `tests/unit/`, `tests/fourstate/`, `tests/scan/` | unit testbenches, the four-state Icarus run, the scan shift simulation |
 | `constraints/` | SDC by mode (func, shift) and the flow's copy |
-| `flow/` | ORFS synthesis settings and the own Tcl stages from floorplan to placement |
-| `scripts/` | content stamps for make, the floorplan and scan check |
+| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to the timing ECO and the views |
+| `scripts/` | content stamps for make, the floorplan and scan check, the clock report, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and records |
+| `doc/` | specification (with floorplan and clocking), interface, design review, verification |
+| `runs/` | run table, run records and `signoff.csv` |
 
 ## Use
 
@@ -63,11 +79,11 @@ Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input test |
-| `make sim` | the twelve testbench runs (`tb/run_bench.sh`) |
-| `make sim-lanes` | the testbench at ROW_LANES 1, 2 and 3 |
-| `make place` | synthesis, floorplan, scan, power grid and placement with repair |
-| `make cts` | clock tree with setup and hold repair |
+| `make ci` | the test command: model tests, the bench's negative case, the four-state run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input test, and the scan shift simulation with its bad-input test on the placed netlist |
+| `make sim`, `make sim-lanes` | the twelve testbench runs, and the same at ROW_LANES 1, 2 and 3 |
+| `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO |
+| `make gds`, `make views` | the GDS, and the hand-off views: LEF abstract, netlists, SPEF, Liberty at the slow and fast corners, SDC |
+| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; about 2.5 hours on 8 threads |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
