@@ -172,7 +172,11 @@ output delay, since with zero-delay flops the clock tree's buffers let bits
 race through. ``make scan-sim-bad`` cuts one flop out of chain 3 in a copy
 of the netlist and passes only if that chain, and no other, fails one clock
 short. CI runs both on the globally placed database, where chains 0 to 6
-hold 890 or 891 core_clk flops and chain 7 holds 487 ring_clk flops. The
+hold 890 or 891 core_clk flops and chain 7 holds 487 ring_clk flops. On the
+routed netlist of final_signoff all eight chains shifted (901 or 902 flops
+and 487), but the bad-input test stopped without damaging anything: its cut
+needs direct flop-to-flop links at the head of chain 3, where hold repair
+has since put buffers. That miss is listed in the pending items. The
 simulation checks shift connectivity only, not capture or timing.
 
 ``make clock-report`` measures the clock tree of a stage's database against
