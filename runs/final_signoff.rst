@@ -108,6 +108,19 @@ figures::
    * - record
      - written, 16 figures, not compared
 
+With the pending rows of commit 203ac27 pulled into the clone, ``make
+signoff`` ran again. No stage was rebuilt; the own checks and the sign-off
+command ran on the same build, and the figures came out the same::
+
+    PASS  drc          3 of 3 items passed, 2941 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN tridacna_dsk (not signed off): 25 passed; open: rtl, slack, clocks, electrical
+    make signoff: failed: clock-report-final scan-sim-bad
+
+The two own checks that fail are the clock report (skew, bracket window,
+SRAM clock pins against their capture registers) and the scan simulation's
+bad-input test, both listed in the pending items.
+
 Compared with first_signoff, setup went from -2.227 to -0.652 ns (205 to
 53 endpoints), hold from -0.571 to -0.064 ns, slew misses from 81 to 52
 pins, and the name clash, the gate-level failures and the scan

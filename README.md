@@ -11,9 +11,9 @@ clock, eight SRAMs and a 25 MHz register ring.
 ![routed layout](runs/layout_small.png)
 
 **Status: not signed off.** The last full sign-off run, from `make signoff`
-on a clean clone, ended SIGNOFF FAIL (runs/final_signoff.rst): 24 checks
-passed, slack and clocks were open, and rtl and electrical failed without a
-pending row, which they now have. The routed block has no router, antenna,
+on a clean clone, ends SIGNOFF OPEN (runs/final_signoff.rst): 25 checks
+pass, and rtl, slack, clocks and electrical are open; of the project's own
+checks, the clock report and the scan simulation's bad-input test fail. The routed block has no router, antenna,
 DRC or LVS violation, and equivalence, clock-domain crossings, the
 gate-level runs, power and IR drop pass. Setup misses by 0.652 ns at the
 slow corner on 53 endpoints, where the integrator writes its pose registers
