@@ -75,3 +75,9 @@ load_ff = 15
 figure = "throughput_ratio"
 value = "bench_point_cycles / bench_point_bound"
 max = 1.0
+
+# outline fixed at RTL freeze: 2,025 x 1,350 um, 3:2 wide side horizontal,
+# from 53% starting utilization of the frozen RTL's synthesized area
+[[goal]]
+figure = "die_area_um2"
+max = 2733750
