@@ -5,6 +5,8 @@ import sys
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", re.S)
+REPEATER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 
 def main():
@@ -12,31 +14,50 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
+    # flops, and the buffers, delay cells and inverters a link may pass
     flops = {}
-    by_scan_data = {}
+    flop_on = {}
+    repeaters = {}
     for match in INSTANCE.finditer(text):
-        if not match.group(1).startswith("sg13g2_sdf"):
-            continue
+        cell, name = match.group(1), match.group(2)
         pins = dict(PIN.findall(match.group(3)))
-        flops[match.group(2)] = (match, pins)
-        by_scan_data.setdefault(pins.get("SCD"), []).append(match.group(2))
+        if cell.startswith("sg13g2_sdf"):
+            flops[name] = (match, pins)
+            flop_on[pins.get("Q")] = name
+        elif REPEATER.match(cell):
+            repeaters[pins.get("X")] = (pins.get("A"), 0)
+        elif INVERTER.match(cell):
+            repeaters[pins.get("Y")] = (pins.get("A"), 1)
 
-    # first links of the chain that run straight from Q to SCD
+    # scan source of every flop, back from SCD as in export.tcl
+    next_flops = {}
+    for name, (_, pins) in flops.items():
+        net, parity = pins.get("SCD"), 0
+        for _ in range(len(repeaters)):
+            if net not in repeaters:
+                break
+            net, flip = repeaters[net]
+            parity ^= flip
+        next_flops.setdefault(flop_on.get(net, net), []).append((name, parity))
+
+    # Walk in from scan_in, at least three flops and on past any link that
+    # inverts, since cutting out an inverting link would flip the whole chain.
     walk = []
-    net = f"scan_in[{chain}]"
-    while len(walk) < 3:
-        loads = by_scan_data.get(net, [])
-        if len(loads) != 1:
-            sys.exit(f"damage.py: chain {chain} has no three direct links from scan_in")
+    position = f"scan_in[{chain}]"
+    while len(walk) < 3 or walk[-1][1]:
+        loads = next_flops.get(position, [])
+        if len(loads) != 1 or len(walk) > 64:
+            sys.exit(f"damage.py: chain {chain} cannot be followed from scan_in")
         walk.append(loads[0])
-        net = flops[loads[0]][1]["Q"]
-    first, middle, after = walk
+        position = loads[0][0]
+    middle, after = walk[-2][0], walk[-1][0]
 
-    # The middle flop now shifts its own Q and the next one takes the data
-    # a step early, so the chain is one flop shorter than the database says.
+    # The middle flop now shifts its own Q, and the next one takes the net
+    # that fed the middle one, behind the same buffers. The chain is one flop
+    # shorter than the database says.
     edits = {
         middle: flops[middle][1]["Q"],
-        after: flops[first][1]["Q"],
+        after: flops[middle][1]["SCD"],
     }
     pieces = []
     position = 0
@@ -51,7 +72,7 @@ def main():
     with open(target, "w") as handle:
         handle.write("".join(pieces))
     skipped = middle.lstrip("\\")
-    print(f"damage.py: chain {chain} now skips {skipped}")
+    print(f"damage.py: chain {chain} now skips flop {len(walk) - 1}, {skipped}")
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@ mkdir -p build/scan_sim
 
 SCAN_DAMAGE=1 SCAN_DAMAGE_CHAIN=$chain bash tests/scan/run.sh > "$log" 2>&1
 status=$?
-grep -E '^(FAIL|scan-sim:)' "$log"
+grep -E '^(damage.py|FAIL|scan-sim:)' "$log"
 
 if [ $status -eq 0 ]; then
   echo "scan-sim passed a damaged netlist"
