@@ -171,13 +171,21 @@ scan_en high and the resets released. The kit's flop models get a 100 ps
 output delay, since with zero-delay flops the clock tree's buffers let bits
 race through. ``make scan-sim-bad`` cuts one flop out of chain 3 in a copy
 of the netlist and passes only if that chain, and no other, fails one clock
-short. CI runs both on the globally placed database, where chains 0 to 6
-hold 890 or 891 core_clk flops and chain 7 holds 487 ring_clk flops. On the
-routed netlist of final_signoff all eight chains shifted (901 or 902 flops
-and 487), but the bad-input test stopped without damaging anything: its cut
-needs direct flop-to-flop links at the head of chain 3, where hold repair
-has since put buffers. That miss is listed in the pending items. The
-simulation checks shift connectivity only, not capture or timing.
+short. The cut follows the chain from scan_in as the trace does, through
+buffers, delay cells and inverters. The second flop is made to shift its own
+output, and the third is fed from the net that fed the second, so whatever
+buffers that link holds stay in the path. A link that inverts is never cut
+out, because the chain's polarity would change, so the cut moves further
+down the chain instead. CI runs both on the globally placed database. On
+the global and routed databases of final_signoff, chains 0 to 6 hold 901 or
+902 core_clk flops and chain 7 holds 487 ring_clk flops, every chain
+shifted, and with the cut chain 3 returned the marker after 900 clocks
+while the other seven passed. On the routed netlist a port buffer sits
+between scan_in[3] and the first flop, and hold repair has put delay cells
+on links further down. With the walk lengthened by hand for one run, a cut
+at the 336th flop, whose link passes an sg13g2_dlygate4sd3_1, failed in the
+same way. The simulation checks shift connectivity only, not capture or
+timing.
 
 ``make clock-report`` measures the clock tree of a stage's database against
 the specification's clock budgets (insertion delay, skew, port registers
