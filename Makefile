@@ -178,28 +178,37 @@ $(FLOW)/final.gds: $(FLOW)/gds.stamp
 
 gds: $(FLOW)/final.gds
 
-# hand-off views of the routed block: LEF, netlists and SPEF, then Liberty
-# at each corner in a session of its own
+# Hand-off views of the routed block. Each corner's timing model and each
+# mode's SDC is written in a session of its own. The SPEF of each corner is
+# the final stage's sign-off extraction, copied as it is.
 VIEWS := $(FLOW)/views
+VIEW_SPEF := $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
+VIEW_FILES := tridacna_dsk.gds tridacna_dsk.lef tridacna_dsk_slow.lib tridacna_dsk_fast.lib \
+  tridacna_dsk_slow.spef tridacna_dsk_fast.spef tridacna_dsk_func.sdc tridacna_dsk_shift.sdc
 
 $(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
-	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) constraints/common.sdc constraints/func.sdc $(FLOW)/final.odb
+	@mkdir -p $(VIEWS) $(FLOW)/logs
+	@$(STAMP) $@ flow/views.tcl flow/lef_antenna.py $(FLOW_COMMON) constraints/common.sdc \
+	  constraints/func.sdc constraints/shift.sdc $(FLOW)/final.odb $(VIEW_SPEF)
 
 $(VIEWS)/tridacna_dsk.lef: $(FLOW)/views.stamp
 	VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_abstract.log
+	openroad -python -no_init -no_splash -exit flow/lef_antenna.py 2>&1 | tee -a $(FLOW)/logs/views_abstract.log
 
 $(VIEWS)/tridacna_dsk_%.lib: $(FLOW)/views.stamp
 	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
 
-$(VIEWS)/constraints.stamp: FORCE
+$(VIEWS)/tridacna_dsk_%.sdc: $(FLOW)/views.stamp
+	VIEW=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
+
+$(VIEWS)/tridacna_dsk_%.spef: $(FLOW)/views.stamp
+	cp $(FLOW)/final_$*.spef $@
+
+$(VIEWS)/tridacna_dsk.gds: $(FLOW)/final.gds
 	@mkdir -p $(VIEWS)
-	@$(STAMP) $@ constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+	cp $< $@
 
-$(VIEWS)/func.sdc: $(VIEWS)/constraints.stamp
-	cp constraints/common.sdc constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-
-views: $(FLOW)/final.gds $(VIEWS)/tridacna_dsk.lef $(VIEWS)/tridacna_dsk_slow.lib \
-  $(VIEWS)/tridacna_dsk_fast.lib $(VIEWS)/func.sdc
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 # The full rebuild to GDS and views, then the project's own checks and the
 # sign-off command. Every check runs, and the summary lists those that failed.
