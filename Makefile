@@ -210,6 +210,24 @@ $(VIEWS)/tridacna_dsk.gds: $(FLOW)/final.gds
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
+# Hand-off trial, outside CI: the views checked against what the SoC needs,
+# then the block in a wrapper under a TopMetal2 grid with its ports timed at
+# each corner and mode, against the sign-off run of the same build. It reads
+# that run's timing, so make signoff (or the sign-off command) comes first.
+HANDOFF := build/handoff
+.PHONY: handoff-trial
+
+handoff-trial: views
+	@mkdir -p $(HANDOFF)
+	python3 scripts/check_views.py $(VIEWS) 2>&1 | tee $(HANDOFF)/check_views.log
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    TRIAL_CORNER=$$corner TRIAL_MODE=$$mode $(OPENROAD) flow/handoff_trial.tcl 2>&1 \
+	      | tee $(HANDOFF)/trial_$${corner}_$$mode.log; \
+	  done; \
+	done
+	python3 scripts/handoff_compare.py --trial $(HANDOFF) 2>&1 | tee $(HANDOFF)/compare.log
+
 # The full rebuild to GDS and views, then the project's own checks and the
 # sign-off command. Every check runs, and the summary lists those that failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.

@@ -1,0 +1,56 @@
+// Wrapper of the hand-off trial: the block alone, its ports on the wrapper's
+module handoff_wrapper (
+  input          core_clk,
+  input          core_rst_n,
+  input          ring_clk,
+  input          ring_rst_n,
+  input          pt_tvalid,
+  output         pt_tready,
+  input  [63:0]  pt_tdata,
+  input          pt_tuser,
+  input          pt_tlast,
+  input          imu_valid,
+  output         imu_ready,
+  input  [127:0] imu_data,
+  output         pc_tvalid,
+  input          pc_tready,
+  output [95:0]  pc_tdata,
+  output         pc_tlast,
+  input          ring_in_valid,
+  input  [31:0]  ring_in_data,
+  output         ring_out_valid,
+  output [31:0]  ring_out_data,
+  input          scan_en,
+  input          scan_mode,
+  input  [7:0]   scan_in,
+  output [7:0]   scan_out
+);
+
+  tridacna_dsk u_block (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .pt_tvalid(pt_tvalid),
+    .pt_tready(pt_tready),
+    .pt_tdata(pt_tdata),
+    .pt_tuser(pt_tuser),
+    .pt_tlast(pt_tlast),
+    .imu_valid(imu_valid),
+    .imu_ready(imu_ready),
+    .imu_data(imu_data),
+    .pc_tvalid(pc_tvalid),
+    .pc_tready(pc_tready),
+    .pc_tdata(pc_tdata),
+    .pc_tlast(pc_tlast),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
