@@ -111,6 +111,15 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,629,460 with macros (64%)
+   * - `handoff_trial <handoff_trial.rst>`_
+     - final_signoff's block (c843019)
+     - views rebuilt, block timed through its models in a wrapper
+     - port slack only, in the record
+     - not timed
+     - port slack only, in the record
+     - not routed
+     - not run
+     - 2,733,750 outline
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.

@@ -1,0 +1,278 @@
+handoff_trial: the views of final_signoff's block, used as the SoC uses them
+=============================================================================
+
+The views came from the routed block of final_signoff (commit c843019):
+its final database, DEF and GDS, and the timing of its sign-off run. The
+flow of that commit writes one SPEF at nominal capacitance, while the views
+now take the final stage's two sign-off SPEFs. These were made from the
+same final database the way sign-off makes them: one extraction with the
+kit's OpenRCX rules and per-cut via resistances, written with ``*C_UNIT
+1.12 PF`` for the slow corner and ``*C_UNIT 0.88 PF`` for the fast one. The
+total wire capacitance came out at 506.061 pF, the same as sign-off's
+typical extraction, and every net name matches the database. The body of
+that SPEF is byte for byte the one the flow extracts at nominal, because
+the kit's rules file is the flow's and the per-cut resistances changed no
+value. ``make handoff-trial NUM_CORES=4`` then built the views and ran the
+trial in 2.5 minutes, with the final database marked as up to date (``-o``).
+
+The views before and after
+--------------------------
+
+``scripts/check_views.py`` checks each view against what the SoC needs. On
+the views of final_signoff it failed seven of ten checks (this is its
+bad-input test too)::
+
+    FAIL netlists: 2 faults, such as the timing netlist holds filler cells
+    FAIL lef: 770 faults, such as core_clk has no ANTENNAPARTIALMETALAREA
+    FAIL liberty slow: 5 faults, such as the cell area is not the outline
+    FAIL spef slow: 1 faults, such as *C_UNIT is 1 PF, not 1.12 PF
+    FAIL sdc func: 4 faults, such as the SDC sources another file
+    check_views: failed: netlists, lef, liberty slow, liberty fast, spef slow, sdc func, sdc shift
+
+On the views rebuilt by ``flow/views.tcl`` every check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - final_signoff
+     - Now
+   * - GDS
+     - the eight SRAMs with the kit's layout, nothing on TopMetal2 or
+       TopVia2, outline 2,025 x 1,350 um; not among the views
+     - the same, copied into the views
+   * - LEF
+     - outline, 385 signal pins on their edges and layers, VDD (27 shapes)
+       and VSS (29) on TopMetal1, obstructions on Metal1 to TopMetal1; no
+       antenna figures
+     - partial metal area per layer on every signal pin, gate area on the
+       244 inputs and diffusion area on the 141 outputs
+   * - Liberty
+     - timed on an extraction inside the model's session: clock tree paths
+       1.627 to 2.364 ns at slow, pt_tvalid setup -0.590 ns; no arcs on
+       scan_en and scan_mode; VDD and VSS as signal inputs; area 2,281,916
+       um2 (the cells)
+     - timed on the corner's sign-off SPEF: clock tree paths 2.504 to 3.562
+       ns at slow, pt_tvalid setup 0.893 ns; scan and reset-bypass arcs
+       too; VDD and VSS as supply pins; area of the outline
+   * - Netlists
+     - 185,594 filler instances in both
+     - no fillers; the LVS netlist has VDD and VSS ports, the timing netlist
+       none
+   * - SPEF
+     - one, at nominal capacitance
+     - the final stage's slow and fast SPEF, as sign-off extracts them
+   * - SDC
+     - copies of the constraint files, which source each other by
+       repository path and the sign-off tool's helper by an absolute path
+     - each mode as the timer holds it on the routed block, with the port
+       budgets counting from their reference registers
+
+The clock tree paths of the new models agree with the registers' clock
+arrivals on the sign-off SPEF: 2.504 to 3.562 ns with a mean of 2.818 ns
+at slow, the mean that sign-off reports. The old models' paths were 0.9 ns
+shorter. The clock report, which also times on an extraction in its own
+session, gave a mean of 2.197 ns for the same block. We did not trace why
+timing on an extraction in the session differs from timing on its SPEF.
+
+The trial
+---------
+
+``flow/handoff_trial.tcl`` reads the kit's technology and cell LEF, the
+block's LEF, the cell Liberty and the block's model of one corner, and
+links ``flow/handoff_wrapper.v``. It places the block 100 um inside a
+2,225 x 1,550 um wrapper and lays a TopMetal2 grid of 10 um stripes at a
+100 um pitch over it, which pdngen joins to the block's TopMetal1 pins::
+
+    trial: u_block placed at 100 100, 2025 x 1350 um
+    trial: VDD lands on the block through 339 TopVia2 via arrays
+    trial: VSS lands on the block through 342 TopVia2 via arrays
+
+The ports are timed with the specification's budgets, counted from a
+virtual clock that arrives with the block's reference register: 2.818 ns
+(core_clk) and 0.890 ns (ring_clk) after the block's pin at slow, 1.222 and
+0.390 ns at fast, as sign-off reported. There is no derate on the SoC side.
+Every port that sign-off times is timed in the trial.
+
+Sign-off's timing file lists one path per endpoint, so an input that is not
+the worst start of some register has no figure there. For those ports the
+table uses a flat session of the routed block with the sign-off SPEF and
+SDC, which gave every figure that sign-off lists (pt_tvalid 0.286 ns,
+imu_valid 0.107 ns, pc_tdata 2.935 ns). The same session with the derates
+at 1.0 gives the nominal column.
+
+.. list-table:: Worst port slack in ns, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow: sign-off
+     - nominal
+     - trial
+     - Hold, slow: sign-off
+     - nominal
+     - trial
+     - Hold, fast: sign-off
+     - trial
+   * - pt_tvalid
+     - 0.286
+     - 0.731
+     - 0.773
+     - 1.042
+     - 1.382
+     - 1.338
+     - 0.262
+     - 0.386
+   * - pt_tdata
+     - 1.736
+     - 2.113
+     - 2.157
+     - 0.536
+     - 0.844
+     - 0.795
+     - 0.125
+     - 0.235
+   * - imu_valid
+     - 0.107
+     - 0.498
+     - 0.543
+     - 0.573
+     - 0.890
+     - 0.845
+     - 0.141
+     - 0.257
+   * - pc_tready
+     - 0.355
+     - 0.764
+     - 0.815
+     - 0.658
+     - 0.976
+     - 0.926
+     - 0.174
+     - 0.289
+   * - pc_tdata
+     - 2.935
+     - 2.973
+     - 2.844
+     - 0.406
+     - 0.430
+     - 0.550
+     - 0.174
+     - 0.237
+   * - ring_in_data
+     - 17.399
+     - 17.675
+     - 17.770
+     - 0.407
+     - 0.511
+     - 0.413
+     - 0.138
+     - 0.144
+   * - ring_out_data
+     - 21.048
+     - 21.084
+     - 20.905
+     - 0.471
+     - 0.498
+     - 0.668
+     - 0.152
+     - 0.230
+   * - scan_in
+     - 2.771
+     - 3.124
+     - 3.170
+     - 0.323
+     - 0.420
+     - 0.320
+     - 0.055
+     - 0.096
+   * - scan_out
+     - 1.959
+     - 2.101
+     - 1.976
+     - 0.799
+     - 0.844
+     - 1.009
+     - 0.258
+     - 0.340
+
+``build/handoff/comparison.txt`` holds every port group in both modes and
+at both corners against sign-off's own figures.
+
+Why they differ
+---------------
+
+The model holds no derate. A model written with the four 5% derates set to
+1.0 came out identical, so ``write_timing_model`` times at nominal delay.
+Sign-off also counts an input budget from its reference register's late
+arrival for setup and its early arrival for hold, 0.141 ns either side of
+the mid arrival of 2.818 ns at slow, and the trial counts from the mid
+arrival. Both make the trial optimistic at the inputs: by 0.37 to 0.49 ns
+for setup and, at the core_clk inputs, 0.27 to 0.32 ns for hold at slow,
+and by 0.15 to 0.20 and 0.12 to 0.13 ns at fast. At the ring inputs the
+hold figures differ by less than 0.05 ns. Against the flat timing at
+nominal delay the model is within 0.05 ns at the core_clk inputs and
+0.10 ns at the ring inputs.
+
+At the outputs the model's clock-to-output delay lies 0.13 to 0.18 ns
+(slow) and 0.06 to 0.07 ns (fast) above the same path timed flat at
+nominal delay, at the same 15 fF load. We did not trace where it comes from. With the missing derates
+it leaves output setup 0.05 to 0.15 ns pessimistic and output hold 0.16 to
+0.26 ns optimistic at slow (0.07 to 0.11 ns at fast), because a model has
+one clock-to-output table for both checks.
+
+The reset ports' arcs are not usable. Sign-off bounds core_rst_n and
+ring_rst_n to 7.0 ns without clock latency, while the model's constraint
+counts from the clock pin with the insertion delay inside it. In shift
+mode, where the resets reach every register through the bypass, the trial
+reads 5.271 ns for core_rst_n against 2.312 ns at sign-off (slow); in
+functional mode, where the model still carries the bypass arcs, it reads
+1.258 ns less than sign-off.
+
+scan_en reaches the scan flops through a chain of 74 sg13g2_buf_1 from the
+placement repair, each driving up to 8 loads. Its last flop sees scan_en 31.9 ns
+after the pin at slow. Its model arc
+is a 28.06 ns setup to core_clk at slow. Sign-off never times it, since
+both of its modes hold scan_en constant. In shift mode with a 2.0 ns budget
+it meets the 40 ns cycle by 6.974 ns (slow) and 25.254 ns (fast).
+
+For the integration notes the same flat session measured the clock arrival
+at every register and at the 386 core_clk and 385 ring_clk registers on
+port paths, midway between early and late:
+
+.. list-table:: Clock arrival after the pin, in ns
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean
+     - Earliest, latest
+     - Port registers
+   * - core_clk, slow
+     - 2.818
+     - 2.504, 3.562
+     - 2.635 to 2.951
+   * - core_clk, fast
+     - 1.222
+     - 1.077, 1.464
+     - 1.153 to 1.281
+   * - ring_clk, slow
+     - 0.910
+     - 0.863, 1.065
+     - 0.863 to 0.890
+   * - ring_clk, fast
+     - 0.390
+     - 0.366, 0.452
+     - 0.366 to 0.390
+
+The flat sessions ran from scripts kept outside the repository, since they
+need the routed database, which the SoC does not get.
+
+Not checked
+-----------
+
+The wrapper's nets were not routed, so pin access through the LEF's
+obstructions was not tried. Neither the antenna figures nor the LVS netlist
+went through an SoC-level antenna check or LVS. Metal fill was not tried.
+The SPEFs were made outside the flow, as above; once the final stage writes
+them, ``make signoff`` and then ``make handoff-trial`` rebuild the views and
+repeat this trial on the new block. Until then ``make views`` stops at the
+missing ``build/flow/final_slow.spef``.
