@@ -1,0 +1,362 @@
+Tridacna-DSK integration notes
+==============================
+
+``tridacna_dsk`` is one flat hard macro of 2,025 x 1,350 um with its
+origin at the lower-left corner. Its signal pins are on the south, west and
+east edges, its supply pins are TopMetal1 straps across its height,
+and it leaves TopMetal2 to the SoC. The SoC sees it through the views that
+``make views`` writes into ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - layout
+     - ``tridacna_dsk.gds``
+     - the block with the kit's SRAM layouts in it
+   * - abstract
+     - ``tridacna_dsk.lef``
+     - outline, pins with antenna figures, obstructions
+   * - timing models
+     - ``tridacna_dsk_slow.lib``, ``tridacna_dsk_fast.lib``
+     - port timing of the extracted block, both modes in one model
+   * - netlists
+     - ``tridacna_dsk.v``, ``tridacna_dsk_power.v``
+     - for timing, and for LVS with VDD and VSS ports
+   * - parasitics
+     - ``tridacna_dsk_slow.spef``, ``tridacna_dsk_fast.spef``
+     - sign-off's extraction, with capacitance scaled by 1.12 and 0.88
+   * - constraints
+     - ``tridacna_dsk_func.sdc``, ``tridacna_dsk_shift.sdc``
+     - each mode as sign-off times the block
+
+The figures below come from the routed block of commit c843019: its
+sign-off run (run final_signoff) and the hand-off trial on its views (run
+handoff_trial). Each figure names its run.
+
+Supplies
+--------
+
+The block has one supply domain, VDD and VSS. Its pins are the TopMetal1
+straps of its own grid, 2.2 um wide, running from y = 9.96 to 1339.5 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Full-height straps
+     - First strap (x, um)
+     - Pitch (um)
+     - Further shapes
+   * - VDD
+     - 26
+     - 75.26 to 77.46
+     - 75.6
+     - 1 short strap over an SRAM
+   * - VSS
+     - 26
+     - 37.46 to 39.66
+     - 75.6
+     - 3 short straps over the SRAMs
+
+The SoC's grid runs horizontal TopMetal2 stripes across the block, and a
+TopVia2 array joins each stripe to every strap of its net that it crosses.
+The LEF obstructs TopMetal1 over the whole block, so the SoC reaches the
+straps only through these vias. In the trial a grid of 10 um stripes at a
+100 um pitch, built by pdngen, landed on the block through 339 via arrays
+on VDD and 342 on VSS (run handoff_trial).
+
+Static IR drop within the block, with ideal supplies on every pin shape, is
+1.11 mV (0.093%) on VDD and 1.25 mV (0.104%) on VSS (run final_signoff). The limit of 3% of the 1.2 V supply per rail
+holds from the SoC's supply to the block's cells, so the drop of the SoC's
+grid down to these pins counts against the same limit. The SoC's grid may
+therefore drop at most 34.8 mV (2.90%) on VDD and 34.7 mV (2.89%) on VSS at
+the block's pins.
+
+Clocks
+------
+
+core_clk enters on the south edge at x = 30 um, the south-west corner, on
+Metal4. A trunk of sg13g2_buf_16 takes it north and east to the roots of the
+block's trees (Tridacna-DSK specification, Clock distribution). ring_clk
+enters on the south edge at x = 97.9 um on Metal2, next to the register
+ring, and has a small tree of its own. The two clocks are asynchronous.
+
+.. list-table:: Clock arrival after the block's pin, in ns
+   :header-rows: 1
+
+   * - Figure
+     - core_clk, slow
+     - core_clk, fast
+     - ring_clk, slow
+     - ring_clk, fast
+     - Run
+   * - mean of every register
+     - 2.818
+     - 1.222
+     - 0.910
+     - 0.390
+     - final_signoff
+   * - register the port budgets count from
+     - 2.818
+     - 1.222
+     - 0.890
+     - 0.390
+     - final_signoff
+   * - earliest and latest register
+     - 2.504, 3.562
+     - 1.077, 1.464
+     - 0.863, 1.065
+     - 0.366, 0.452
+     - handoff_trial
+   * - registers on port paths
+     - 2.635 to 2.951
+     - 1.153 to 1.281
+     - 0.863 to 0.890
+     - 0.366 to 0.390
+     - handoff_trial
+
+The timing models give the earliest and latest register as their
+min_clock_tree_path and max_clock_tree_path arcs.
+
+The port budgets count from the clock arrival at the register nearest the
+block's mean. The SoC's clock spine must therefore clock the SoC registers
+on the block's core_clk ports 2.818 ns (slow) and 1.222 ns (fast) after it
+clocks the block's core_clk pin, and those on the ring ports 0.890 ns and
+0.390 ns after the ring_clk pin. Where the SoC's
+registers come later than that, their outputs lose the difference from the
+block's input budgets and gain it on the block's output budgets, and the
+other way round. For example, SoC registers that see core_clk at the block's
+pin time at slow, as an unbalanced spine would give them, take 2.818 ns
+from every core_clk input budget, which leaves none of pt_*'s 2.5 ns.
+
+Resets
+------
+
+core_rst_n and ring_rst_n are active low, asserted asynchronously and
+released through a two-flop synchronizer in their own domain, so the SoC
+may release them at any time. Each must stay low for at least 200 ns
+(Tridacna-DSK specification, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - At the ports
+     - Kept
+   * - core_rst_n
+     - pt_tready, imu_ready and pc_tvalid are low from the reset until its
+       synchronized release
+     - the ring domain keeps its shadow registers and forwards ring frames
+   * - ring_rst_n
+     - ring_out_valid is low and frames are dropped; after the release the
+       node ignores ring_in_data until ring_in_valid has been low
+     - the core keeps running with its applied configuration
+
+A reset of one domain during an apply or snapshot never leaves mixed values
+in the other (Tridacna-DSK specification, Resets). Both resets together
+return every register to its reset value.
+
+In timing the SoC should treat both resets as asynchronous inputs. The
+models carry a setup arc on each reset, but it counts from the clock pin
+with the insertion delay inside, while sign-off bounds the resets to 7.0 ns
+without clock latency. In shift mode the model's arc read 5.271 ns of slack
+for core_rst_n where sign-off has 2.312 ns (slow, run handoff_trial). In
+test mode the resets drive every register directly, so they must be held
+high while the chains shift and capture.
+
+Ports
+-----
+
+Each input is assumed to be driven by an sg13g2_buf_4 and each output to
+load 15 fF. The external delays below are at most the figure given and at
+least 0, counted from the mean clock arrival of the port's clock. The SoC's
+path from its launching register to the block's pin must fit the input
+figure, and its path from the block's pin to its capturing register, with
+setup, must fit the output figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+   * - pt_* (west)
+     - core_clk
+     - 2.5
+   * - imu_* (south)
+     - core_clk
+     - 3.9
+   * - pc_* (east)
+     - core_clk
+     - 3.2
+   * - ring_in_*, ring_out_* (south)
+     - ring_clk
+     - 18.0
+   * - scan_in, scan_out (south)
+     - the chain's clock
+     - 2.0
+   * - scan_en, scan_mode (south)
+     - both
+     - 2.0
+
+The pins sit where the placer put their logic, so the bits of a bus are not
+in order along an edge and the south edge interleaves its groups. The LEF
+gives each pin's place. No pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Layers
+     - Pins
+   * - south
+     - x = 30
+     - Metal4
+     - core_clk
+   * - south
+     - x = 36.5 to 419.5
+     - Metal2, Metal4
+     - 217: core_rst_n, ring_clk, ring_rst_n, imu_*, ring_in_*, ring_out_*,
+       scan_*
+   * - west
+     - y = 170.5 to 233.5
+     - Metal3
+     - 68: pt_tdata, with pt_tvalid at 180.6, pt_tready at 181.4, pt_tlast
+       at 187.3 and pt_tuser at 189.8
+   * - east
+     - y = 227.6 to 509.9
+     - Metal3
+     - 99: pc_tdata, with pc_tready at 227.6, pc_tvalid at 229.3 and
+       pc_tlast at 291.5
+
+The timing models hold no derate and are optimistic against sign-off (run
+handoff_trial). At the inputs they read 0.37 to 0.49 ns more setup slack
+and 0.27 to 0.32 ns more hold slack at slow, and 0.15 to 0.20 ns and 0.12
+to 0.13 ns at fast. At the outputs they read up to 0.26 ns (slow) and
+0.11 ns (fast) more hold slack. An SoC that times the block through its
+models should keep that much of each budget in reserve, or time the block
+flat from its netlist, SPEF and SDC.
+
+Scan
+----
+
+Full scan has eight chains. The SRAMs are not in them.
+
+.. list-table:: Chains of the routed netlist (run final_signoff)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - In, out
+     - Flops
+   * - 0
+     - core_clk
+     - scan_in[0], scan_out[0]
+     - 901
+   * - 1
+     - core_clk
+     - scan_in[1], scan_out[1]
+     - 902
+   * - 2
+     - core_clk
+     - scan_in[2], scan_out[2]
+     - 902
+   * - 3
+     - core_clk
+     - scan_in[3], scan_out[3]
+     - 901
+   * - 4
+     - core_clk
+     - scan_in[4], scan_out[4]
+     - 902
+   * - 5
+     - core_clk
+     - scan_in[5], scan_out[5]
+     - 902
+   * - 6
+     - core_clk
+     - scan_in[6], scan_out[6]
+     - 902
+   * - 7
+     - ring_clk
+     - scan_in[7], scan_out[7]
+     - 487
+
+scan_mode is static and high for the whole test. It takes both resets from
+their ports, past the synchronizers. scan_en high shifts the chains and low
+captures, and it also opens every clock gate. Sign-off times shifting with
+both clocks at 40 ns.
+
+scan_en reaches the scan flops through a chain of 74 buffers, and its last
+flop sees it 31.9 ns after the pin at slow. The models give it a setup of
+28.06 ns (slow) and 11.35 ns (fast) to core_clk, and 7.27 ns and 2.99 ns to
+ring_clk. With its 2.0 ns budget it meets the 40 ns shift cycle by 6.974 ns
+at slow (run handoff_trial). The SoC must therefore change scan_en at least
+one 40 ns cycle ahead of the next clock edge, also before a capture.
+Sign-off never times scan_en, since both of its modes hold it constant.
+
+What the SoC must add
+---------------------
+
+The block carries no metal fill. The kit's DRC deck passed the block with
+its density rules not checked (run final_signoff). The SoC's fill must
+bring every layer over the block to the kit's densities, and the fill adds
+capacitance that the block's SPEF does not hold.
+
+TopMetal2 is empty over the whole block (run handoff_trial), so the SoC may
+run its grid and its signals over it there. The LEF obstructs Metal1 to
+Metal5 and TopMetal1 from the origin to y = 1339.5 um.
+
+The block needs no keep-out beyond its outline, since its supply ring and
+every shape lie inside it. The SoC's own cells should leave room in front
+of the south, west and east pin spans for the wires to reach the pins. The
+block keeps a 40 um hard placement blockage in front of its own SRAMs' pin
+edges, and the same depth is a reasonable start here.
+
+The LEF gives each signal pin its partial metal area per layer, and the gate
+area of an input or the diffusion area of an output, for the SoC's antenna
+check.
+
+SRAM test and delay pins
+------------------------
+
+The eight SRAMs are tied inside the block by tie cells, and none of their
+test pins reaches a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+   * - A_DLY, B_DLY
+     - 1
+   * - A_BIST_EN, A_BIST_CLK, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, and on
+       the two-port SRAMs B_BIST_EN, B_BIST_CLK, B_BIST_MEN, B_BIST_WEN,
+       B_BIST_REN
+     - 0
+   * - A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, and on the two-port SRAMs
+       B_BIST_ADDR, B_BIST_DIN, B_BIST_BM
+     - 0
+
+The SRAMs can therefore not be tested through their BIST port from the SoC.
+The tied A_BIST_BM pins of stamp_even have a slew of 0.571 ns at the typical
+corner against the 0.476 ns limit, an open sign-off item (run
+final_signoff).
+
+Point-stream rate
+-----------------
+
+A group waits in the point buffer for the pose that follows its timestamp,
+so the buffer's 256 points must hold every point that arrives in the
+meantime (Tridacna-DSK specification, Rate rule, and design review DR-03).
+The point rate times the IMU period plus the sample latency, at most 160
+core cycles (1.14 us at 140 MHz), less the point latency must stay within
+256 points, or pt_tready falls. No point is lost either way. With a 1 kHz IMU the stream
+may therefore bring at most about 255,700 points per second without being
+held back. At 640,000 points per second, 640 points would wait for one
+pose. TIMEOUT must cover the IMU period with a margin; its reset value of
+168,000 cycles (1.2 ms) suits a 1 kHz IMU.

@@ -68,7 +68,7 @@ those pins comes on top.
 | `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to the timing ECO and the views |
 | `scripts/` | content stamps for make, the floorplan and scan check, the clock report, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification (with floorplan and clocking), interface, design review, verification |
+| `doc/` | specification (with floorplan and clocking), interface, design review, verification, integration notes |
 | `runs/` | run table, run records and `signoff.csv` |
 
 ## Use
@@ -82,7 +82,8 @@ Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: model tests, the bench's negative case, the four-state run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input test, and the scan shift simulation with its bad-input test on the placed netlist |
 | `make sim`, `make sim-lanes` | the twelve testbench runs, and the same at ROW_LANES 1, 2 and 3 |
 | `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO |
-| `make gds`, `make views` | the GDS, and the hand-off views: LEF abstract, netlists, SPEF, Liberty at the slow and fast corners, SDC |
+| `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
+| `make handoff-trial` | after `make signoff`: the views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
 | `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; about 2.5 hours on 8 threads |
 
 `build/` holds every result and is rebuilt from the committed files; a
