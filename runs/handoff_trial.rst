@@ -29,7 +29,13 @@ bad-input test too)::
     FAIL sdc func: 4 faults, such as the SDC sources another file
     check_views: failed: netlists, lef, liberty slow, liberty fast, spef slow, sdc func, sdc shift
 
-On the views rebuilt by ``flow/views.tcl`` every check passes.
+On the views rebuilt by ``flow/views.tcl`` every check passes. With the
+new LEF damaged, ring_clk moved 5 um in from the edge and the Metal5
+obstruction cut at y = 1000 um, the check failed as it must::
+
+    FAIL lef: 2 faults, such as ring_clk is not on the south edge within 36 to 420 um on Metal2/Metal4
+         no obstruction over the core on Metal5
+    FAIL gds: 1 faults, such as Metal5 shapes reach (1.295,14.6;1998.385,1323.31), beyond the LEF's obstructions and pins
 
 .. list-table::
    :header-rows: 1

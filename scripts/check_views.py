@@ -50,6 +50,17 @@ def settings():
     return values
 
 
+def gds_layers(names):
+    numbers = {}
+    for line in read(pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/sg13g2.map").splitlines():
+        fields = line.split()
+        if len(fields) >= 4 and fields[0] in names:
+            numbers.setdefault(fields[0], set()).add(int(fields[2]))
+    if set(numbers) != set(names):
+        sys.exit(f"check_views: the layer map lacks {sorted(set(names) - set(numbers))}")
+    return numbers
+
+
 def netlist_ports(text):
     header = re.search(r"module\s+" + TOP + r"\s*\((.*?)\);", text, re.S)
     if not header:
@@ -175,18 +186,23 @@ def check_lef(views, values, ports):
     if obstruction:
         for layer, shapes in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT [^;]*;\n)+)", obstruction.group(1)):
             for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", shapes):
-                x1, y1, x2, y2 = map(float, rect)
-                if x1 <= core[0] and y1 <= core[1] and x2 >= core[2] and y2 >= core[3]:
-                    covered[layer] = True
+                covered.setdefault(layer, []).append(tuple(map(float, rect)))
     for layer in BLOCK_LAYERS:
-        if layer not in covered:
+        if not any(x1 <= core[0] and y1 <= core[1] and x2 >= core[2] and y2 >= core[3]
+                   for x1, y1, x2, y2 in covered.get(layer, [])):
             faults.append(f"no obstruction over the core on {layer}")
     if re.search(r"LAYER TopMetal2 ;", text):
         faults.append("the LEF has shapes on TopMetal2")
     check("lef", faults)
 
+    # pins count as covered too, for the layout check
+    for pin in pins.values():
+        for layer, *rect in pin["rects"]:
+            covered.setdefault(layer, []).append(tuple(rect))
+    return covered
 
-def check_gds(views, values, ports):
+
+def check_gds(views, values, covered):
     gds = views / f"{TOP}.gds"
     if not gds.is_file():
         sys.exit(f"check_views: {gds} does not exist")
@@ -218,19 +234,25 @@ def check_gds(views, values, ports):
         if shapes < 10000:
             faults.append(f"{name} holds {shapes} shapes, too few for the kit's layout")
 
-    forbidden = []
-    for line in read(pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/sg13g2.map").splitlines():
-        fields = line.split()
-        if len(fields) >= 4 and fields[0] in ("TopMetal2", "TopVia2"):
-            forbidden.append((int(fields[2]), int(fields[3])))
-    if not forbidden:
-        sys.exit("check_views: the layer map names no TopMetal2")
+    numbers = gds_layers(BLOCK_LAYERS + ["TopMetal2", "TopVia2"])
+    forbidden = numbers["TopMetal2"] | numbers["TopVia2"]
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) in forbidden or any(info.layer == layer for layer, _ in forbidden):
-            count = sum(1 for _ in top.begin_shapes_rec(index))
-            if count:
-                faults.append(f"{count} shapes on layer {info.layer}/{info.datatype}")
+        count = sum(1 for _ in top.begin_shapes_rec(index))
+        if info.layer in forbidden and count:
+            faults.append(f"{count} shapes on layer {info.layer}/{info.datatype}, which belongs to the SoC")
+        # Every shape of the block's layers must lie under the LEF's
+        # obstructions and pins of that layer, taken as their hull.
+        for layer in BLOCK_LAYERS:
+            if info.layer not in numbers[layer] or not count:
+                continue
+            extent = top.dbbox_per_layer(index)
+            rects = covered.get(layer, [])
+            if not rects or not (min(rect[0] for rect in rects) <= extent.left
+                                 and min(rect[1] for rect in rects) <= extent.bottom
+                                 and max(rect[2] for rect in rects) >= extent.right
+                                 and max(rect[3] for rect in rects) >= extent.top):
+                faults.append(f"{layer} shapes reach {extent}, beyond the LEF's obstructions and pins")
     check("gds", faults)
 
 
@@ -318,8 +340,8 @@ def main():
     args = parser.parse_args()
     values = settings()
     ports = check_netlists(args.views, values)
-    check_lef(args.views, values, ports)
-    check_gds(args.views, values, ports)
+    covered = check_lef(args.views, values, ports)
+    check_gds(args.views, values, covered)
     check_liberty(args.views, values, ports)
     check_spef(args.views)
     check_sdc(args.views)
