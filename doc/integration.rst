@@ -34,7 +34,7 @@ and it leaves TopMetal2 to the SoC. The SoC sees it through the views that
 
 The figures below come from the routed block of commit c843019: its
 sign-off run (run final_signoff) and the hand-off trial on its views (run
-handoff_trial). Each figure names its run.
+handoff_trial).
 
 Supplies
 --------
@@ -42,7 +42,7 @@ Supplies
 The block has one supply domain, VDD and VSS. Its pins are the TopMetal1
 straps of its own grid, 2.2 um wide, running from y = 9.96 to 1339.5 um:
 
-.. list-table::
+.. list-table:: Supply pins in the LEF (run handoff_trial)
    :header-rows: 1
 
    * - Pin
@@ -69,20 +69,21 @@ straps only through these vias. In the trial a grid of 10 um stripes at a
 on VDD and 342 on VSS (run handoff_trial).
 
 Static IR drop within the block, with ideal supplies on every pin shape, is
-1.11 mV (0.093%) on VDD and 1.25 mV (0.104%) on VSS (run final_signoff). The limit of 3% of the 1.2 V supply per rail
-holds from the SoC's supply to the block's cells, so the drop of the SoC's
-grid down to these pins counts against the same limit. The SoC's grid may
-therefore drop at most 34.8 mV (2.90%) on VDD and 34.7 mV (2.89%) on VSS at
-the block's pins.
+1.11 mV (0.093%) on VDD and 1.25 mV (0.104%) on VSS (run final_signoff).
+The limit of 3% of the 1.2 V supply per rail holds from the SoC's supply to
+the block's cells, so the drop of the SoC's grid down to these pins counts
+against the same limit. The SoC's grid may therefore drop at most 34.8 mV
+(2.90%) on VDD and 34.7 mV (2.89%) on VSS at the block's pins.
 
 Clocks
 ------
 
 core_clk enters on the south edge at x = 30 um, the south-west corner, on
-Metal4. A trunk of sg13g2_buf_16 takes it north and east to the roots of the
-block's trees (Tridacna-DSK specification, Clock distribution). ring_clk
-enters on the south edge at x = 97.9 um on Metal2, next to the register
-ring, and has a small tree of its own. The two clocks are asynchronous.
+Metal4, and ring_clk at x = 97.9 um on Metal2, next to the register ring
+(LEF of run handoff_trial). A trunk of sg13g2_buf_16 takes core_clk north
+and east to the roots of the block's trees (Tridacna-DSK specification,
+Clock distribution), and ring_clk has a small tree of its own. The two
+clocks are asynchronous.
 
 .. list-table:: Clock arrival after the block's pin, in ns
    :header-rows: 1
@@ -206,7 +207,7 @@ The pins sit where the placer put their logic, so the bits of a bus are not
 in order along an edge and the south edge interleaves its groups. The LEF
 gives each pin's place. No pin is on the north edge.
 
-.. list-table::
+.. list-table:: Signal pins in the LEF (run handoff_trial)
    :header-rows: 1
 
    * - Edge
@@ -291,13 +292,14 @@ their ports, past the synchronizers. scan_en high shifts the chains and low
 captures, and it also opens every clock gate. Sign-off times shifting with
 both clocks at 40 ns.
 
-scan_en reaches the scan flops through a chain of 74 buffers, and its last
-flop sees it 31.9 ns after the pin at slow. The models give it a setup of
-28.06 ns (slow) and 11.35 ns (fast) to core_clk, and 7.27 ns and 2.99 ns to
-ring_clk. With its 2.0 ns budget it meets the 40 ns shift cycle by 6.974 ns
-at slow (run handoff_trial). The SoC must therefore change scan_en at least
-one 40 ns cycle ahead of the next clock edge, also before a capture.
-Sign-off never times scan_en, since both of its modes hold it constant.
+In the hand-off trial (run handoff_trial) scan_en reached the scan flops
+through a chain of 74 buffers, and its last flop saw it 31.9 ns after the
+pin at slow. The models give it a setup of 28.06 ns (slow) and 11.35 ns
+(fast) to core_clk, and 7.27 ns and 2.99 ns to ring_clk. With its 2.0 ns
+budget it met the 40 ns shift cycle by 6.974 ns at slow. The SoC must
+therefore change scan_en at least one 40 ns cycle ahead of the next clock
+edge, also before a capture. Sign-off never times scan_en, since both of
+its modes hold it constant.
 
 What the SoC must add
 ---------------------
@@ -355,8 +357,8 @@ so the buffer's 256 points must hold every point that arrives in the
 meantime (Tridacna-DSK specification, Rate rule, and design review DR-03).
 The point rate times the IMU period plus the sample latency, at most 160
 core cycles (1.14 us at 140 MHz), less the point latency must stay within
-256 points, or pt_tready falls. No point is lost either way. With a 1 kHz IMU the stream
-may therefore bring at most about 255,700 points per second without being
-held back. At 640,000 points per second, 640 points would wait for one
-pose. TIMEOUT must cover the IMU period with a margin; its reset value of
-168,000 cycles (1.2 ms) suits a 1 kHz IMU.
+256 points, or pt_tready falls. No point is lost either way. With a 1 kHz
+IMU the stream may therefore bring at most about 255,700 points per second
+without being held back. At 640,000 points per second, 640 points would
+wait for one pose. TIMEOUT must cover the IMU period with a margin; its
+reset value of 168,000 cycles (1.2 ms) suits a 1 kHz IMU.

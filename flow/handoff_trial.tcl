@@ -1,6 +1,4 @@
-# Hand-off trial at one corner and mode (TRIAL_CORNER, TRIAL_MODE): the
-# block's views read as the SoC reads them, the block placed in a wrapper
-# under a TopMetal2 grid, and its ports timed
+# Hand-off trial of the block's views at one corner and mode
 source flow/settings.tcl
 
 set corner $::env(TRIAL_CORNER)
@@ -71,8 +69,8 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# the block's arrival at the SoC's registers, from the sign-off run of the
-# same build: the clock arrival at the register that its port budgets count from
+# SoC register clock: the arrival at the register that the port budgets
+# count from, in the sign-off run of the same build
 set signoff_file $signoff_dir/timing/$trial_mode/$kit_corner/sta.tsv
 set stream [open $signoff_file]
 set block_insertion {}

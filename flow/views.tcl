@@ -53,7 +53,7 @@ proc read_corner_spef {corner} {
       lappend missing $name
     }
   }
-  puts "$file: $bare drivers without parasitics, [expr {$bare - [llength $missing]}] of them driving nothing; $partial in part"
+  puts "$file: $bare drivers without parasitics and $partial in part, [expr {$bare + $partial - [llength $missing]}] of them driving nothing"
   if {[llength $missing]} {
     utl::error FLW 65 "$file leaves [llength $missing] driven nets without parasitics, such as [lindex $missing 0]"
   }

@@ -204,6 +204,15 @@ at 1.0 gives the nominal column.
 ``build/handoff/comparison.txt`` holds every port group in both modes and
 at both corners against sign-off's own figures.
 
+Each step stops on a bad input. The model session stopped on the SPEF of
+sign-off's own run, which is written from sign-off's copy of the database
+and does not name every net as the final database does: 1,490 driven nets
+were left without parasitics (``FLW-0065``). The trial stopped when the
+LEF's VDD shapes were moved to Metal5 (``PDN-0006 VDD on Metal5 is blocked
+by obstructions on TopMetal1``), and the comparison failed when one port's
+slack was removed from the trial's table (``the model leaves 1 checks of
+sign-off untimed, such as func slow setup pc_tdata[3]``).
+
 Why they differ
 ---------------
 
@@ -220,11 +229,11 @@ nominal delay the model is within 0.05 ns at the core_clk inputs and
 0.10 ns at the ring inputs.
 
 At the outputs the model's clock-to-output delay lies 0.13 to 0.18 ns
-(slow) and 0.06 to 0.07 ns (fast) above the same path timed flat at
-nominal delay, at the same 15 fF load. We did not trace where it comes from. With the missing derates
-it leaves output setup 0.05 to 0.15 ns pessimistic and output hold 0.16 to
-0.26 ns optimistic at slow (0.07 to 0.11 ns at fast), because a model has
-one clock-to-output table for both checks.
+(slow) and 0.06 to 0.07 ns (fast) above the same path timed flat at nominal
+delay, at the same 15 fF load. We did not trace where it comes from. With
+the missing derates it leaves output setup 0.05 to 0.15 ns pessimistic and
+output hold 0.16 to 0.26 ns optimistic at slow (0.07 to 0.11 ns at fast),
+because a model has one clock-to-output table for both checks.
 
 The reset ports' arcs are not usable. Sign-off bounds core_rst_n and
 ring_rst_n to 7.0 ns without clock latency, while the model's constraint
@@ -235,11 +244,11 @@ functional mode, where the model still carries the bypass arcs, it reads
 1.258 ns less than sign-off.
 
 scan_en reaches the scan flops through a chain of 74 sg13g2_buf_1 from the
-placement repair, each driving up to 8 loads. Its last flop sees scan_en 31.9 ns
-after the pin at slow. Its model arc
-is a 28.06 ns setup to core_clk at slow. Sign-off never times it, since
-both of its modes hold scan_en constant. In shift mode with a 2.0 ns budget
-it meets the 40 ns cycle by 6.974 ns (slow) and 25.254 ns (fast).
+placement repair, each driving up to 8 loads. Its last flop sees scan_en
+31.9 ns after the pin at slow. Its model arc is a 28.06 ns setup to
+core_clk at slow. Sign-off never times it, since both of its modes hold
+scan_en constant. In shift mode with a 2.0 ns budget it meets the 40 ns
+cycle by 6.974 ns (slow) and 25.254 ns (fast).
 
 For the integration notes the same flat session measured the clock arrival
 at every register and at the 386 core_clk and 385 ring_clk registers on
