@@ -234,6 +234,10 @@ gives each pin's place. No pin is on the north edge.
      - 99: pc_tdata, with pc_tready at 227.6, pc_tvalid at 229.3 and
        pc_tlast at 291.5
 
+In the trial a wire from the wrapper's edge reached every signal pin from
+outside the outline, all but six of them on the pin's own layer without a
+via, and the router left no violation (run handoff_trial).
+
 The timing models hold no derate and are optimistic against sign-off (run
 handoff_trial). At the inputs they read 0.37 to 0.49 ns more setup slack
 and 0.27 to 0.32 ns more hold slack at slow, and 0.15 to 0.20 ns and 0.12

@@ -69,6 +69,36 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Wrapper pins routed to the block's pins through its LEF, in one session
+# only, since the routes depend on neither corner nor mode.
+if {$corner eq "slow" && $trial_mode eq "func"} {
+  make_tracks
+  place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+  set_routing_layers -signal Metal2-Metal5
+  global_route
+  file delete -force $trial_dir/route_drc.rpt
+  detailed_route -output_drc $trial_dir/route_drc.rpt -droute_end_iter 20
+  set routed 0
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    } else {
+      incr routed
+    }
+  }
+  set stream [open $trial_dir/route_drc.rpt]
+  set violations [regexp -all {violation type} [read $stream]]
+  close $stream
+  puts "trial: $routed nets routed to the block's pins, $unrouted unrouted, $violations routing violations"
+  if {$unrouted || $violations} {
+    utl::error FLW 73 "the wrapper's nets do not reach the block's pins cleanly"
+  }
+}
+
 # SoC register clock: the arrival at the register that the port budgets
 # count from, in the sign-off run of the same build
 set signoff_file $signoff_dir/timing/$trial_mode/$kit_corner/sta.tsv

@@ -93,6 +93,12 @@ links ``flow/handoff_wrapper.v``. It places the block 100 um inside a
     trial: u_block placed at 100 100, 2025 x 1350 um
     trial: VDD lands on the block through 339 TopVia2 via arrays
     trial: VSS lands on the block through 342 TopVia2 via arrays
+    trial: 385 nets routed to the block's pins, 0 unrouted, 0 routing violations
+
+The routes run on Metal2 to Metal5 from pins that place_pins put on the
+wrapper's edges, so every signal pin can be reached through the LEF's
+obstructions from outside the outline. The router cleared its 26 first
+violations in its second iteration.
 
 The ports are timed with the specification's budgets, counted from a
 virtual clock that arrives with the block's reference register: 2.818 ns
@@ -207,9 +213,10 @@ at both corners against sign-off's own figures.
 Each step stops on a bad input. The model session stopped on the SPEF of
 sign-off's own run, which is written from sign-off's copy of the database
 and does not name every net as the final database does: 1,490 driven nets
-were left without parasitics (``FLW-0065``). The trial stopped when the
-LEF's VDD shapes were moved to Metal5 (``PDN-0006 VDD on Metal5 is blocked
-by obstructions on TopMetal1``), and the comparison failed when one port's
+were left without parasitics (``FLW-0065``). The trial stopped when ring_clk
+was moved 5 um inside the outline (``DRT-0073 No access point for
+u_block/ring_clk``) and when the LEF's VDD shapes were moved to Metal5
+(``PDN-0006 VDD on Metal5 is blocked by obstructions on TopMetal1``), and the comparison failed when one port's
 slack was removed from the trial's table (``the model leaves 1 checks of
 sign-off untimed, such as func slow setup pc_tdata[3]``).
 
@@ -284,9 +291,10 @@ need the routed database, which the SoC does not get.
 Not checked
 -----------
 
-The wrapper's nets were not routed, so pin access through the LEF's
-obstructions was not tried. Neither the antenna figures nor the LVS netlist
-went through an SoC-level antenna check or LVS. Metal fill was not tried.
+The routed wrapper was not checked by the kit's DRC deck, and the antenna
+figures did not go through an SoC-level antenna check. The two netlists
+are byte for byte the ones sign-off exported from the same database for its
+own checks, but no LVS was run at SoC level. Metal fill was not tried.
 The SPEFs were made outside the flow, as above; once the final stage writes
 them, ``make signoff`` and then ``make handoff-trial`` rebuild the views and
 repeat this trial on the new block. Until then ``make views`` stops at the
