@@ -211,9 +211,10 @@ $(VIEWS)/tridacna_dsk.gds: $(FLOW)/final.gds
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 # Hand-off trial, outside CI: the views checked against what the SoC needs,
-# then the block in a wrapper under a TopMetal2 grid with its ports timed at
-# each corner and mode, against the sign-off run of the same build. It reads
-# that run's timing, so make signoff (or the sign-off command) comes first.
+# then the block in a wrapper, under a TopMetal2 grid and with wires routed
+# to its pins, and its ports timed at each corner and mode against the
+# sign-off run of the same build. It reads that run's timing, so make
+# signoff (or the sign-off command) comes first.
 HANDOFF := build/handoff
 .PHONY: handoff-trial
 

@@ -235,8 +235,8 @@ gives each pin's place. No pin is on the north edge.
        pc_tlast at 291.5
 
 In the trial a wire from the wrapper's edge reached every signal pin from
-outside the outline, all but six of them on the pin's own layer without a
-via, and the router left no violation (run handoff_trial).
+outside the outline, with six vias in all, and the router left no
+violation (run handoff_trial).
 
 The timing models hold no derate and are optimistic against sign-off (run
 handoff_trial). At the inputs they read 0.37 to 0.49 ns more setup slack
