@@ -179,7 +179,7 @@ $(FLOW)/final.gds: $(FLOW)/gds.stamp
 gds: $(FLOW)/final.gds
 
 # Hand-off views of the routed block. Each corner's timing model and each
-# mode's SDC is written in a session of its own. The SPEF of each corner is
+# mode's SDC is written by an OpenROAD run of its own. The SPEF of each corner is
 # the final stage's sign-off extraction, copied as it is.
 VIEWS := $(FLOW)/views
 VIEW_SPEF := $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef

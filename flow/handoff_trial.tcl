@@ -69,8 +69,8 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Wrapper pins routed to the block's pins through its LEF, in one session
-# only, since the routes depend on neither corner nor mode.
+# Wrapper pins routed to the block's pins through its LEF, in one of the
+# four runs only, since the routes depend on neither corner nor mode.
 if {$corner eq "slow" && $trial_mode eq "func"} {
   make_tracks
   place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks

@@ -1,5 +1,5 @@
 # tridacna_dsk hand-off views of the routed block. Each corner's timing
-# model is written in a session of its own, since with both corners loaded
+# model is written by an OpenROAD run of its own, since with both corners loaded
 # the fast model takes the slow corner's clock-to-output delays.
 source flow/settings.tcl
 source flow/common.tcl
@@ -11,7 +11,7 @@ file mkdir $view_dir
 read_db $flow_dir/final.odb
 
 # The sign-off SPEF names its nets with a divider of its own choice, and
-# the timer keeps it for the rest of the session unless it is set back.
+# the timer keeps it for later reads unless it is set back.
 proc read_corner_spef {corner} {
   global flow_dir
   set file $flow_dir/final_$corner.spef

@@ -54,7 +54,7 @@ obstruction cut at y = 1000 um, the check failed as it must::
      - partial metal area per layer on every signal pin, gate area on the
        244 inputs and diffusion area on the 141 outputs
    * - Liberty
-     - timed on an extraction inside the model's session: clock tree paths
+     - timed on an extraction made in the same run: clock tree paths
        1.627 to 2.364 ns at slow, pt_tvalid setup -0.590 ns; no arcs on
        scan_en and scan_mode; VDD and VSS as signal inputs; area 2,281,916
        um2 (the cells)
@@ -70,16 +70,17 @@ obstruction cut at y = 1000 um, the check failed as it must::
      - the final stage's slow and fast SPEF, as sign-off extracts them
    * - SDC
      - copies of the constraint files, which source each other by
-       repository path and the sign-off tool's helper by an absolute path
+       repository path and the sign-off tool's SDC procedures by an absolute path
      - each mode as the timer holds it on the routed block, with the port
        budgets counting from their reference registers
 
 The clock tree paths of the new models agree with the registers' clock
 arrivals on the sign-off SPEF: 2.504 to 3.562 ns with a mean of 2.818 ns
-at slow, the mean that sign-off reports. The old models' paths were 0.9 ns
-shorter. The clock report, which also times on an extraction in its own
-session, gave a mean of 2.197 ns for the same block. We did not trace why
-timing on an extraction in the session differs from timing on its SPEF.
+at slow, the mean that sign-off reports. The old models' paths were 0.9 to
+1.2 ns shorter. The clock report, which also times on an extraction made
+in its own run, gave a mean of 2.197 ns for the same block. We did not
+trace why timing on an extraction made in the run differs from timing on
+its SPEF.
 
 The trial
 ---------
@@ -108,9 +109,9 @@ Every port that sign-off times is timed in the trial.
 
 Sign-off's timing file lists one path per endpoint, so an input that is not
 the worst start of some register has no figure there. For those ports the
-table uses a flat session of the routed block with the sign-off SPEF and
+table uses a flat OpenROAD run of the routed block with the sign-off SPEF and
 SDC, which gave every figure that sign-off lists (pt_tvalid 0.286 ns,
-imu_valid 0.107 ns, pc_tdata 2.935 ns). The same session with the derates
+imu_valid 0.107 ns, pc_tdata 2.935 ns). The same run with the derates
 at 1.0 gives the nominal column.
 
 .. list-table:: Worst port slack in ns, functional mode
@@ -210,7 +211,7 @@ at 1.0 gives the nominal column.
 ``build/handoff/comparison.txt`` holds every port group in both modes and
 at both corners against sign-off's own figures.
 
-Each step stops on a bad input. The model session stopped on the SPEF of
+Each step stops on a bad input. The model's run stopped on the SPEF of
 sign-off's own run, which is written from sign-off's copy of the database
 and does not name every net as the final database does: 1,490 driven nets
 were left without parasitics (``FLW-0065``). The trial stopped when ring_clk
@@ -257,7 +258,7 @@ core_clk at slow. Sign-off never times it, since both of its modes hold
 scan_en constant. In shift mode with a 2.0 ns budget it meets the 40 ns
 cycle by 6.974 ns (slow) and 25.254 ns (fast).
 
-For the integration notes the same flat session measured the clock arrival
+For the integration notes the same flat run measured the clock arrival
 at every register and at the 386 core_clk and 385 ring_clk registers on
 port paths, midway between early and late:
 
@@ -285,7 +286,7 @@ port paths, midway between early and late:
      - 0.366, 0.452
      - 0.366 to 0.390
 
-The flat sessions ran from scripts kept outside the repository, since they
+The flat runs came from scripts kept outside the repository, since they
 need the routed database, which the SoC does not get.
 
 Not checked
