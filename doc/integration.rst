@@ -126,12 +126,14 @@ The port budgets count from the clock arrival at the register nearest the
 block's mean. The SoC's clock spine must therefore clock the SoC registers
 on the block's core_clk ports 2.818 ns (slow) and 1.222 ns (fast) after it
 clocks the block's core_clk pin, and those on the ring ports 0.890 ns and
-0.390 ns after the ring_clk pin. Where the SoC's
-registers come later than that, their outputs lose the difference from the
-block's input budgets and gain it on the block's output budgets, and the
-other way round. For example, SoC registers that see core_clk at the block's
-pin time at slow, as an unbalanced spine would give them, take 2.818 ns
-from every core_clk input budget, which leaves none of pt_*'s 2.5 ns.
+0.390 ns after the ring_clk pin. SoC registers clocked later than that take
+the difference from the setup budget of the block's inputs and the hold
+margin of its outputs, and add it to the others. Registers clocked earlier
+do the reverse. For example, SoC registers clocked together with the
+block's core_clk pin, as an unbalanced spine would give them, come 2.818 ns
+early at slow. The SoC's paths to the pc_* capture registers would then
+have 0.382 ns of their 3.2 ns, and every core_clk input would need 2.818 ns
+of hold delay on the SoC side.
 
 Resets
 ------
@@ -152,8 +154,8 @@ may release them at any time. Each must stay low for at least 200 ns
        synchronized release
      - the ring domain keeps its shadow registers and forwards ring frames
    * - ring_rst_n
-     - ring_out_valid is low and frames are dropped; after the release the
-       node ignores ring_in_data until ring_in_valid has been low
+     - ring_out_valid is low and frames are dropped, and after the release
+       the node ignores ring_in_data until ring_in_valid has been low
      - the core keeps running with its applied configuration
 
 A reset of one domain during an apply or snapshot never leaves mixed values
@@ -358,11 +360,12 @@ Point-stream rate
 
 A group waits in the point buffer for the pose that follows its timestamp,
 so the buffer's 256 points must hold every point that arrives in the
-meantime (Tridacna-DSK specification, Rate rule, and design review DR-03).
-The point rate times the IMU period plus the sample latency, at most 160
-core cycles (1.14 us at 140 MHz), less the point latency must stay within
-256 points, or pt_tready falls. No point is lost either way. With a 1 kHz
-IMU the stream may therefore bring at most about 255,700 points per second
-without being held back. At 640,000 points per second, 640 points would
-wait for one pose. TIMEOUT must cover the IMU period with a margin; its
-reset value of 168,000 cycles (1.2 ms) suits a 1 kHz IMU.
+meantime (Tridacna-DSK specification, Rate rule, and Design review,
+DR-03). The points that arrive in one IMU period plus the sample
+latency, less the point latency, must stay within 256, or pt_tready falls.
+No point is lost either way. The sample latency is at most 160 core cycles
+(1.14 us at 140 MHz). With a 1 kHz IMU the stream may therefore bring at
+most about 255,700 points per second without being held back, and at
+640,000 points per second 640 points would wait for one pose. TIMEOUT must
+cover the IMU period with a margin. Its reset value of 168,000 cycles
+(1.2 ms) suits a 1 kHz IMU.

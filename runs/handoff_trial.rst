@@ -247,7 +247,7 @@ The reset ports' arcs are not usable. Sign-off bounds core_rst_n and
 ring_rst_n to 7.0 ns without clock latency, while the model's constraint
 counts from the clock pin with the insertion delay inside it. In shift
 mode, where the resets reach every register through the bypass, the trial
-reads 5.271 ns for core_rst_n against 2.312 ns at sign-off (slow); in
+reads 5.271 ns for core_rst_n against 2.312 ns at sign-off (slow). In
 functional mode, where the model still carries the bypass arcs, it reads
 1.258 ns less than sign-off.
 
@@ -296,7 +296,7 @@ The routed wrapper was not checked by the kit's DRC deck, and the antenna
 figures did not go through an SoC-level antenna check. The two netlists
 are byte for byte the ones sign-off exported from the same database for its
 own checks, but no LVS was run at SoC level. Metal fill was not tried.
-The SPEFs were made outside the flow, as above; once the final stage writes
+The SPEFs were made outside the flow, as above. Once the final stage writes
 them, ``make signoff`` and then ``make handoff-trial`` rebuild the views and
 repeat this trial on the new block. Until then ``make views`` stops at the
 missing ``build/flow/final_slow.spef``.
