@@ -30,7 +30,7 @@ and it leaves TopMetal2 to the SoC. The SoC sees it through the views that
      - sign-off's extraction, with capacitance scaled by 1.12 and 0.88
    * - constraints
      - ``tridacna_dsk_func.sdc``, ``tridacna_dsk_shift.sdc``
-     - each mode as sign-off times the block
+     - each mode's constraints as the timer holds them on the routed block
 
 The figures below come from the routed block of commit c843019: its
 sign-off run (run final_signoff) and the hand-off trial on its views (run

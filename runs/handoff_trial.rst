@@ -72,7 +72,8 @@ obstruction cut at y = 1000 um, the check failed as it must::
      - copies of the constraint files, which source each other by
        repository path and the sign-off tool's SDC procedures by an absolute path
      - each mode as the timer holds it on the routed block, with the port
-       budgets counting from their reference registers
+       budgets counting from the register nearest the mean at both corners
+       (sign-off, timing one corner at a time, picks one for each)
 
 The clock tree paths of the new models agree with the registers' clock
 arrivals on the sign-off SPEF: 2.504 to 3.562 ns with a mean of 2.818 ns
