@@ -63,12 +63,12 @@
       "+test=ring",
       "+test=imu_idle",
       "+test=rate",
-      "+test=order",
-      "+test=stale",
+      "+test=search",
       "+test=interval",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_ring_apply",
+      "+test=reset_ring_snapshot",
+      "+test=reset_core_apply",
+      "+test=reset_core_snapshot"
     ],
     "timescale": "1ns/1ps"
   },

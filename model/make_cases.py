@@ -171,6 +171,28 @@ class Case:
     def resetmid(self, kind, ns, cycles):
         self.line(f"resetmid {kind} {ns} {cycles}")
 
+    def resetat(self, kind, base, cycle, ns=RESET_NS, abort=False):
+        """A reset asserted at a core cycle of the next segment and held exactly ns."""
+        previous = [line for line in self.lines if not line.startswith("#")][-1]
+        assert previous == "sync" or previous.startswith("wait")
+        self.line(f"resetat {kind} {ns} {base} {cycle}" + (" abort" if abort else ""))
+
+    def after(self):
+        """Items from here on start in the first cycle after the timed reset ends."""
+        self.line("after")
+
+    def unserved(self, beats):
+        """A frame that the node must not serve: dropped or forwarded as sent."""
+        self.line(f"unserved {len(beats)} " + " ".join(f"{b & tm.MASK32:08x}" for b in beats))
+
+    def rdalt(self, address):
+        """A read whose value may differ between the alternatives."""
+        values = [model.read_register(address) for model in self.models]
+        if len(set(values)) == 1:
+            self.line(f"rd {address:02x} {values[0]:08x}")
+        else:
+            self.line(f"rdalt {address:02x} " + " ".join(f"{v:08x}" for v in values))
+
     def held(self, cycles):
         """The next point-stream beat must find pt_tready low for this many cycles."""
         self.line(f"held {cycles}")
@@ -561,6 +583,12 @@ def rate():
 
 def order():
     case = Case("order", "out-of-order groups and clamping", 107)
+    order_traffic(case)
+    case.end()
+    return case
+
+
+def order_traffic(case):
     rng = case.rng
     for t in (10000, 11000, 12000):
         case.imu(t)
@@ -597,12 +625,9 @@ def order():
         for k in range(1, 56, 5):
             case.group(start + 8192 * k + 3000, 4)
         case.sync()
-    case.end()
-    return case
 
 
-def stale():
-    case = Case("stale", "timeout, stale mark, identity and few poses", 108)
+def stale_traffic(case):
     rng = case.rng
     motion = Motion(rng, rate=0.7)
     t = feed_imu(case, motion, 0x00500000, 10)
@@ -651,6 +676,15 @@ def stale():
     case.snapshot()
     case.read_counters()
     case.sync()
+
+
+def search():
+    case = Case("search", "bracket search: order, clamping, timeout, stale mark and few poses", 107)
+    order_traffic(case)
+    case.comment("both resets, then the timeout cases from a fresh block")
+    case.reset("both")
+    case.rng = random.Random(108)
+    stale_traffic(case)
     case.end()
     return case
 
@@ -737,8 +771,291 @@ def interval():
     return case
 
 
-def reset_core():
-    case = Case("reset_core", "core reset in mid-traffic and after a barrier", 110)
+# Reset sweeps
+
+# Sweep cycles count core edges from the first one after the ring edge that
+# takes the data beat of the APPLY or SNAPSHOT write. The bench asserts the
+# reset 0.15 of a core period after its edge, so cycle c puts it between
+# these times after the data beat, in ns.
+SWEEP_CYCLES = range(-10, 31)
+CORE_NS = 7.143
+RING_NS = 40.0
+
+
+def reset_time(cycle):
+    return cycle * CORE_NS + 0.15 * CORE_NS, (cycle + 1) * CORE_NS + 0.15 * CORE_NS
+
+
+def phase_outcome(cycle, first, either_until, last, start=0.0):
+    """first before start, last once either_until has passed, either between."""
+    earliest, latest = reset_time(cycle)
+    if latest < start:
+        return first
+    if earliest > either_until:
+        return last
+    return first + last
+
+
+def ring_apply_outcome(cycle):
+    # Nothing before the write lands. Then the request may be lost until the
+    # core has copied the holding register, at most one ring cycle for the
+    # request and three core cycles for the synchronizer and acknowledge.
+    return phase_outcome(cycle, "A", RING_NS + 3 * CORE_NS, "B")
+
+
+def core_apply_outcome(cycle):
+    # The ring cannot have seen the acknowledge before its first edge after
+    # the data beat, and it has lowered the request by its fourth edge.
+    return phase_outcome(cycle, "B", 4 * RING_NS, "R", start=RING_NS)
+
+
+def core_snapshot_outcome(cycle):
+    # Cleared counters if the core is reset before the request is raised, and
+    # the counters before the reset once the ring has copied them, by its
+    # fourth edge after the data beat.
+    return phase_outcome(cycle, "Z", 4 * RING_NS, "K")
+
+
+# Configurations before (A) and after (B) the swept apply. Every field
+# differs from the other configuration and from the reset values (R) by
+# enough to show in the reveal, which reveal_config checks.
+CONFIG_A = {0x02: 400, 0x03: -300, 0x04: 250, 0x05: -6000, 0x06: 5000, 0x07: 4000,
+            0x08: 4000, 0x09: -5000, 0x0A: 6000}
+CONFIG_B = {0x02: -350, 0x03: 280, 0x04: -300, 0x05: 5500, 0x06: -6500, 0x07: -4500,
+            0x08: -4500, 0x09: 4500, 0x0A: 14000}
+CONFIG_R = {address: value for address, value in tm.SHADOW_RESET.items() if address != tm.REG_TIMEOUT}
+REVEAL_SAMPLES = 6
+REVEAL_POINTS = (tm.point_word(20000, -15000, 3000, 1), tm.point_word(-25000, 8000, -12000, 2),
+                 tm.point_word(5000, 30000, 20000, 3))
+
+
+def reveal_sample(t, index):
+    """Time, gyro and acceleration of a reveal's sample."""
+    if index == 0:
+        return t, (0, 0, 0), (0, 0, 10042)
+    return offset(t, 8192 * index), (300, -200, 500), (800, -600, 10042)
+
+
+def reveal_stamp(t):
+    return offset(t, 8192 * (REVEAL_SAMPLES - 1) + 4000)
+
+
+def reveal_outputs(config):
+    model = tm.TridacnaDsk()
+    for address, value in config.items():
+        model.write_register(address, value & 0xFFFF)
+    model.write_register(tm.REG_CONTROL, 1)
+    model.sync()
+    model.imu(tm.imu_word(*reveal_sample(0x02000000, 0)))
+    model.header(reveal_stamp(0x02000000), 0)
+    for number, word in enumerate(REVEAL_POINTS):
+        model.point(word, int(number == len(REVEAL_POINTS) - 1))
+    for index in range(1, REVEAL_SAMPLES + 1):
+        model.imu(tm.imu_word(*reveal_sample(0x02000000, index)))
+    model.sync()
+    return model.take_outputs()
+
+
+def reveal_config():
+    """A, B, R and every mix of two of them in one field give different output."""
+    whole = {name: reveal_outputs(config) for name, config in
+             (("A", CONFIG_A), ("B", CONFIG_B), ("R", CONFIG_R))}
+    if len({tuple(beats) for beats in whole.values()}) != 3:
+        raise RuntimeError("configurations A, B and R are not told apart")
+    for base, other in (("A", "B"), ("B", "A"), ("A", "R"), ("B", "R"), ("R", "B")):
+        configs = {"A": CONFIG_A, "B": CONFIG_B, "R": CONFIG_R}
+        for address in CONFIG_A:
+            mixed = dict(configs[base])
+            mixed[address] = configs[other][address]
+            if reveal_outputs(mixed) in (whole[base], whole[other]):
+                raise RuntimeError(f"register {address:#04x} does not show in the reveal")
+
+
+def reveal(case, t, first=True):
+    """IMU samples and a group whose output shows the applied configuration."""
+    if first:
+        case.imu(*reveal_sample(t, 0))
+        case.header(reveal_stamp(t))
+        for number, word in enumerate(REVEAL_POINTS):
+            case.point(word, int(number == len(REVEAL_POINTS) - 1))
+    for index in range(1, REVEAL_SAMPLES + 1):
+        case.imu(*reveal_sample(t, index))
+    case.sync()
+
+
+def reveal_start(case, t):
+    """The part of a reveal sent in the first core cycle after a core reset."""
+    case.imu(*reveal_sample(t, 0))
+    case.header(reveal_stamp(t))
+    for number, word in enumerate(REVEAL_POINTS):
+        case.point(word, int(number == len(REVEAL_POINTS) - 1))
+
+
+def write_config(case, config):
+    for address, value in sorted(config.items()):
+        case.wr(address, value & 0xFFFF)
+
+
+def alternatives(case, outcome, choices):
+    case.models = [choices[name] for name in outcome]
+    case.pending = [[] for _ in case.models]
+
+
+# A frame sent in the first ring cycle after a ring reset, which the node
+# must not serve: it would write GYRO_BIAS_X and _Y.
+FIRST_FRAME = (tm.command(0x02, write=True), 0x00001234, tm.command(0x03, write=True), 0x00005678)
+
+
+def counter_events(case, t):
+    """Traffic that leaves every counter above 0; returns the next sample time."""
+    for _ in range(3):
+        case.point(case.scene_point())
+    case.imu(offset(t, 100))
+    t = offset(t, 1049)
+    case.imu(t)
+    case.imu(offset(t, 200))
+    t = offset(t, 9100)
+    case.imu(t)
+    t = offset(t, 1049)
+    case.imu(t)
+    case.sync()
+    case.group(offset(case.stamps()[0], -500), 2)
+    case.group(offset(t, 300), 2)
+    case.sync()
+    for back in (10, 20, 30, 40):
+        case.imu(offset(t, -back))
+    case.sync()
+    return offset(t, 2000)
+
+
+def reset_ring_apply():
+    case = Case("reset_ring_apply", "ring reset in every cycle of an apply, shadow writes and queued applies", 111)
+
+    def reveal_old(start):
+        # gyro bias and gravity show in the matrix and translation
+        case.imu(start)
+        for i in range(1, 6):
+            case.moving_sample(offset(start, 8192 * i), (0.3, -0.2, 0.5), (0.2, 0.0, 0.0))
+        case.sync()
+        case.group(offset(start, 8192 * 4 + 1000), 3)
+        case.sync()
+
+    case.comment("shadow write during an apply")
+    case.wr(0x0A, 9000)
+    case.sync()
+    case.raw([tm.command(tm.REG_CONTROL, write=True), 0x00000001])
+    case.raw([tm.command(0x0A, write=True), 0x00002000])
+    case.raw([tm.command(0x0A), 0x00000000])
+    case.sync()
+    case.wait(200)
+    case.rd(0x0A)
+    case.rd(tm.REG_CONTROL)
+    case.sync()
+    reveal_old(0x00100000)
+
+    case.comment("queued apply takes the shadows of its start")
+    case.raw([tm.command(tm.REG_CONTROL, write=True), 0x00000001])
+    case.raw([tm.command(0x04, write=True), 0x00000200])
+    case.raw([tm.command(tm.REG_CONTROL, write=True), 0x00000001])
+    case.raw([tm.command(tm.REG_CONTROL), 0x00000000])
+    case.sync()
+    case.wait(200)
+    case.rd(tm.REG_CONTROL)
+    case.sync()
+    reveal_old(0x00200000)
+
+    case.comment("ring reset after a barrier keeps the applied values")
+    case.wr(0x03, 0xFF00)
+    case.apply()
+    case.reset("ring")
+    for address in range(0x00, 0x0C):
+        case.rd(address)
+    case.sync()
+    reveal_old(0x06000000)
+
+    case.comment("ring reset at its minimum length in every core cycle of an apply from A to B")
+    reveal_config()
+    t = 0x01000000
+    for cycle in SWEEP_CYCLES:
+        outcome = ring_apply_outcome(cycle)
+        case.reset("core")
+        case.merge()
+        write_config(case, CONFIG_A)
+        case.apply()
+        write_config(case, CONFIG_B)
+        case.sync()
+
+        case.comment(f"cycle {cycle}: the core ends with {' or '.join(outcome)}")
+        case.resetat("ring", "data", cycle)
+        case.line(f"wr {tm.REG_CONTROL:02x} 00000001")
+        kept = case.model
+        applied = kept.fork()
+        applied.write_register(tm.REG_CONTROL, 1)
+        alternatives(case, outcome, {"A": kept, "B": applied})
+        for model in case.models:
+            model.reset_ring()
+        case.after()
+        case.unserved(FIRST_FRAME)
+        case.sync()
+        case.wait(200)
+        for address in range(0x01, 0x0C):
+            case.rd(address)
+        case.sync()
+        reveal(case, t)
+        t = offset(t, 0x10000)
+    case.end()
+    return case
+
+
+def reset_ring_snapshot():
+    case = Case("reset_ring_snapshot", "ring reset in every cycle of a snapshot, and between a frame's beats", 114)
+
+    case.comment("ring reset between the beats of a frame")
+    probe = [tm.command(0x02), tm.command(0x0B, write=True), 0x00000005]
+    for cycles in (0, 3, 6, 9, 12, 15, 18, 21):
+        case.resetmid("ring", RESET_NS, cycles)
+        for _ in range(5):
+            case.raw(probe)
+        case.sync()
+        case.model.reset_ring()
+        case.rd(0x0B)
+        case.rd(0x03)
+        case.rd(0x00)
+        case.sync()
+
+    case.comment("counters above 0, which ring resets keep")
+    case.wr(tm.REG_TIMEOUT, 300)
+    case.apply()
+    counter_events(case, 0x05000000)
+    case.snapshot()
+    case.read_counters()
+    case.sync()
+
+    case.comment("ring reset at its minimum length in every core cycle of a snapshot")
+    for cycle in SWEEP_CYCLES:
+        case.point(case.scene_point())
+        case.sync()
+        case.comment(f"cycle {cycle}: the snapshot registers read 0")
+        case.resetat("ring", "data", cycle)
+        case.line(f"wr {tm.REG_CONTROL:02x} 00000002")
+        case.model.reset_ring()
+        case.after()
+        case.unserved(FIRST_FRAME)
+        case.sync()
+        case.wait(200)
+        case.read_counters()
+        for address in range(0x01, 0x0C):
+            case.rd(address)
+        case.sync()
+        case.snapshot()
+        case.read_counters()
+        case.sync()
+    case.end()
+    return case
+
+
+def reset_core_apply():
+    case = Case("reset_core_apply", "core reset in every cycle of an apply, in mid-traffic and after a barrier", 110)
     rng = case.rng
     case.wr(0x0A, 9000)
     case.wr(0x04, 300)
@@ -800,113 +1117,45 @@ def reset_core():
     case.sync()
     case.group(0x00205800, 3)
     case.sync()
-    case.end()
-    return case
 
-
-def reset_ring():
-    case = Case("reset_ring", "ring reset against apply, snapshot and frames", 111)
-    rng = case.rng
-
-    def reveal(start):
-        # gyro bias and gravity show in the matrix and translation
-        case.imu(start)
-        for i in range(1, 6):
-            case.moving_sample(offset(start, 8192 * i), (0.3, -0.2, 0.5), (0.2, 0.0, 0.0))
-        case.sync()
-        case.group(offset(start, 8192 * 4 + 1000), 3)
-        case.sync()
-
-    case.comment("shadow write during an apply")
-    case.wr(0x0A, 9000)
+    case.comment("core reset at its minimum length in every core cycle of an apply from A to B")
+    case.wr(tm.REG_TIMEOUT, tm.TIMEOUT_RESET)
     case.sync()
-    case.raw([tm.command(tm.REG_CONTROL, write=True), 0x00000001])
-    case.raw([tm.command(0x0A, write=True), 0x00002000])
-    case.raw([tm.command(0x0A), 0x00000000])
-    case.sync()
-    case.wait(200)
-    case.rd(0x0A)
-    case.rd(tm.REG_CONTROL)
-    case.sync()
-    reveal(0x00100000)
-
-    case.comment("queued apply takes the shadows of its start")
-    case.raw([tm.command(tm.REG_CONTROL, write=True), 0x00000001])
-    case.raw([tm.command(0x04, write=True), 0x00000200])
-    case.raw([tm.command(tm.REG_CONTROL, write=True), 0x00000001])
-    case.raw([tm.command(tm.REG_CONTROL), 0x00000000])
-    case.sync()
-    case.wait(200)
-    case.rd(tm.REG_CONTROL)
-    case.sync()
-    reveal(0x00200000)
-
-    case.comment("ring reset in each phase of an apply")
-    case.reset("core")
-    for cycles in (2, 6, 10, 14, 18, 22, 26, 30, 36, 44, 60):
-        case.wr(0x04, 3000)
-        case.wr(0x0A, 9500)
-        case.sync()
-
-        # The core ends with either the interrupted apply or its reset values.
-        case.resetmid("ring", RESET_NS, cycles)
-        skipped = case.model.fork()
-        case.wr(tm.REG_CONTROL, 1)
-        case.models = [skipped, case.model]
-        case.pending = [[], []]
-        case.sync()
-        case.wait(200)
-        for model in case.models:
-            model.reset_ring()
-        reveal(0x01000000 + cycles * 0x10000)
+    reveal_config()
+    t = 0x02000000
+    for cycle in SWEEP_CYCLES:
+        outcome = core_apply_outcome(cycle)
         case.reset("core")
         case.merge()
+        write_config(case, CONFIG_A)
+        case.apply()
+        write_config(case, CONFIG_B)
+        case.sync()
 
-    case.comment("ring reset in each phase of a snapshot")
-    case.point(case.scene_point(), 1)
-    case.imu(0x05000000)
-    case.imu(0x05000010)
-    case.sync()
-    for cycles in (20, 26, 32, 38, 44, 52, 64, 80):
-        case.resetmid("ring", RESET_NS, cycles)
-        case.wr(tm.REG_CONTROL, 2)
-        case.sync()
-        case.model.reset_ring()
-        case.wait(200)
-        case.read_counters()
-        case.rd(tm.REG_CONTROL)
-        case.sync()
-    case.snapshot()
-    case.read_counters()
-    case.sync()
-
-    case.comment("ring reset between the beats of a frame")
-    probe = [tm.command(0x02), tm.command(0x0B, write=True), 0x00000005]
-    for cycles in (0, 3, 6, 9, 12, 15, 18, 21):
-        case.resetmid("ring", RESET_NS, cycles)
-        for _ in range(5):
-            case.raw(probe)
-        case.sync()
-        case.model.reset_ring()
-        case.rd(0x0B)
-        case.rd(0x03)
+        case.comment(f"cycle {cycle}: the core ends with {' or '.join(outcome)}")
+        case.resetat("core", "data", cycle)
+        case.line(f"wr {tm.REG_CONTROL:02x} 00000001")
+        completed = case.model.fork()
+        completed.reset_core()
+        finished = completed.fork()
+        finished._load_config()
+        alternatives(case, outcome, {"B": finished, "R": completed})
+        case.after()
+        reveal_start(case, t)
         case.rd(0x00)
         case.sync()
-
-    case.comment("ring reset after a barrier keeps the applied values")
-    case.wr(0x03, 0xFF00)
-    case.apply()
-    case.reset("ring")
-    for address in range(0x00, 0x0C):
-        case.rd(address)
-    case.sync()
-    reveal(0x06000000)
+        case.wait(200)
+        for address in range(0x01, 0x0C):
+            case.rd(address)
+        case.sync()
+        reveal(case, t, first=False)
+        t = offset(t, 0x10000)
     case.end()
     return case
 
 
-def reset_both():
-    case = Case("reset_both", "both resets, and each reset at its minimum length", 112)
+def reset_core_snapshot():
+    case = Case("reset_core_snapshot", "core reset in every cycle of a snapshot, and both resets", 112)
     rng = case.rng
 
     def random_traffic(base, samples):
@@ -962,6 +1211,76 @@ def reset_both():
     for i in range(4):
         case.group(offset(stamps[i], 300), 10)
     case.sync()
+
+    case.comment("both resets at their minimum length in mid-traffic, at random cycles")
+    t = 0x16000000
+    for _ in range(8):
+        # The traffic before the reset is neither modelled nor checked.
+        case.resetat("both", "start", rng.randint(40, 400), abort=True)
+        case.line(f"wr {tm.REG_CONTROL:02x} {rng.choice((1, 2, 3)):08x}")
+        for address in (0x02, 0x05, 0x08, 0x0B):
+            case.line(f"wr {address:02x} {rng.randrange(1 << 16):08x}")
+        for index in range(12):
+            gyro = tuple(rng.randint(-900, 900) for _ in range(3))
+            accel = (rng.randint(-500, 500), rng.randint(-500, 500), 10042 + rng.randint(-500, 500))
+            case.line(f"imu {tm.imu_word(offset(t, IMU_PERIOD * index), gyro, accel):032x}")
+        for index in range(5):
+            case.line(f"hdr {offset(t, IMU_PERIOD * (index + rng.randint(0, 8))):08x} 0")
+            count = rng.randint(1, 30)
+            for number in range(count):
+                case.line(f"pt {case.scene_point():016x} {int(number == count - 1)}")
+        for model in case.models:
+            model.reset_ring()
+            model.reset_core()
+        case.after()
+        t = offset(t, 0x100000)
+        reveal_start(case, t)
+        case.unserved(FIRST_FRAME)
+        case.sync()
+        case.wait(200)
+        for address in list(range(0x00, 0x0C)) + list(tm.REG_COUNTERS):
+            case.rd(address)
+        case.sync()
+        case.snapshot()
+        case.read_counters()
+        case.sync()
+        reveal(case, t, first=False)
+        t = offset(t, 0x100000)
+
+    case.comment("core reset at its minimum length in every core cycle of a snapshot")
+    case.wr(tm.REG_TIMEOUT, 300)
+    t = 0x17000000
+    for cycle in SWEEP_CYCLES:
+        outcome = core_snapshot_outcome(cycle)
+        case.apply()
+        t = counter_events(case, t)
+
+        case.comment(f"cycle {cycle}: the snapshot holds the counters "
+                     f"{' or '.join({'K': 'before the reset', 'Z': 'cleared'}[name] for name in outcome)}")
+        case.resetat("core", "data", cycle)
+        case.line(f"wr {tm.REG_CONTROL:02x} 00000002")
+        before = case.model.fork()
+        before.snapshot = [before.counters[name] for name in tm.COUNTERS]
+        before.reset_core()
+        cleared = case.model.fork()
+        cleared.reset_core()
+        cleared.snapshot = [0] * len(tm.COUNTERS)
+        alternatives(case, outcome, {"K": before, "Z": cleared})
+        case.after()
+        reveal_start(case, t)
+        case.rd(0x00)
+        case.sync()
+        case.wait(200)
+        for address in tm.REG_COUNTERS:
+            case.rdalt(address)
+        case.rd(tm.REG_CONTROL)
+        case.sync()
+        case.snapshot()
+        case.read_counters()
+        case.sync()
+        reveal(case, t, first=False)
+        case.merge()
+        t = offset(t, 0x100000)
     case.end()
     return case
 
@@ -978,11 +1297,30 @@ def held_negative():
     return case
 
 
-CASES = (workload, basic, backpressure, ring, imu_idle, rate, order, stale,
-         interval, reset_core, reset_ring, reset_both)
+def unserved_negative():
+    case = Case("negative/unserved", "an unserved frame sent to a node that serves it", 115)
+    case.comment("fails with: came back as")
+    case.unserved([tm.command(tm.REG_ID), 0x00000000])
+    case.sync()
+    case.end()
+    return case
+
+
+def choice_negative():
+    case = Case("negative/choice", "two reads that agree with different choices", 116)
+    case.comment("fails with: the same choice as the reads before")
+    case.line(f"rdalt {tm.REG_ID:02x} {tm.ID_VALUE:08x} 00000000")
+    case.line(f"rdalt {tm.REG_GRAVITY[2]:02x} 00000000 {tm.SHADOW_RESET[tm.REG_GRAVITY[2]]:08x}")
+    case.sync()
+    case.end()
+    return case
+
+
+CASES = (workload, basic, backpressure, ring, imu_idle, rate, search, interval,
+         reset_ring_apply, reset_ring_snapshot, reset_core_apply, reset_core_snapshot)
 
 # runs that the bench must fail, checked by tb/run_bench.sh --negative
-NEGATIVE_CASES = (held_negative,)
+NEGATIVE_CASES = (held_negative, unserved_negative, choice_negative)
 
 
 def main():

@@ -86,10 +86,14 @@ module tridacna_tb;
   longint ring_cycle = 0;
   longint watchdog_cycles = 1000000;
   longint barrier_cycles = 200000;
+  // the last timed reset, named in every failure after it
+  string sweep_context = "";
+  bit    current_abort = 1'b0;
 
   // Failures that end the run are always shown.
   function automatic void fail(string what, bit always_show = 1'b0);
     failures++;
+    if (sweep_context != "") what = {what, " (after the ", sweep_context, ")"};
     if (failures <= shown_limit || always_show)
       $display("[%0.3f ns] FAIL %s", $realtime, what);
     else if (failures == shown_limit + 1)
@@ -113,9 +117,12 @@ module tridacna_tb;
   int           item_seg[$];
   int           item_raw[$];
   int           item_hold[$];
+  bit           item_post[$];
+  bit           item_unserved[$];
 
   logic [31:0]  raw_in[$];
   logic [31:0]  raw_out[$];
+  logic [31:0]  read_choices[$];
 
   // per-segment settings
   bit  seg_free[$];
@@ -124,6 +131,15 @@ module tridacna_tb;
   real seg_mid_ns[$];
   int  seg_mid_cycles[$];
   int  seg_elem_end[$];
+
+  // timed reset of a segment: domains, length, reference, core cycle, and
+  // whether the traffic before it is dropped unchecked
+  int  seg_at_domains[$];
+  real seg_at_ns[$];
+  bit  seg_at_data[$];
+  int  seg_at_cycles[$];
+  bit  seg_at_abort[$];
+  int  seg_at_line[$];
 
   // expected output, in elements that each hold one or more alternatives
   logic [95:0] beat_data[$];
@@ -193,6 +209,16 @@ module tridacna_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit parse_signed(string text, output int value);
+    bit good;
+    if (text.len() > 1 && text.getc(0) == "-") begin
+      good = parse_decimal(text.substr(1, text.len() - 1), value);
+      value = -value;
+      return good;
+    end
+    return parse_decimal(text, value);
+  endfunction
+
   function automatic bit parse_bit(string text, output logic value);
     value = 1'b0;
     if (text == "0") return 1'b1;
@@ -210,6 +236,9 @@ module tridacna_tb;
     return 0;
   endfunction
 
+  // items after an `after` line wait for the segment's timed reset to end
+  bit parse_post = 1'b0;
+
   function automatic void push_item(item_kind_t kind, int line, int seg);
     item_kind.push_back(kind);
     item_data.push_back('0);
@@ -221,6 +250,8 @@ module tridacna_tb;
     item_seg.push_back(seg);
     item_raw.push_back(-1);
     item_hold.push_back(0);
+    item_post.push_back(parse_post);
+    item_unserved.push_back(1'b0);
   endfunction
 
   function automatic void new_segment();
@@ -230,6 +261,12 @@ module tridacna_tb;
     seg_mid_ns.push_back(0.0);
     seg_mid_cycles.push_back(0);
     seg_elem_end.push_back(0);
+    seg_at_domains.push_back(0);
+    seg_at_ns.push_back(0.0);
+    seg_at_data.push_back(1'b0);
+    seg_at_cycles.push_back(0);
+    seg_at_abort.push_back(1'b0);
+    seg_at_line.push_back(0);
   endfunction
 
   // Expect lines are kept as events first, because a later `free` can
@@ -332,7 +369,30 @@ module tridacna_tb;
           traffic = 1'b1;
         end
 
-        "rawring", "rawexp": begin
+        // a read that may return any of the values given; every such read
+        // of a segment must agree on the same choice
+        "rdalt": begin
+          logic [127:0] address;
+          bit good = words.size() >= 4 && parse_hex(words[1], 2, address);
+          logic [31:0] values[$];
+          for (int i = 2; good && i < words.size(); i++) begin
+            good = parse_hex(words[i], 8, value);
+            values.push_back(value[31:0]);
+          end
+          if (!good || values.size() > 30) begin
+            case_error(line, "rdalt needs an address and two to 30 data words");
+          end else begin
+            push_item(ITEM_RD, line, seg);
+            item_addr[$] = int'(address[7:0]);
+            item_data[$] = values[0];
+            item_raw[$] = read_choices.size();
+            item_count[$] = values.size();
+            foreach (values[i]) read_choices.push_back(values[i]);
+            traffic = 1'b1;
+          end
+        end
+
+        "rawring", "rawexp", "unserved": begin
           bit good = words.size() >= 2 && parse_decimal(words[1], number) && number > 0
                      && words.size() == number + 2;
           logic [31:0] beats[$];
@@ -342,6 +402,17 @@ module tridacna_tb;
           end
           if (!good) begin
             case_error(line, {words[0], " needs a count and that many 8-digit beats"});
+          end else if (words[0] == "unserved") begin
+            // a frame the node must not serve: each beat is dropped or forwarded as sent
+            push_item(ITEM_RAW, line, seg);
+            item_raw[$] = raw_in.size();
+            item_count[$] = number;
+            item_unserved[$] = 1'b1;
+            foreach (beats[i]) begin
+              raw_in.push_back(beats[i]);
+              raw_out.push_back(beats[i]);
+            end
+            traffic = 1'b1;
           end else if (words[0] == "rawring") begin
             push_item(ITEM_RAW, line, seg);
             item_raw[$] = raw_in.size();
@@ -389,6 +460,7 @@ module tridacna_tb;
           seg++;
           if (seg >= seg_free.size()) new_segment();
           traffic = 1'b0;
+          parse_post = 1'b0;
         end
 
         "wait": begin
@@ -421,6 +493,35 @@ module tridacna_tb;
             seg_mid_cycles[target] = delay;
             seg_free[target] = 1'b1;
           end
+        end
+
+        // resetat DOMAINS NS data|start CYCLE [abort]: the reset is asserted at
+        // core cycle CYCLE, counted from the first core edge after the ring edge
+        // that takes the data beat of the segment's first frame, or from the
+        // segment's start, and released exactly NS later
+        "resetat": begin
+          int domains = words.size() >= 5 ? parse_domains(words[1]) : 0;
+          int at;
+          bit good = domains != 0 && words.size() <= 6 && parse_decimal(words[2], number)
+                     && (words[3] == "data" || words[3] == "start") && parse_signed(words[4], at)
+                     && (words.size() == 5 || words[5] == "abort");
+          if (!good) begin
+            case_error(line, "resetat needs core, ring or both, ns, data or start, a core cycle and maybe abort");
+          end else if (traffic) begin
+            case_error(line, "resetat must follow a sync");
+          end else begin
+            seg_at_domains[seg] = domains;
+            seg_at_ns[seg] = real'(number);
+            seg_at_data[seg] = words[3] == "data";
+            seg_at_cycles[seg] = at;
+            seg_at_abort[seg] = words.size() == 6;
+            seg_at_line[seg] = line;
+          end
+        end
+
+        "after": begin
+          if (seg_at_domains[seg] == 0) case_error(line, "after needs a resetat in its segment");
+          parse_post = 1'b1;
         end
 
         "free": seg_free[seg] = 1'b1;
@@ -604,6 +705,8 @@ module tridacna_tb;
 
   bit  pt_fire = 1'b0;
   bit  imu_fire = 1'b0;
+  int  segment_points_taken = 0;
+  int  segment_samples_taken = 0;
   bit  pc_busy = 1'b0;
   bit  pc_waiting = 1'b0;
   logic [95:0] pc_held_data = '0;
@@ -643,6 +746,8 @@ module tridacna_tb;
       end
     end
     if (last) groups_seen++;
+
+    if (pre_reset_free()) return;
 
     if (latency_limit >= 0 && !segment_free) begin
       if (latency_queue.size() == 0) begin
@@ -688,6 +793,8 @@ module tridacna_tb;
 
     pt_fire = pt_tvalid === 1'b1 && pt_tready === 1'b1;
     imu_fire = imu_valid === 1'b1 && imu_ready === 1'b1;
+    if (pt_fire) segment_points_taken++;
+    if (imu_fire) segment_samples_taken++;
 
     if (core_active) begin
       // unknown control outputs
@@ -759,12 +866,50 @@ module tridacna_tb;
   logic        ring_expect_valid = 1'b0;
   logic [31:0] ring_expect_data = '0;
   int          ring_expect_line = 0;
+  int          ring_expect_mode = 0;
+  int          ring_expect_item = -1;
   bit          ring_check = 1'b0;
   logic        ring_held_valid = 1'b0;
   logic [31:0] ring_held_data = '0;
   int          ring_held_line = 0;
+  int          ring_held_mode = 0;
+  int          ring_held_item = -1;
+  int          choice_mask = -1;
+
+  // how a returning beat is checked
+  localparam int BEAT_EXACT = 0;
+  localparam int BEAT_UNSERVED = 1;
+  localparam int BEAT_CHOICE = 2;
+
+  // The beat is taken as the node takes it, at the rising edge, because a
+  // frame sent in the first cycle after a ring reset may start in either
+  // half of a cycle.
+  always @(posedge ring_clk) begin
+    ring_held_valid = ring_expect_valid;
+    ring_held_data = ring_expect_data;
+    ring_held_line = ring_expect_line;
+    ring_held_mode = ring_expect_mode;
+    ring_held_item = ring_expect_item;
+  end
+
+  function automatic void check_choice();
+    int first = item_raw[ring_held_item];
+    int match = 0;
+    string listed = "";
+    for (int a = 0; a < item_count[ring_held_item]; a++) begin
+      if (read_choices[first + a] === ring_out_data) match |= 1 << a;
+      listed = {listed, $sformatf(" %h", read_choices[first + a])};
+    end
+    if ((choice_mask & match) == 0) begin
+      fail($sformatf("ring read for case line %0d: %h, expected one of%s, the same choice as the reads before (mask %0h)",
+                     ring_held_line, ring_out_data, listed, choice_mask));
+    end else begin
+      choice_mask &= match;
+    end
+  endfunction
 
   always @(negedge ring_clk) begin
+    bit checked;
     if (ring_rst_n !== 1'b1) ring_released = 0;
     else if (ring_released < 1000) ring_released++;
     ring_settled = ring_released >= 4 && power_on_done;
@@ -774,11 +919,25 @@ module tridacna_tb;
 
     if (ring_settled && $isunknown(ring_out_valid)) fail("ring_out_valid is unknown");
 
+    // A beat that must not be served may be dropped or forwarded as sent,
+    // also while the node is still held by its synchronized reset.
+    checked = 1'b0;
+    if (ring_held_valid && ring_held_mode == BEAT_UNSERVED && ring_rst_n === 1'b1 && !pre_reset_free()) begin
+      checked = 1'b1;
+      if ($isunknown(ring_out_valid))
+        fail($sformatf("ring_out_valid is %b for the unserved frame of case line %0d", ring_out_valid, ring_held_line));
+      else if (ring_out_valid === 1'b1 && ring_out_data !== ring_held_data)
+        fail($sformatf("unserved frame of case line %0d: beat %h came back as %h", ring_held_line,
+                       ring_held_data, ring_out_data));
+    end
+
     // each beat comes back one ring cycle after it went in
-    if (ring_check && ring_settled && !segment_free) begin
+    if (!checked && ring_check && ring_settled && !segment_free && !pre_reset_free()) begin
       if (ring_held_valid) begin
         if (ring_out_valid !== 1'b1)
           fail($sformatf("ring beat from case line %0d did not come back", ring_held_line));
+        else if (ring_held_mode == BEAT_CHOICE)
+          check_choice();
         else if (ring_out_data !== ring_held_data)
           fail($sformatf("ring beat for case line %0d: %h, expected %h",
                          ring_held_line, ring_out_data, ring_held_data));
@@ -788,10 +947,7 @@ module tridacna_tb;
     end
 
     ring_check = ring_settled;
-    ring_held_valid = ring_expect_valid;
-    ring_held_data = ring_expect_data;
-    ring_held_line = ring_expect_line;
-    ring_busy = ring_driving || ring_held_valid || ring_out_valid !== 1'b0;
+    ring_busy = ring_driving || ring_expect_valid || ring_held_valid || ring_out_valid !== 1'b0;
   end
 
   // drivers
@@ -800,6 +956,26 @@ module tridacna_tb;
   int  seg_points[$];
   int  seg_ring[$];
   bit  after_reset = 1'b0;
+
+  // timed reset of the running segment
+  bit  timed_released = 1'b0;
+  bit  abort_drive = 1'b0;
+  bit  first_command_seen = 1'b0;
+  real first_command_edge = 0.0;
+  real last_core_edge = 0.0;
+  real core_edge_period = 0.0;
+  real last_ring_edge = 0.0;
+  real ring_edge_period = 0.0;
+
+  always @(posedge core_clk) begin
+    if (last_core_edge > 0.0) core_edge_period = $realtime - last_core_edge;
+    last_core_edge = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (last_ring_edge > 0.0) ring_edge_period = $realtime - last_ring_edge;
+    last_ring_edge = $realtime;
+  end
 
   // A flop in this simulator can see a bench assignment made on its own edge,
   // so every bench input changes a little after the rising edge instead.
@@ -813,10 +989,11 @@ module tridacna_tb;
     #5;
   endtask
 
-  task automatic await_handshake(ref bit fire, input int line);
+  task automatic await_handshake(ref bit fire, input int line, input bit abortable = 1'b0);
     longint start = cycle;
     do begin
       core_step();
+      if (abortable && abort_drive) return;
       if (cycle - start > barrier_cycles) begin
         fail($sformatf("beat from case line %0d not taken after %0d cycles", line, barrier_cycles), 1'b1);
         finish_run();
@@ -829,9 +1006,22 @@ module tridacna_tb;
     return $urandom_range(99) < stall_percent;
   endfunction
 
+  // Items after an `after` line are presented from the moment the timed
+  // reset ends. Items before it are dropped once an aborting reset starts.
   task automatic drive_imu();
+    bit waited = 1'b0;
     foreach (seg_imu[i]) begin
-      if (!(after_reset && i == 0)) begin
+      int item = seg_imu[i];
+      bit first = after_reset && i == 0;
+      if (item_post[item] && !waited) begin
+        imu_valid <= 1'b0;
+        wait (timed_released);
+        waited = 1'b1;
+        first = 1'b1;
+      end else if (!item_post[item] && abort_drive) begin
+        continue;
+      end
+      if (!first) begin
         while (stall()) begin
           imu_valid <= 1'b0;
           imu_data <= {$urandom, $urandom, $urandom, $urandom};
@@ -839,23 +1029,33 @@ module tridacna_tb;
         end
       end
       imu_valid <= 1'b1;
-      imu_data <= item_data[seg_imu[i]];
-      await_handshake(imu_fire, item_line[seg_imu[i]]);
+      imu_data <= item_data[item];
+      await_handshake(imu_fire, item_line[item], !item_post[item]);
     end
     imu_valid <= 1'b0;
   endtask
 
   task automatic drive_points();
+    bit waited = 1'b0;
     foreach (seg_points[i]) begin
       int item = seg_points[i];
+      bit first = after_reset && i == 0;
       longint presented;
+      if (item_post[item] && !waited) begin
+        pt_tvalid <= 1'b0;
+        wait (timed_released);
+        waited = 1'b1;
+        first = 1'b1;
+      end else if (!item_post[item] && abort_drive) begin
+        continue;
+      end
       // A latency segment sends points no faster than the array takes them,
       // one every 3/ROW_LANES cycles, so no point waits behind another.
       if (latency_limit >= 0 && i > 0) begin
         pt_tvalid <= 1'b0;
         repeat ((3 + tridacna_pkg::ROW_LANES - 1) / tridacna_pkg::ROW_LANES - 1) core_step();
       end
-      if (!(after_reset && i == 0)) begin
+      if (!first) begin
         while (stall()) begin
           pt_tvalid <= 1'b0;
           pt_tdata <= {$urandom, $urandom};
@@ -868,8 +1068,8 @@ module tridacna_tb;
       if (item_kind[item] == ITEM_HDR) pt_tdata <= {$urandom, item_data[item][31:0]};
       else pt_tdata <= item_data[item][63:0];
       presented = cycle;
-      await_handshake(pt_fire, item_line[item]);
-      if (item_hold[item] > 0 && !segment_free && cycle - presented < item_hold[item])
+      await_handshake(pt_fire, item_line[item], !item_post[item]);
+      if (item_hold[item] > 0 && !segment_free && !abort_drive && cycle - presented < item_hold[item])
         fail($sformatf("beat from case line %0d taken after %0d cycles, pt_tready should have held it for %0d",
                        item_line[item], cycle - presented, item_hold[item]));
     end
@@ -878,12 +1078,15 @@ module tridacna_tb;
     pt_tlast <= 1'b0;
   endtask
 
-  task automatic ring_beat(logic [31:0] data, logic [31:0] expected, int line);
+  task automatic ring_beat(logic [31:0] data, logic [31:0] expected, int line,
+                           int mode = BEAT_EXACT, int item = -1);
     ring_in_valid <= 1'b1;
     ring_in_data <= data;
     ring_expect_valid <= 1'b1;
     ring_expect_data <= expected;
     ring_expect_line <= line;
+    ring_expect_mode <= mode;
+    ring_expect_item <= item;
     ring_step();
   endtask
 
@@ -895,18 +1098,31 @@ module tridacna_tb;
   endtask
 
   task automatic drive_ring();
+    bit waited = 1'b0;
     if (seg_ring.size() == 0) return;
     ring_driving = 1'b1;
 
     // Only the first frame waits for the ring reset to be released, so a
     // reset in mid-traffic can still end between the beats of a frame.
-    ring_step();
-    while (!ring_settled) ring_step();
+    if (!item_post[seg_ring[0]]) begin
+      ring_step();
+      while (!ring_settled) ring_step();
+    end
 
     foreach (seg_ring[i]) begin
       int item = seg_ring[i];
       int line = item_line[item];
       logic [31:0] command;
+      if (item_post[item] && !waited) begin
+        wait (timed_released);
+        waited = 1'b1;
+      end else if (!item_post[item] && abort_drive) begin
+        continue;
+      end
+      if (!first_command_seen) begin
+        first_command_seen = 1'b1;
+        first_command_edge = last_ring_edge;
+      end
       command = {8'h44, item_kind[item] == ITEM_WR, 1'b0, 14'($urandom), 8'(item_addr[item])};
       case (item_kind[item])
         ITEM_WR: begin
@@ -915,11 +1131,13 @@ module tridacna_tb;
         end
         ITEM_RD: begin
           ring_beat(command, command | 32'h0040_0000, line);
-          ring_beat($urandom, item_data[item][31:0], line);
+          if (item_raw[item] >= 0) ring_beat($urandom, item_data[item][31:0], line, BEAT_CHOICE, item);
+          else ring_beat($urandom, item_data[item][31:0], line);
         end
         default: begin
           for (int b = 0; b < item_count[item]; b++)
-            ring_beat(raw_in[item_raw[item] + b], raw_out[item_raw[item] + b], line);
+            ring_beat(raw_in[item_raw[item] + b], raw_out[item_raw[item] + b], line,
+                      item_unserved[item] ? BEAT_UNSERVED : BEAT_EXACT);
         end
       endcase
       ring_idle();
@@ -952,6 +1170,51 @@ module tridacna_tb;
     if (domains & CORE) core_rst_n <= 1'b1;
     after_reset = 1'b1;
   endtask
+
+  // A timed reset is asserted between clock edges and held for exactly its
+  // length, so that a sweep can place it in every core cycle of a transfer.
+  task automatic timed_reset(int seg);
+    int domains = seg_at_domains[seg];
+    string name = domains == (CORE | RING) ? "both" : domains == CORE ? "core" : "ring";
+    real at;
+    real data_edge;
+    if (seg_at_data[seg]) begin
+      real first_edge;
+      wait (first_command_seen);
+      // the command beat went in after first_command_edge, and its data beat
+      // is taken two ring edges later
+      data_edge = first_command_edge + 2.0 * ring_edge_period;
+      first_edge = last_core_edge + core_edge_period * $ceil((data_edge - last_core_edge) / core_edge_period);
+      at = first_edge + seg_at_cycles[seg] * core_edge_period + core_period * 0.15;
+      if (at <= $realtime) begin
+        fail($sformatf("resetat of case line %0d: core cycle %0d has already passed", seg_at_line[seg],
+                       seg_at_cycles[seg]));
+        at = $realtime;
+      end
+      #(at - $realtime);
+      sweep_context = $sformatf("%s reset of case line %0d at core cycle %0d, %0.3f ns after the data beat",
+                                name, seg_at_line[seg], seg_at_cycles[seg], at - data_edge);
+    end else begin
+      repeat (seg_at_cycles[seg]) core_step();
+      sweep_context = $sformatf("%s reset of case line %0d at core cycle %0d of its segment",
+                                name, seg_at_line[seg], seg_at_cycles[seg]);
+    end
+    if (verbose)
+      $display("[%0.3f ns] %s, after %0d IMU samples and %0d point beats of the segment", $realtime,
+               sweep_context, segment_samples_taken, segment_points_taken);
+
+    if (domains & RING) ring_rst_n <= 1'b0;
+    if (domains & CORE) core_rst_n <= 1'b0;
+    abort_drive = seg_at_abort[seg];
+    #(seg_at_ns[seg]);
+    if (domains & RING) ring_rst_n <= 1'b1;
+    if (domains & CORE) core_rst_n <= 1'b1;
+    timed_released = 1'b1;
+  endtask
+
+  function automatic bit pre_reset_free();
+    return current_abort && !timed_released;
+  endfunction
 
   task automatic mid_reset(int seg);
     repeat (seg_mid_cycles[seg]) core_step();
@@ -986,13 +1249,23 @@ module tridacna_tb;
     if (latency_limit >= 0)
       latency_limit += (3 + tridacna_pkg::ROW_LANES - 1) / tridacna_pkg::ROW_LANES - 1;
     latency_queue.delete();
+    timed_released = 1'b0;
+    abort_drive = 1'b0;
+    first_command_seen = 1'b0;
+    segment_points_taken = 0;
+    segment_samples_taken = 0;
+    current_abort = seg_at_abort[seg];
+    choice_mask = -1;
     fork
       drive_imu();
       drive_points();
       drive_ring();
       if (seg_mid_domains[seg] != 0) mid_reset(seg);
+      if (seg_at_domains[seg] != 0) timed_reset(seg);
     join
     after_reset = 1'b0;
+    abort_drive = 1'b0;
+    current_abort = 1'b0;
 
     if (workload && !pc_release && seg_points.size() > 0) begin
       fail("workload: the point stream never stalled, so the buffer never filled");
