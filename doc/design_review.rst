@@ -69,7 +69,8 @@ Findings on the first plan
      - serious
      - Four-phase handshakes each way, each cleared by its own reset; the
        outcome of a reset in each phase is specified.
-     - reset_ring (each phase of an apply and of a snapshot)
+     - reset_ring_apply, reset_ring_snapshot (a ring reset in every core
+       cycle of an apply and of a snapshot)
    * - DR-08
      - A core reset in mid-traffic, next header before the next IMU sample:
        the search compares reset words, and the first sample integrates over
@@ -78,22 +79,22 @@ Findings on the first plan
      - Pose count and window valid bits; the first sample only sets the time
        base; fewer than two poses gives the single pose or the identity,
        flagged; nothing is read at or beyond the write pointer.
-     - reset_core, stale (identity and single pose), the four-state
-       simulation
+     - reset_core_apply, search (identity and single pose), the
+       four-state simulation
    * - DR-09
      - Poses at 10,000, 11,000 and 12,000; group A at 11,200 then group B at
        10,900. Neither compare holds and both streams stop.
      - serious
      - The compare has a step-down outcome, and a group older than the oldest
        retained pose is clamped and flagged.
-     - order
+     - search
    * - DR-10
      - The IMU stops, and every group waits the whole timeout, so pt_tready
        is low almost all the time.
      - moderate
      - A fired timeout marks the IMU stale, and newer groups then go at once;
        the next pose clears the mark.
-     - stale
+     - search
    * - DR-11
      - Intervals from 1 tick to 2^31 cannot share one 16-bit inverse.
      - moderate
@@ -146,7 +147,7 @@ Second review of the plan
      - serious
      - Data crosses from holding registers with no functional reset, loaded
        only while request and acknowledge are both low, in both directions.
-     - reset_ring
+     - reset_ring_apply
    * - DR-16
      - A ring reset ends between a frame's two beats. The data beat is taken
        as a command and every later frame is one beat out of step.
@@ -154,7 +155,8 @@ Second review of the plan
      - A command is the first beat after an idle cycle, frames are
        separated by an idle cycle, one-beat frames are not served, and after
        reset the node waits for an idle cycle.
-     - ring (one-beat frames and bursts), reset_ring (reset between beats)
+     - ring (one-beat frames and bursts), reset_ring_snapshot (reset
+       between beats)
    * - DR-17
      - A header directly followed by another header never gets an end
        address, and a group longer than the buffer can never close.

@@ -35,31 +35,36 @@ Testbench runs
      - 600 samples before the first header, the IMU link never held (DR-02)
    * - rate
      - points ahead of the IMU on both sides of the rate rule (DR-03)
-   * - order
+   * - search
      - step down, clamp, and half turns about z, x and z again, so that the
        renormalization changes the matrix through each quaternion component
-       (DR-09)
-   * - stale
-     - timeout, stale mark, no pose and a single pose, and 16 waiting groups
-       that fill the header FIFO (DR-08, DR-10)
+       (DR-09); then, after both resets, timeout, stale mark, no pose and a
+       single pose, and 16 waiting groups that fill the header FIFO (DR-08,
+       DR-10)
    * - interval
      - interval limits, gaps, rebases, biases, gravity, saturation (DR-11,
        DR-18, DR-19)
-   * - reset_core
+   * - reset_ring_apply
+     - a shadow write during an apply, a queued apply, a ring reset at a
+       barrier, and the ring reset swept over an apply (DR-07, DR-15)
+   * - reset_ring_snapshot
+     - a ring reset between a frame's beats (DR-16), and the ring reset
+       swept over a snapshot
+   * - reset_core_apply
      - core reset in mid-traffic and at a barrier, old SRAM words after a
-       reset (DR-08)
-   * - reset_ring
-     - ring reset in each phase of an apply and a snapshot, a shadow write
-       during an apply, a reset between a frame's beats (DR-07, DR-15)
-   * - reset_both
-     - both resets together and each at its 200 ns minimum from a state left
-       by random traffic
+       reset (DR-08), and the core reset swept over an apply
+   * - reset_core_snapshot
+     - both resets together and each alone from a state left by random
+       traffic, both resets at random cycles in mid-traffic, and the core
+       reset swept over a snapshot
 
 Every run also checks the stream protocol, that pt_tready, imu_ready and
 pc_tvalid are low through a core reset and ring_out_valid through a ring
 reset, that valid is driven in the first cycle after a reset, and that the
 IMU link is never held longer than one sample's processing while no group is
-pending. ``make sim-lanes`` runs all twelve at ROW_LANES 1, 2 and 3.
+pending. ``make sim-lanes`` runs all twelve at ROW_LANES 1, 2 and 3. The
+sign-off command allows twelve runs at most, so the order and stale cases
+share the search run, with both resets between them.
 
 The resets start released and fall at 130 ns, so that every flop sees an
 asserting edge. Nothing at the ports is taken or checked before that first
@@ -68,12 +73,117 @@ gate-level runs start from random values and from all ones, and before this
 rule the bench counted the beats that such a start put out.
 
 A ``held N`` line in a case requires pt_tready to keep the next point-stream
-beat waiting for at least N cycles. The stale run uses it on the header that
+beat waiting for at least N cycles. The search run uses it on the header that
 follows 16 waiting groups, which must stay out until the first group times
 out (about 1,500 cycles at a TIMEOUT of 1,500). ``bash tb/run_bench.sh
 --negative`` runs the cases in ``tests/cases/negative/``, each of which the
-bench must fail with the message named in the case. The one there puts a
-``held`` line on a header that the idle block takes at once.
+bench must fail with the message named in the case. They put a ``held`` line
+on a header that the idle block takes at once, send a frame marked
+``unserved`` to a node that serves it, and give two ``rdalt`` reads that
+agree with different choices.
+
+Reset sweep
+-----------
+
+The four reset runs each end with a sweep of one reset alone over one
+transfer between the clocks. A sweep point first brings the block to a known
+state, then writes APPLY or SNAPSHOT, and asserts the reset in one core cycle
+of that write. Cycles are counted from the first core edge after the ring
+edge that takes the write's data beat, from 10 cycles before it to 30 after.
+The 41 points start inside the ring cycle that takes the command beat and end
+after the transfer has finished, so every core cycle of the transfer gets one
+point and every ring cycle after the command beat five or six. The reset is
+asserted 0.15 of a core period after a core edge and released exactly 200 ns
+later, the minimum length of the specification.
+
+Beats sent in the first cycle after the reset ends are part of each point.
+After a ring reset a four-beat frame starts in the first ring cycle. The node
+must not serve it, so each beat may be dropped or forwarded as sent, and the
+two shadow registers it would write must then read their reset values. After
+a core reset an IMU sample, a header and three points are presented in the
+first core cycle. They must be taken once the ready outputs rise, and the
+points come out when the next samples bracket their group. A read of the ID
+register goes out in the first ring cycle after a core reset as well.
+
+For an apply the core holds configuration A and the shadows hold B, where A,
+B and the reset values R differ in every bias and gravity field. Six IMU
+samples and the three points then show which configuration the core ended
+with. The generator checks that each field alone changes those output beats,
+so a mix of two configurations is caught as well. The timeout is not told
+apart, because it changes no output value. For a snapshot every counter is
+above 0 before the reset, so the counters before the reset (K), the cleared
+counters (Z) and any mix of them read differently.
+
+The specification states the outcome of each phase of a transfer, but the
+phases are internal events. A point therefore accepts both outcomes while
+its phase cannot be told from the ports. For the bounds we take the request
+to rise at most one ring cycle after the data beat, and each side to answer
+at most three edges of its own clock after the other side changed. Times are
+from the ring edge that takes the data beat, for a core period of 7.143 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome checked
+     - Cycles
+   * - reset_ring_apply
+     - A before the data beat, B after 61.4 ns (one ring cycle and three
+       core cycles), A or B between
+     - A up to -2, either -1 to 8, B from 9
+   * - reset_ring_snapshot
+     - snapshot registers read 0, and the next snapshot reads the counters
+     - all 41
+   * - reset_core_apply
+     - B before 40 ns (the ring's first edge), R after 160 ns (its fourth),
+       B or R between
+     - B up to 4, either 5 to 22, R from 23
+   * - reset_core_snapshot
+     - Z before the data beat, K after 160 ns, the whole of K or of Z
+       between
+     - Z up to -2, either -1 to 22, K from 23
+
+Some cycles fall in no phase that the specification names, and the sweep
+then expects the outcome that follows from the rest of the specification:
+
+- A ring reset before the APPLY write lands leaves the core with A, since
+  the core keeps its applied values.
+- A core reset before the request is raised ends with B for an apply, since
+  the apply runs after the reset, and with Z for a snapshot.
+- A core reset after the ring has copied a snapshot leaves K in the
+  snapshot registers, which are in the ring domain.
+- A core reset after the ring's synchronizer has caught the acknowledge but
+  before the ring has lowered its request falls in the window where either
+  outcome is accepted.
+- The beats of a frame that is still running when the ring node leaves its
+  synchronized reset may be dropped or forwarded as sent, but never served.
+
+After each point CONTROL and every shadow register are read. In the snapshot
+runs a further snapshot must then return the counters of that moment, so the
+handshake is seen to return to idle. Before its sweep, reset_core_snapshot
+asserts both resets together at eight random cycles of traffic that carries
+IMU samples, groups, shadow writes and an APPLY or SNAPSHOT write. That traffic is neither modelled nor checked. The beats that
+follow the reset are, and every register must then read its reset value.
+
+The case lines for this are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``resetat D NS data|start C [abort]``
+     - assert reset D (core, ring or both) at core cycle C of the next
+       segment, counted from the data beat or from the segment's start, and
+       release it NS later. With abort, the items not yet taken are dropped
+       and nothing is checked before the release.
+   * - ``after``
+     - the items that follow start in the first cycle after the reset ends
+   * - ``unserved N beats``
+     - a frame the node must not serve
+   * - ``rdalt A V0 V1 ...``
+     - a read that may return any of the values, with every such read of a
+       segment taking the same choice
 
 Figures
 -------
@@ -100,8 +210,8 @@ Surviving mutants
 
 ``signoff run signoff/tridacna_dsk.toml --only bench,coverage,mutants`` with
 the cases above catches 26 of 30 mutants over all modules and 19 of 20 in
-control logic. The full header FIFO in the stale run, the open groups at
-every FIFO entry in basic and the third half turn in order were added for
+control logic. The full header FIFO and the third half turn in the search
+run and the open groups at every FIFO entry in basic were added for
 mutants that had survived (the FIFO never reading full, an entry closed by
 any point while open, and a lost write of the renormalized x component).
 The five that remain have been analysed and none is caught by a test. Three
