@@ -205,6 +205,14 @@ Measured by ``signoff run --only lock,design,bench,coverage,mutants`` in
    * - mutants, control logic
      - 19 of 20 caught (95%)
 
+With the reset sweep, on commit 6340724, ``signoff run --only design,bench``
+and ``--only coverage,mutants`` gave the same results: 12 of 12 runs pass in
+6.1 s of RTL simulation, with 99.4% of lines, 98.8% of branches, and 26 of
+30 and 19 of 20 mutants caught by the same survivors. ``signoff run --only
+gatesim`` passed all twelve runs on the netlist of ``make synth`` from three
+random starts and from all ones. The final netlist was not built for that
+run, so the gate-level runs on it are still to be seen.
+
 Surviving mutants
 -----------------
 
