@@ -40,7 +40,7 @@ all: place
 
 # synthesis in ORFS
 $(FLOW)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) flow/config.mk $(CONSTRAINTS) --text "$(RTL)"
+	@$(STAMP) $@ $(RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS) --text "$(RTL)"
 
 $(FLOW)/synth.v: $(FLOW)/synth.stamp
 	rm -rf $(ORFS_WORK)

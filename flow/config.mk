@@ -35,3 +35,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7143
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 400
+
+# our own script in place of ORFS's, so that registers keep their RTL names
+# and functions
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
