@@ -111,6 +111,15 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,629,460 with macros (64%)
+   * - `rtl_check <rtl_check.rst>`_
+     - frozen RTL 5a70469, synthesized by ``flow/synth.tcl``
+     - routed, before the timing ECO
+     - -0.292 (route stage, extracted)
+     - -5.298 (route stage, extracted)
+     - -0.843 (route stage, extracted)
+     - 0
+     - not run (router: 0 violations)
+     - 1,637,806 with macros (64%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.

@@ -20,6 +20,10 @@ slow corner on 53 endpoints, where the integrator writes its pose registers
 in band A; hold misses by 64 ps on three scan-data endpoints; 52 pins break
 the slew limit and 17 the capacitance limit; clock skew is 0.774 ns against
 0.6 ns. Every open item, with its figure, stands in `signoff/pending`.
+The rtl check failed because synthesis merged, dropped and re-encoded
+registers. Synthesis now keeps every RTL register, and the check proves all
+6,854 on the synthesized block (runs/rtl_check.rst). The routed block has
+not been rebuilt from that synthesis yet.
 
 **RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
 starting utilization gives from the synthesized area of that RTL, 3:2 with
@@ -65,7 +69,7 @@ those pins comes on top.
 | `tests/cases/` | testbench cases written by `model/make_cases.py` |
 | `tests/unit/`, `tests/fourstate/`, `tests/scan/` | unit testbenches, the four-state Icarus run, the scan shift simulation |
 | `constraints/` | SDC by mode (func, shift) and the flow's copy |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to the timing ECO and the views |
+| `flow/` | the synthesis script and its ORFS settings, and the Tcl stages from floorplan to the timing ECO and the views |
 | `scripts/` | content stamps for make, the floorplan and scan check, the clock report, GDS streaming |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification (with floorplan and clocking), interface, design review, verification |
