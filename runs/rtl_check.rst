@@ -130,6 +130,9 @@ netlist::
     PASS  equiv        6 of 6 items passed, 14 s
     PASS  rtl          6 of 6 items passed, 32 s
 
+The gate-level runs of the bench on the new synthesized netlist also pass
+(``--only gatesim -D stage=synth``, 24 of 24 items, 58 s).
+
 The pending row for ``rtl`` is removed, since nothing fails under it on
 either database. The final database, after the timing ECO, was not rebuilt
 and has not been checked.
