@@ -120,6 +120,15 @@ named. Overflow comes from a global route that is not kept
      - not routed
      - not run
      - 2,733,750 outline
+   * - `rtl_check <rtl_check.rst>`_
+     - frozen RTL 5a70469, synthesized by ``flow/synth.tcl``
+     - routed, before the timing ECO
+     - -0.292 (route stage, extracted)
+     - -5.298 (route stage, extracted)
+     - -0.843 (route stage, extracted)
+     - 0
+     - not run (router: 0 violations)
+     - 1,637,806 with macros (64%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
