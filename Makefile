@@ -154,11 +154,11 @@ $(eval $(call stage,routed,route,$(FLOW)/cts.odb))
 $(FLOW)/extract.stamp: $(FLOW)/routed.odb FORCE
 	@$(STAMP) $@ flow/extract.tcl $(FLOW_COMMON) $(FLOW)/routed.odb
 
-$(FLOW)/routed.spef: $(FLOW)/extract.stamp
+$(FLOW)/routed_slow.spef: $(FLOW)/extract.stamp
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW)/logs/extract.log
 
-$(eval $(call stage,final,eco,$(FLOW)/routed.odb,$(FLOW)/routed.spef))
-$(FLOW)/final.stamp: $(FLOW)/routed.spef
+$(eval $(call stage,final,eco,$(FLOW)/routed.odb,$(FLOW)/routed_slow.spef))
+$(FLOW)/final.stamp: $(FLOW)/routed_slow.spef
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb

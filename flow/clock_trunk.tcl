@@ -10,36 +10,6 @@ set trunk_buffer sg13g2_buf_16
 set trunk_spacing 400.0
 set trunk_last_stage 150.0
 
-proc macro_box {row} {
-  global macros
-  set box {}
-  foreach entry $macros {
-    lassign $entry pattern master entry_row
-    if {$entry_row ne $row} {
-      continue
-    }
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} {
-        continue
-      }
-      set edge [$inst getBBox]
-      set corners [list [ord::dbu_to_microns [$edge xMin]] [ord::dbu_to_microns [$edge yMin]] \
-        [ord::dbu_to_microns [$edge xMax]] [ord::dbu_to_microns [$edge yMax]]]
-      if {$box eq ""} {
-        set box $corners
-      } else {
-        lassign $box x0 y0 x1 y1
-        lassign $corners u0 v0 u1 v1
-        set box [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
-      }
-    }
-  }
-  if {$box eq ""} {
-    utl::error FLW 50 "no macro in row $row"
-  }
-  return $box
-}
-
 # Buffer sites along a path of straight segments: one at the start and then
 # one every $trunk_spacing um, leaving out the root, where the builder puts
 # its own root buffer at the centre of the sinks. A site closer than

@@ -10,6 +10,99 @@ proc read_libraries {{corners {slow fast}}} {
   }
 }
 
+# Wire estimates at each corner: the platform's figures, with the
+# capacitance scaled as sign-off scales its extraction (settings.tcl), so
+# that repair sees the slow corner's long wires as sign-off does.
+proc corner_wire_rc {{corners {slow fast}}} {
+  global platform_dir corner_capacitance
+  set file [open $platform_dir/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner $corners {
+    set scale [dict get $corner_capacitance $corner]
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc } $line]} {
+        continue
+      }
+      set options [lrange $line 1 end]
+      set at [lsearch -exact $options -capacitance]
+      if {$at >= 0} {
+        lset options [expr {$at + 1}] [expr {[lindex $options [expr {$at + 1}]] * $scale}]
+      }
+      [lindex $line 0] {*}$options -corner $corner
+    }
+  }
+}
+
+# A stage's session from the clock tree on: libraries at both corners, the
+# flow's constraints with propagated clocks, wire estimates by corner, the
+# cells that repair must not use, and the routing layers.
+proc open_stage {database} {
+  global repair_dont_use repair_max_slew min_routing_layer max_routing_layer
+  read_db $database
+  read_libraries
+  set ::clock_tree_built 1
+  read_constraints constraints/flow.sdc
+  set_propagated_clock [all_clocks]
+  set_max_transition $repair_max_slew [current_design]
+  corner_wire_rc
+  set_dont_use $repair_dont_use
+  set_thread_count $::env(NUM_CORES)
+  set_routing_layers -signal Metal1-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+}
+
+# Extracted parasitics of a routed database at each corner, as written by
+# write_corner_spef
+proc read_corner_spef {stem} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+# One extraction, written once per corner with the capacitance unit scaled
+# as in corner_wire_rc. The kit's rules and the technology's per-cut via
+# resistances are those of sign-off.
+proc write_corner_spef {stem} {
+  global platform_dir corner_capacitance
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $stem.spef.tmp
+  foreach corner {slow fast} {
+    set scale [dict get $corner_capacitance $corner]
+    set input [open $stem.spef.tmp]
+    set output [open ${stem}_$corner.spef.tmp w]
+    set header 1
+    while {[gets $input line] >= 0} {
+      if {$header && [string match "*C_UNIT *" $line]} {
+        set line "*C_UNIT $scale PF"
+        set header 0
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    file rename -force ${stem}_$corner.spef.tmp ${stem}_$corner.spef
+  }
+  file delete $stem.spef.tmp
+}
+
+# The router's violation report must be empty.
+proc check_route {report} {
+  if {![file exists $report]} {
+    utl::error FLW 42 "detailed route wrote no violation report $report"
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  if {$count || [file size $report] > 0} {
+    utl::error FLW 43 "detailed route left $count violations ([file size $report] bytes in $report)"
+  }
+}
+
 # A pattern in the SDC that matches nothing stops the stage, where OpenSTA
 # would only warn.
 proc read_constraints {sdc} {
@@ -164,4 +257,51 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
+}
+
+# registers of the given pins
+proc flops_of {pins} {
+  set registers {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} {
+      continue
+    }
+    set register [sta::sta_to_db_inst $cell]
+    if {[$register findITerm CLK] ne "NULL"} {
+      lappend registers $register
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# bounding box of a macro row (settings.tcl), in um
+proc macro_box {row} {
+  global macros
+  set box {}
+  foreach entry $macros {
+    lassign $entry pattern master entry_row
+    if {$entry_row ne $row} {
+      continue
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set edge [$inst getBBox]
+      set corners [list [ord::dbu_to_microns [$edge xMin]] [ord::dbu_to_microns [$edge yMin]] \
+        [ord::dbu_to_microns [$edge xMax]] [ord::dbu_to_microns [$edge yMax]]]
+      if {$box eq ""} {
+        set box $corners
+      } else {
+        lassign $box x0 y0 x1 y1
+        lassign $corners u0 v0 u1 v1
+        set box [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+      }
+    }
+  }
+  if {$box eq ""} {
+    utl::error FLW 50 "no macro in row $row"
+  }
+  return $box
 }

@@ -5,9 +5,10 @@ source flow/common.tcl
 read_db $flow_dir/place.odb
 read_libraries
 read_constraints constraints/flow.sdc
-source $platform_dir/setRC.tcl
+set_max_transition $repair_max_slew [current_design]
+corner_wire_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
 # The clock gates between a clock net and its port, nearest first
@@ -53,6 +54,68 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
+
+# A clock gate whose registers lie on both sides of the middle macro row
+# drives long leaf wires across it: leaves of the integrator's gated trees
+# served flops in band A and band B and reached 392 ps of clock slew at
+# the typical corner. Such a gate gets a copy for the side with fewer of
+# its loads, on the same enable and test enable, next to those loads.
+set split_y [ord::microns_to_dbu [lindex [macro_box upper] 3]]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sides(north) {}
+  set sides(south) {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sides([expr {$y > $split_y ? "north" : "south"}]) [list $iterm $x $y]
+  }
+  if {![llength $sides(north)] || ![llength $sides(south)]} {
+    continue
+  }
+  set minority [expr {[llength $sides(north)] < [llength $sides(south)] ? "north" : "south"}]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$minority]
+  set copy_net [odb::dbNet_create $block [$output getName]_$minority]
+  foreach pin {GATE SCE CLK} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  set x 0
+  set y 0
+  foreach load $sides($minority) {
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr x $load_x
+    incr y $load_y
+  }
+  $copy setLocation [expr {$x / [llength $sides($minority)]}] [expr {$y / [llength $sides($minority)]}]
+  $copy setPlacementStatus PLACED
+
+  # The original moves to the centre of the loads it keeps, in case the
+  # placer had put it on the other side with its enable logic.
+  set majority [expr {$minority eq "north" ? "south" : "north"}]
+  set x 0
+  set y 0
+  foreach load $sides($majority) {
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+  }
+  $inst setLocation [expr {$x / [llength $sides($majority)]}] [expr {$y / [llength $sides($majority)]}]
+  puts [format "clock tree: %s copied for %d of its %d loads on the %s side" [$inst getName] \
+    [llength $sides($minority)] [expr {[llength $sides(north)] + [llength $sides(south)]}] $minority]
+  incr copies
+}
+puts "clock tree: $copies clock gates copied across the middle row"
 
 # trunk from the pin to the roots of band A and band B
 set clock_fanout 8
@@ -136,21 +199,6 @@ proc port_registers {inst pin} {
   set inputs [get_pins -quiet [list $name/${port}_ADDR* $name/${port}_DIN* $name/${port}_MEN \
     $name/${port}_WEN $name/${port}_REN]]
   return [flops_of [get_fanin -to $inputs -startpoints_only -flat]]
-}
-
-proc flops_of {pins} {
-  set registers {}
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {![llength $cell]} {
-      continue
-    }
-    set register [sta::sta_to_db_inst $cell]
-    if {[$register findITerm CLK] ne "NULL"} {
-      lappend registers $register
-    }
-  }
-  return [lsort -unique $registers]
 }
 
 proc mean_arrival {registers} {

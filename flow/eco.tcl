@@ -1,23 +1,14 @@
 # tridacna_dsk timing ECO on the routed block: setup and hold repair on
-# extracted parasitics, with only the touched nets routed again
+# extracted parasitics at sign-off's corners, with only the touched nets
+# routed again
 source flow/settings.tcl
 source flow/common.tcl
 
-read_db $flow_dir/routed.odb
-read_libraries
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_thread_count $::env(NUM_CORES)
+open_stage $flow_dir/routed.odb
 set report_dir $flow_dir/reports
-set_routing_layers -signal Metal1-Metal5 -clock $min_routing_layer-$max_routing_layer
 
 # timing on the routed wires, extracted in a session of their own
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/routed.spef
-}
+read_corner_spef $flow_dir/routed
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
@@ -30,9 +21,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
+# The margins cover the nets that are routed again.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
 # A resized cell may overlap its neighbours, so it moves too.
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -74,15 +66,17 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 # The router stops after 20 iterations. On the first ECO it spent over 40
 # minutes from iteration 28 on, in ever larger stubborn tiles, on its last
-# two to four violations; those are left to the sign-off routing check.
+# two to four violations. A violation left stops the stage.
 set route_iterations 20
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_route $report_dir/eco_drc.rpt
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  check_route $report_dir/eco_drc_$round.rpt
 }
 check_antennas
 check_placement -verbose
@@ -90,13 +84,13 @@ check_placement -verbose
 write_stage final
 write_def $flow_dir/final.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/final.spef
-}
+# final timing at sign-off's corners; the two SPEF files go to the views
+write_corner_spef $flow_dir/final
+read_corner_spef $flow_dir/final
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
 report_design_area

@@ -10,7 +10,7 @@ set report $flow_dir/reports/${stage}_${mode}.txt
 read_db $flow_dir/$stage.odb
 read_libraries slow
 read_constraints constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+corner_wire_rc slow
 
 # congestion from a global route that is not kept
 if {[info exists ::env(CONGESTION)]} {

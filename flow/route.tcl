@@ -2,18 +2,10 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-read_db $flow_dir/cts.odb
-read_libraries
-set ::clock_tree_built 1
-read_constraints constraints/flow.sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_thread_count $::env(NUM_CORES)
+open_stage $flow_dir/cts.odb
 set report_dir $flow_dir/reports
 
 # global route, signals on Metal1 to Metal5 and nothing above
-set_routing_layers -signal Metal1-Metal5 -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment Metal1 0.9
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -35,8 +27,9 @@ report_wns -digits 3
 # Band A reaches band B only through the row-end channels, so the routed
 # wires between them are far longer than placement estimated: a gate of the
 # transform drove 0.36 pF there with a 5.3 ns slew. Slew and capacitance are
-# repaired first.
-repair_design
+# repaired first, 10% inside their limits, since the global route's
+# estimates are not the extraction.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -51,6 +44,7 @@ estimate_parasitics -global_routing
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end
 write_stage groute
 set setup_floor -2.0
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -69,6 +63,7 @@ check_placement -verbose
 
 # detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+check_route $report_dir/route_drc.rpt
 
 # Long routed nets can break the antenna rule where the global route did
 # not. Such nets get diodes, with the fill taken out for room, and are
@@ -79,17 +74,8 @@ for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $report_dir/route_drc_$round.rpt -verbose 1
+  check_route $report_dir/route_drc_$round.rpt
 }
 check_antennas
 
-# The database is written before extraction, which drops the router's
-# patches.
 write_stage routed
-
-# routed timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_tns -digits 3
-report_wns -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_design_area

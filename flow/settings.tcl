@@ -64,13 +64,32 @@ set pin_groups {
 set horizontal_pin_layer Metal3
 set vertical_pin_layers {Metal2 Metal4}
 
+# Sign-off extracts once with the kit's rules and times the slow corner
+# with 12% more capacitance and the fast one with 12% less; the flow's
+# estimates and extractions follow it.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# Slew limit for repair, in ns. At the kit's own limit of 2.5 ns at the
+# slow corner, weak gates kept 150 to 180 fF wires between the bands with
+# 2.4 to 2.8 ns slews, which cost up to 3 ns on one path of the
+# integrator at global route.
+set repair_max_slew 1.0
+
+# cells that repair must not use: the platform's excluded ones and the
+# clock gates
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
-# placement
+# placement; the write-back registers of the integrator are fixed before
+# global placement at this density, in a span of band B from the core's
+# west edge
 set place_density 0.62
+set writeback_density 0.6
+set writeback_span 120.0
 
 # clock tree: trunk buffers every 400 um, and the builder's buffers 400 um
 # apart below the roots, which took 0.17 ns off the insertion delay of

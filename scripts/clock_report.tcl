@@ -21,9 +21,9 @@ read_libraries slow
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+corner_wire_rc slow
 if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef $flow_dir/final_slow.spef
 } else {
   estimate_parasitics -placement
 }
