@@ -179,3 +179,65 @@ Second review of the plan
      - Inverse interval 0 marks a gap, and such a bracket uses alpha 0 with
        the GAP flag.
      - interval
+
+Review of the closure changes to the floorplan
+----------------------------------------------
+
+For timing closure the floorplan gained fixed write-back registers and tie
+cells, and the clock plan gained copies of clock gates that straddle the
+translation row (Tridacna-DSK specification, Cells placed by rule and Clock
+distribution). The review was made apart from the change, from the
+requirements and the changed floorplan and clocking sections only, by working
+concrete cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - A gate with 100 loads in band A and 40 in band B sits in band B by
+       its enable logic. The copy takes the 40 and stays in band B, and the
+       original still drives its 100 loads across the row.
+     - moderate
+     - The original moves to the centre of the loads it keeps.
+     - sign-off clocks check (clock-pin slew at the typical corner)
+   * - DR-21
+     - A copied gate's enable now crosses the row as data. An enable from
+       the bracket search's compare, about 1,600 um from the copy, costs
+       about 0.8 ns and can fail the gating check at the slow corner.
+     - moderate
+     - The copies' gating checks are timed and repaired with every other
+       path; the specification says so.
+     - sign-off slack check (gating setup at the slow corner)
+   * - DR-22
+     - Trunk buffers planned at y = 213.43 um and near (65, 792) um land in
+       the point buffer's tie rows and in the write-back register block.
+     - minor
+     - None in the plan: the trunk buffers are legalized with the tree, and
+       the clock report measures the branches as built.
+     - legal placement in the clock tree stage; clock report insertion
+       delay
+   * - DR-23
+     - 3 x 21 = 63, so bit 63 of the translation SRAMs' data input is tied
+       too, and a rule by pin name leaves its tie to the placer.
+     - minor
+     - Tied pins are found by query (an input driven by a tie cell), and
+       the specification names bit 63.
+     - sign-off electrical check (slew on SRAM inputs)
+   * - DR-24
+     - The plan gave the block the whole 3% of IR drop at its pins and the
+       SoC its own drop on top, so the total could exceed 3%.
+     - moderate
+     - The limit is shared out: 0.5% for the block's grid, 2.5% for the
+       SoC's grid down to the block's pins.
+     - sign-off ir check, read against the 0.5% share in the run record
+   * - DR-25
+     - 1,974.72 x 1,296.54 um is 2,560,303 um^2, not 2,560,284 um^2.
+     - minor
+     - Corrected; the utilization of 53.0% stands.
+     - floorplan check in CI (utilization)

@@ -72,8 +72,9 @@ Static IR drop within the block, with ideal supplies on every pin shape, is
 1.11 mV (0.093%) on VDD and 1.25 mV (0.104%) on VSS (run final_signoff).
 The limit of 3% of the 1.2 V supply per rail holds from the SoC's supply to
 the block's cells, so the drop of the SoC's grid down to these pins counts
-against the same limit. The SoC's grid may therefore drop at most 34.8 mV
-(2.90%) on VDD and 34.7 mV (2.89%) on VSS at the block's pins.
+against the same limit. The specification shares it out: the block's grid
+takes at most 0.5% (6 mV) from its pins, and the SoC's grid may drop at most
+2.5% (30 mV) on each rail down to the block's pins.
 
 Clocks
 ------

@@ -431,14 +431,19 @@ search and transform state, the array, the egress, the counters and the
 applied configuration (back to the reset values of the interface
 description). While the core is in reset and until its synchronized reset is
 released, pt_tready, imu_ready and pc_tvalid are low. The ring domain keeps
-its shadow registers and keeps forwarding frames.
+its shadow and snapshot registers and keeps forwarding frames.
 
 A ring reset alone clears the shadow registers and the snapshot registers,
 drops ring frames (ring_out_valid low), and returns its side of both
 handshakes to idle. The core keeps running with its applied values. After
-the reset the ring node ignores its input until it sees ring_in_valid low.
+the reset the ring node drops the beats that arrive while its synchronized
+reset is still asserted, and then forwards every beat unchanged, without
+serving it, until it sees ring_in_valid low.
 
-The outcome of a reset in each phase of a transfer:
+The ring raises an apply or snapshot request at the ring_clk edge that takes
+the command's data beat. Each side answers at its first edge after the
+output of its two-flop synchronizer changes. The outcome of a reset in each
+phase of a transfer:
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +452,9 @@ The outcome of a reset in each phase of a transfer:
      - Phase
      - Outcome
    * - ring
+     - apply write not yet taken (before the data beat's edge)
+     - nothing is transferred; the core keeps its applied values
+   * - ring
      - apply request raised, not yet seen by the core
      - the core either loads the values of the interrupted apply or loads
        nothing; it never loads reset or mixed values
@@ -454,9 +462,16 @@ The outcome of a reset in each phase of a transfer:
      - acknowledge raised, or request already lowered
      - the apply has completed; the core lowers its acknowledge
    * - core
+     - before the apply request
+     - the core's configuration returns to reset values, and the apply
+       then runs after the reset
+   * - core
      - apply request raised, not yet seen by the ring's acknowledge sync
      - the core's configuration returns to reset values, then the core
        completes the apply after its reset, ending with the applied values
+   * - core
+     - acknowledge seen by the ring's synchronizer, request not yet lowered
+     - the ring completes the handshake; the core ends with reset values
    * - core
      - request already lowered by the ring
      - the apply was complete; the core ends with reset values
@@ -464,9 +479,16 @@ The outcome of a reset in each phase of a transfer:
      - snapshot in progress
      - the snapshot is abandoned; snapshot registers read 0
    * - core
-     - snapshot request raised, not yet acknowledged
+     - before the snapshot request
+     - the snapshot reads the cleared counters
+   * - core
+     - snapshot request raised, not yet acknowledged, or acknowledged and
+       not yet copied
      - the ring receives either the counters before the reset or the
        cleared counters (0), never a mix
+   * - core
+     - snapshot completed
+     - the snapshot registers keep the counters from before the reset
    * - both
      - any
      - every register returns to its reset value
@@ -685,7 +707,7 @@ corners sit on the 0.48 um site grid and the 3.78 um row grid. The smallest
 such die with round dimensions is 2,025 x 1,350 um, whose core runs from
 (24.96, 26.46) to (1,999.68, 1,323.00) um:
 
-    1,974.72 x 1,296.54 = 2,560,284 um^2, so the starting utilization is 53.0%.
+    1,974.72 x 1,296.54 = 2,560,303 um^2, so the starting utilization is 53.0%.
 
 Compared with the planning die of 1,950 x 1,300 um, the extra height goes to
 band B, between the timestamp row and the point buffer, and the extra width
@@ -776,6 +798,39 @@ the gaps inside the rows are blocked too, as they are too narrow for logic.
 Between the pin halos, band A keeps about 170 um of cell rows and band B
 459.65 um.
 
+Cells placed by rule
+~~~~~~~~~~~~~~~~~~~~
+
+Two groups of cells are fixed before global placement, and the placer puts
+the rest around them.
+
+The integrator writes each pose through 127 registers (the four quaternion
+components of 16 bits and the three positions of 21 bits), and these drive
+nothing but the data inputs of the quaternion and translation SRAMs. That
+path is a whole cycle of wire. The registers are found as the fan-in of
+those data inputs and fixed in band B at the foot of the west channel: in
+rows from just under the translation row downward, over the first 120 um
+of row from the core's west edge, at a density of 60%. The integrator's
+logic then stays in band B, and the pose wires go straight up the channel.
+
+Two other places were tried. Left to the placer, the registers sat in band
+A by the SRAMs, the placer split the saturation logic between the bands,
+and a nand4_1 in band B drove 185 fF through the channel with a 3.3 ns
+slew (-0.652 ns at sign-off). Fixed in band A at the channel's top, they
+drew about 500 of the integrator's cells across the translation row, where
+cells that the placer saw as neighbours were 700 um apart by wire. Fixed in
+band B but 80 to 445 um east of the core's edge, their wires ran east over
+the middle macro rows on Metal5, the only layer free there, and the global
+route overflowed.
+
+Every SRAM input whose net is driven by a tie cell (A_BM, the BIST inputs,
+A_DLY and B_DLY, and the translation SRAMs' unused data bit 63) has a tie
+cell of its own, fixed in the first free row outside the macro's pin
+halo and in line with the pin, up to four rows out. Placed with the rest,
+some of stamp_even's BIST mask ties landed in band A, 300 um from their
+pins, with 0.57 ns of slew at the typical corner against the SRAM's limit
+of 0.476 ns.
+
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -822,8 +877,9 @@ the rail vias to TopMetal1 within about two rows of each Metal5 strap
 (PDN-0178) and stopped, so the rows take their supply from TopMetal1 alone.
 
 Static IR drop must stay within 3% of the supply on each rail, VDD and VSS,
-from the block's pins. In a hierarchy this limit is shared between levels,
-so the SoC must budget the drop of its own grid down to these pins on top.
+from the SoC's supply to the block's cells. The drops of the levels add, so
+the limit is shared out: the block's own grid takes at most 0.5% (6 mV at
+1.2 V) from its pins, and the SoC's grid at most 2.5% down to those pins.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -853,6 +909,14 @@ The builder also buffers the pin's net, which drives only the two branch
 inputs beside the pin. After the tree is built, trunk_bypass takes these
 buffers (clkbuf_*) off the path from the pin to each branch and keeps the
 delay buffers (delaybuf_*) that balance one branch against the other.
+
+A clock gate whose loads lie on both sides of the translation row is copied
+before the tree is built. The copy takes the loads of the side with fewer
+of them, shares the original's enable and test enable, and stands at their
+centre, and the original moves to the centre of the loads it keeps, so that
+no gated tree crosses the macro rows. The copy's enable wire crosses the
+row instead, and its clock-gating check is timed with the other paths. Leaves that served
+flops in both bands had reached 392 ps of clock slew at the typical corner.
 
 The kit's Liberty sets a fanout limit of 8, which holds on clock nets too.
 With dummy loads off (CTS-0118), the builder still leaves some nets of the
