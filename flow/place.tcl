@@ -95,7 +95,7 @@ if {$place_step eq "global"} {
         incr ties
       }
       if {!$placed} {
-        utl::error FLW 60 "no room in line with [$inst getName] for tie [$tie getName]"
+        utl::error FLW 67 "no room in line with [$inst getName] for tie [$tie getName]"
       }
     }
   }
@@ -176,13 +176,28 @@ if {$place_step eq "global"} {
   # Every path of the integrator now lies in band B, but the placer's
   # density spread still pushed about 245 of its cells over the
   # translation row into band A, where their wires detour around the row
-  # by up to 700 um. They go back under the row's west end, and
-  # legalization finds them places there.
+  # by up to 700 um. They go back under the row's west end.
   set upper_box [$upper_west getBBox]
   set home_y [expr {[$core yMin] + (([$upper_box yMin] - [ord::microns_to_dbu $edge_halo] \
     - [$core yMin]) / $row_dbu - 1) * $row_dbu}]
   set home_x1 [[$stamp_west getBBox] xMin]
-  set returned 0
+  # Put on one row, the returned cells filled the rows under the row's
+  # west end to 87 to 100% in 60 um bins (against 62%), and the global
+  # route overflowed there and at the foot of the west channel (1,727
+  # gcell overflows). They keep their x and are dealt out over the rows
+  # of band B below the row, down to the point buffer's halo, so that
+  # legalization adds a few percent of density everywhere instead.
+  set home_floor ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *points_lo* [$inst getName]]} {
+      set home_floor [expr {[[$inst getBBox] yMax] + $halo_dbu}]
+    }
+  }
+  if {$home_floor eq ""} {
+    utl::error FLW 66 "no point buffer macro below band B"
+  }
+  set home_rows [expr {($home_y - $home_floor) / $row_dbu + 1}]
+  set spilled {}
   foreach inst [$block getInsts] {
     if {![string match u_integrator/* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
@@ -191,11 +206,17 @@ if {$place_step eq "global"} {
     if {$y + [[$inst getMaster] getHeight] / 2 <= [$upper_box yMin]} {
       continue
     }
+    lappend spilled [list $inst $x]
+  }
+  set returned 0
+  foreach entry [lsort -integer -index 1 $spilled] {
+    lassign $entry inst x
     set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {min(max($x, [$core xMin]), $home_x1 - $width)}] $home_y
+    $inst setLocation [expr {min(max($x, [$core xMin]), $home_x1 - $width)}] \
+      [expr {$home_y - ($returned % $home_rows) * $row_dbu}]
     incr returned
   }
-  puts "place: $returned integrator cells returned from band A to band B"
+  puts "place: $returned integrator cells returned from band A to band B, over $home_rows rows"
 
   # scan chains by location
   set scan_step stitch
