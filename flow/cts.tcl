@@ -134,7 +134,13 @@ trunk_bypass
 # The builder leaves some nets of the gated trees with 16 to 32 loads, over
 # the kit's fanout limit of 8. Such a net's buffer is copied onto the same
 # input net, once for every further 8 loads, and the loads are shared out
-# in order of position, so that no sink gets a level more.
+# in order of position, so that no sink gets a level more. A copy stands
+# at its loads' centre, except behind a clock gate: the gate (drive 1)
+# then drove up to 260 um of wire to four buffers, 0.8 to 0.9 ns at the
+# slow corner, and its 256 registers in the pose ring were the latest of
+# the block (3.41 ns, skew 0.77 ns). Beside the buffer they copy, the
+# copies leave the gate a short net, and the long wires to the buffer
+# (insertion 3.14 ns, skew 0.50 ns on the tree's estimates).
 proc split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set copies 0
@@ -160,6 +166,8 @@ proc split_clock_fanout {limit} {
       continue
     }
     set source [[$buffer findITerm A] getNet]
+    set gate [$source getFirstOutput]
+    set beside [expr {$gate ne "NULL" && [string match *lgcp* [[[$gate getInst] getMaster] getName]]}]
     set groups [expr {([llength $loads] + $limit - 1) / $limit}]
     set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
@@ -174,7 +182,11 @@ proc split_clock_fanout {limit} {
         incr x [lindex $member 1]
         incr y [lindex $member 2]
       }
-      $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      if {$beside} {
+        $copy setLocation {*}[$buffer getLocation]
+      } else {
+        $copy setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      }
       $copy setPlacementStatus PLACED
       [$copy findITerm A] connect $source
       [$copy findITerm X] connect $output
@@ -191,6 +203,57 @@ proc split_clock_fanout {limit} {
 
 split_clock_fanout $clock_fanout
 
+# The bracket window's eight clock gates hung on five nets of the tree,
+# whose arrivals differed by up to 0.13 ns, and the window's 384 flops
+# spread over 0.136 ns against the specification's 50 ps. They go on one
+# net: a copy of the buffer that clocks the gate of median arrival, on that
+# buffer's own input net, at the gates' centre.
+proc join_gates {pattern} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match *lgcp* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] < 2} {
+    utl::error FLW 55 "no clock gates match $pattern"
+  }
+  set timed {}
+  foreach gate $gates {
+    set value [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+    lappend timed [list $gate $value]
+  }
+  set timed [lsort -real -index 1 $timed]
+  set median [lindex $timed [expr {[llength $timed] / 2}] 0]
+  set driver [[[$median findITerm CLK] getNet] getFirstOutput]
+  set buffer [$driver getInst]
+  if {[$buffer findITerm A] eq "NULL"} {
+    utl::error FLW 56 "[$median getName] is not clocked by a buffer"
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_window]
+  set output [odb::dbNet_create $block clknet_window]
+  $output setSigType CLOCK
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] gx gy
+    incr x $gx
+    incr y $gy
+  }
+  $copy setLocation [expr {$x / [llength $gates]}] [expr {$y / [llength $gates]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm X] connect $output
+  foreach gate $gates {
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "clock tree: %d gates of %s on a copy of %s (arrivals %.3f to %.3f ns before)" \
+    [llength $gates] $pattern [$buffer getName] [lindex $timed 0 1] [lindex $timed end 1]]
+}
+
 # SRAM ports: the registers that launch the port's address, data and
 # enables
 proc port_registers {inst pin} {
@@ -199,6 +262,27 @@ proc port_registers {inst pin} {
   set inputs [get_pins -quiet [list $name/${port}_ADDR* $name/${port}_DIN* $name/${port}_MEN \
     $name/${port}_WEN $name/${port}_REN]]
   return [flops_of [get_fanin -to $inputs -startpoints_only -flat]]
+}
+
+# SRAM ports: the registers that capture the port's read data
+proc capture_registers {inst pin} {
+  set port [string index $pin 0]
+  set outputs [get_pins -quiet [$inst getName]/${port}_DOUT*]
+  if {![llength $outputs]} {
+    return {}
+  }
+  return [flops_of [get_fanout -from $outputs -endpoints_only -flat]]
+}
+
+proc least_arrival {registers} {
+  set least ""
+  foreach register $registers {
+    set value [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6 && ($least eq "" || $value < $least)} {
+      set least $value
+    }
+  }
+  return $least
 }
 
 proc mean_arrival {registers} {
@@ -219,6 +303,8 @@ set ::clock_tree_built 1
 read_constraints constraints/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+join_gates u_bracket_search/window_entry*gate_entry.gate
+estimate_parasitics -placement
 
 # Each SRAM clock pin goes on a buffer-driven net of the same gating as its
 # old net, whose arrival is nearest the mean arrival at the registers that
@@ -226,7 +312,11 @@ estimate_parasitics -placement
 # its capture registers instead, which lie behind clock gates, the pin was
 # clocked up to 0.7 ns after its address registers, and hold repair then
 # put 3.4 ns of delay cells into the pose ring's read address (-1.18 ns of
-# setup). The read data gains the capture registers' later clock.
+# setup). The read data gains the capture registers' later clock. A net
+# within 40 ps of that mean and no more than 40 ps after the earliest
+# capture register scores by distance alone; the point buffer's read clock,
+# matched to its address registers only, came 0.17 to 0.20 ns after its
+# first capture register.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -254,6 +344,7 @@ foreach entry $sram_clocks {
     utl::warn FLW 30 "[$inst getName]/$pin has no timed registers and stays on [$old_net getName]"
     continue
   }
+  set first_capture [least_arrival [capture_registers $inst $pin]]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_score 1e9
@@ -265,7 +356,10 @@ foreach entry $sram_clocks {
       continue
     }
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set score [expr {abs($value - $target) + 0.0005 * $distance}]
+    set score [expr {max(0.0, abs($value - $target) - 0.04) + 0.0005 * $distance}]
+    if {$first_capture ne ""} {
+      set score [expr {$score + max(0.0, $value - $first_capture - 0.04)}]
+    }
     if {[llength [$net getITerms]] - 1 < $clock_fanout} {
       if {$score < $best_score} {
         set best $net
