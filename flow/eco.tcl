@@ -21,9 +21,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# Repair times the nets that it makes without wire (EST-0027: the timer
+# cannot hold extracted and estimated wires at once). A fanout buffer of
+# drive 1 that it put on what became a 0.18 pF net cost 0.92 ns once
+# routed: the ECO read +0.026 ns and its re-extraction -0.99 ns. With
+# buf_1 and buf_2 left out it took a delay cell instead (1.42 ns, -1.07 ns).
+# Slew, fanout and setup repair therefore use neither the smallest buffers
+# nor the delay cells; hold repair gets them back.
+set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $repair_dont_use $weak_cells]
 # The margins cover the nets that are routed again.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
+unset_dont_use $weak_cells
 repair_timing -hold -hold_margin 0.05
 # A resized cell may overlap its neighbours, so it moves too.
 foreach inst [$block getInsts] {
