@@ -157,8 +157,9 @@ $(FLOW)/extract.stamp: $(FLOW)/routed.odb FORCE
 $(FLOW)/routed_slow.spef: $(FLOW)/extract.stamp
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW)/logs/extract.log
 
-$(eval $(call stage,final,eco,$(FLOW)/routed.odb,$(FLOW)/routed_slow.spef))
-$(FLOW)/final.stamp: $(FLOW)/routed_slow.spef
+$(eval $(call stage,eco1,eco,$(FLOW)/routed.odb,$(FLOW)/routed_slow.spef,ECO_INPUT=routed ECO_OUTPUT=eco1))
+$(FLOW)/eco1.stamp: $(FLOW)/routed_slow.spef
+$(eval $(call stage,final,eco,$(FLOW)/eco1.odb,,ECO_INPUT=eco1 ECO_OUTPUT=final))
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb

@@ -1,14 +1,18 @@
 # tridacna_dsk timing ECO on the routed block: setup and hold repair on
 # extracted parasitics at sign-off's corners, with only the touched nets
-# routed again
+# routed again. It runs twice: on the routed block (ECO_INPUT routed,
+# ECO_OUTPUT eco1), and again on the first round's result and extraction,
+# where the nets that the first round made have their routed wires.
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage $flow_dir/routed.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
+open_stage $flow_dir/$eco_input.odb
 set report_dir $flow_dir/reports
 
 # timing on the routed wires, extracted in a session of their own
-read_corner_spef $flow_dir/routed
+read_corner_spef $flow_dir/$eco_input
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
@@ -78,25 +82,25 @@ global_connect
 # minutes from iteration 28 on, in ever larger stubborn tiles, on its last
 # two to four violations. A violation left stops the stage.
 set route_iterations 20
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-check_route $report_dir/eco_drc.rpt
+detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_route $report_dir/${eco_output}_drc.rpt
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $report_dir/eco_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
-  check_route $report_dir/eco_drc_$round.rpt
+  detailed_route -output_drc $report_dir/${eco_output}_drc_$round.rpt -droute_end_iter $route_iterations -verbose 1
+  check_route $report_dir/${eco_output}_drc_$round.rpt
 }
 check_antennas
 check_placement -verbose
 
-write_stage final
-write_def $flow_dir/final.def
+write_stage $eco_output
+write_def $flow_dir/$eco_output.def
 
 # final timing at sign-off's corners; the two SPEF files go to the views
-write_corner_spef $flow_dir/final
-read_corner_spef $flow_dir/final
+write_corner_spef $flow_dir/$eco_output
+read_corner_spef $flow_dir/$eco_output
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
