@@ -129,6 +129,24 @@ named. Overflow comes from a global route that is not kept
      - 0
      - not run (router: 0 violations)
      - 1,637,806 with macros (64%)
+   * - `closure <closure.rst>`_ (r1)
+     - frozen RTL 5a70469, synthesized by ``flow/synth.tcl``; flow b301368 to eb5d96c
+     - routed, ECO in one and two rounds
+     - -0.160 (after the second ECO round, extracted)
+     - -0.964 (same)
+     - +0.049 (same)
+     - 0 (1,727 at 264995b)
+     - not run (router: 0 violations)
+     - 1,654,965 with macros (65%)
+   * - `closure <closure.rst>`_ (r2)
+     - as r1; flow d92d9eb, clean clone, 6 threads
+     - routed, one-round ECO, full sign-off (SIGNOFF OPEN)
+     - -0.747 (sign-off; ECO -0.747)
+     - -11.59 over 24 endpoints (sign-off)
+     - +0.023 (sign-off and ECO)
+     - 0
+     - 0 (kit's deck)
+     - 1,653,950 with macros (65%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
