@@ -116,7 +116,11 @@ set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd
 set_dont_use [concat $repair_dont_use $weak_cells]
 # The margins cover the nets that are routed again.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+# Setup repair sizes and swaps pins only. Its buffering moves failed on
+# every net they tried (RSZ-0075) in the first two rounds, and in a third
+# round stopped the stage (RSZ-0074, a global route that reached one pin of
+# two).
+repair_timing -setup -setup_margin 0.05 -skip_buffering
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin 0.05
 # A resized cell may overlap its neighbours, so it moves too.

@@ -179,3 +179,49 @@ through its hold buffers and scan-sim rejects it).
 The same routed block through the one-round ECO of 5cee7c1 read -0.137 ns
 (TNS -0.737 ns) and hold -0.086 ns after re-extraction; the second round
 of eb5d96c is what the release run carries.
+
+Full run r3 (clean clone at eb5d96c, 6 threads, two ECO rounds)
+------------------------------------------------------------------
+
+The same stages as r2 up to the routed block, which came out the same
+(routed, extracted: WNS -0.611 ns, TNS -3.804 ns, hold -0.074 ns). The two
+ECO rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Read at its start (ns)
+     - In the round after repair (ns)
+     - Re-extracted WNS / TNS (ns)
+     - Hold (ns)
+   * - 1
+     - -0.611
+     - -0.112 (sizing exhausted)
+     - -0.137 / -0.737
+     - -0.086
+   * - 2
+     - -0.137
+     - +0.040
+     - -0.013 / -0.020
+     - +0.048
+
+Sign-off read setup -0.013173 ns on 2 of 14,272 endpoints (the ECO
+-0.013 ns), again within 1 ps. Open beside it: slew at six A_ADDR pins of
+trans_even, 0.71 to 0.79 ns against the SRAM's 0.595 ns, on a 0.32 pF net
+that repair had left in every round; trans_even A_DOUT[5] at 64.33 fF
+against 64 fF, which the flow's own capacitance check passed; port skew
+0.509 ns against 0.5 ns on u_integrator/g_quaternion[0].attitude_value[7].
+The clock report on the routed block: insertion 3.318 ns, skew 0.919 ns,
+window 0.225 ns, and four SRAM clock pins over 0.1 ns (points_hi B_CLK
+0.426 ns after its first capture register, points_lo B_CLK 0.290 ns after
+and 0.126 ns from its input registers, quat_odd A_CLK 0.117 ns from its
+input registers).
+
+A third round, tried by hand on r3's result with the same script
+(ECO_INPUT=final), read -0.013 ns, sized one cell and ended at +0.014 ns
+re-extracted, hold +0.051 ns. The flow then got its third round and, in
+each round, a buffer beside every SRAM pin over the SRAM's own limit:
+an input on the buffer's output, or an output's loads behind it, at the
+pin's x just outside the 40 um halo (commit 824d9cd). On r3's result that
+buffered the six A_ADDR pins and A_DOUT[5].
