@@ -147,6 +147,15 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,653,950 with macros (65%)
+   * - `closure <closure.rst>`_ (r3)
+     - as r1; flow eb5d96c, clean clone, 6 threads
+     - routed, two ECO rounds, full sign-off (SIGNOFF OPEN)
+     - -0.013 (sign-off; ECO -0.013)
+     - -0.020 over 2 endpoints (sign-off)
+     - +0.018 (sign-off)
+     - 0
+     - 0 (kit's deck)
+     - 1,654,950 with macros (65%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
