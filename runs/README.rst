@@ -147,7 +147,7 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,653,950 with macros (65%)
-   * - `closure <closure.rst>`_ (r3)
+   * - `release_1_0 <release_1_0.rst>`_ (r3 of closure)
      - as r1; flow eb5d96c, clean clone, 6 threads
      - routed, two ECO rounds, full sign-off (SIGNOFF OPEN)
      - -0.013 (sign-off; ECO -0.013)
@@ -160,6 +160,7 @@ named. Overflow comes from a global route that is not kept
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
 ``layout_small.png``, the README's picture, shows the routed block of
-final_signoff, written by ``flow/image.tcl`` from its final database and
-scaled down. ``signoff.csv`` holds the main figures of final_signoff, as
+release_1_0, written from its final database by OpenROAD's
+``save_image -resolution 2.876`` (the command of ``flow/image.tcl`` at a
+coarser scale). ``signoff.csv`` holds the main figures of release_1_0, as
 ``signoff run --record`` wrote them.

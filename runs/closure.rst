@@ -220,8 +220,53 @@ input registers).
 
 A third round, tried by hand on r3's result with the same script
 (ECO_INPUT=final), read -0.013 ns, sized one cell and ended at +0.014 ns
-re-extracted, hold +0.051 ns. The flow then got its third round and, in
-each round, a buffer beside every SRAM pin over the SRAM's own limit:
-an input on the buffer's output, or an output's loads behind it, at the
-pin's x just outside the 40 um halo (commit 824d9cd). On r3's result that
-buffered the six A_ADDR pins and A_DOUT[5].
+re-extracted, hold +0.051 ns. Run r3 is the release run
+(runs/release_1_0.rst).
+
+Trial r4: three rounds and buffers at SRAM pins (not kept)
+-----------------------------------------------------------
+
+Commits 824d9cd and 74cd1a6 gave the ECO a third round and, in each round,
+a buffer beside every SRAM pin over the SRAM's own limit (an input on the
+buffer's output, or an output's loads behind it, at the pin's x just
+outside the 40 um halo), and left buffering out of setup repair. r4 ran
+them at 8 threads on r3's routed block (r3's clone brought forward with
+``git pull``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Read at its start (ns)
+     - SRAM pins buffered
+     - Re-extracted WNS / TNS (ns)
+     - Hold (ns)
+   * - 1
+     - -0.611
+     - 15
+     - -0.105 / -0.568
+     - +0.028
+   * - 2
+     - -0.105
+     - 0
+     - -0.044 / -0.083
+     - +0.048
+   * - 3
+     - -0.044
+     - 0
+     - stopped
+     - 
+
+The third round's setup repair stopped the stage, with and without
+buffering::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_integrator/offset_select\[8\]$_DFF_PN0_/Q' and net
+    'u_integrator/control_post\[8\]' at grid (320400, 766800): found route to 1 pins, expected 2
+
+The buffers cleared every SRAM pin over its limit in the first round, but
+two rounds then ended 31 ps worse in setup than r3's, and the third round
+cannot run on this block until the incremental global route of that net is
+mended. The ECO went back to eb5d96c's two rounds (commit e2a296b), so that
+the flow builds the released database; the trial stays here for the next
+closure step. No sign-off run was made on r4.

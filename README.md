@@ -12,28 +12,28 @@ clock, eight SRAMs and a 25 MHz register ring.
 
 ## Targets and measured results
 
-Figures from the last full run, r3 of runs/closure.rst (a release run is under way): `make signoff` at
-commit eb5d96c, the sign-off command's full run on the routed block.
+Figures from the release run (runs/release_1_0.rst): `make signoff` at
+commit eb5d96c (clean clone; the release commit changes only records and documents), the sign-off command's full run on the routed block.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | -0.013 ns on 2 of 14,272 endpoints (sign-off, max RC) | closure r3 |
-| Hold, every corner | met, uncertainty 50 ps | +0.018 ns | closure r3 |
-| Register-ring clock, scan shift | 40 ns | met (no ring_clk or shift-mode path among the misses) | closure r3 |
-| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, closure r3 |
+| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | -0.013 ns on 2 of 14,272 endpoints (sign-off, max RC); miss | release_1_0 |
+| Hold, every corner | met, uncertainty 50 ps | +0.018 ns | release_1_0 |
+| Register-ring clock, scan shift | 40 ns | met (no ring_clk or shift-mode path among the misses) | release_1_0 |
+| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, release_1_0 |
 | Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (bench assertion) | bench `+test=basic` |
-| Cells | about 32,000 (ceiling 64,000) | 42,326 synthesized cells at ROW_LANES = 1 | sign-off `size`, closure r3 |
-| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 53.2% at synthesis, 65% after routing | closure r3 |
-| Clock insertion | at most 2.7 ns | 3.318 ns at the slow corner, routed and extracted (miss) | closure r3 (clock report) |
-| Clock skew | within 0.6 ns | 0.919 ns (miss) | closure r3 (clock report) |
-| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.108 ns at inputs, 0.072 ns at outputs (clock report); sign-off 0.509 ns on one register against 0.5 ns (miss) | closure r3 |
-| Search window local skew | at most 50 ps | 225 ps (miss) | closure r3 (clock report) |
-| Clock-pin slew, typical | at most 150 ps | met | closure r3 (sign-off `clocks`) |
-| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | 6 SRAM address pins of trans_even at 0.71 to 0.79 ns against 0.595 ns, one SRAM output at 64.33 fF against 64 fF (miss) | closure r3 (sign-off `electrical`) |
-| Power (workload run, typical corner) | measured | 33.4 mW, from the netlist and extracted wires | closure r3 (sign-off `power`) |
-| Static IR drop | 3% per rail, 0.5% of it in the block | met (sign-off `ir`), fed at the TopMetal1 pins | closure r3 |
-| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | closure r3 |
-| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, closure r3 |
+| Cells | about 32,000 (ceiling 64,000) | 42,326 synthesized cells at ROW_LANES = 1 | sign-off `size`, release_1_0 |
+| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 53.2% at synthesis, 65% after routing | release_1_0 |
+| Clock insertion | at most 2.7 ns | 3.318 ns at the slow corner, routed and extracted; miss | release_1_0 (clock report) |
+| Clock skew | within 0.6 ns | 0.919 ns; miss (0.502 ns on the clock-tree database) | release_1_0 (clock report) |
+| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.108 ns at inputs, 0.072 ns at outputs (clock report); sign-off 0.509 ns on one register against its 0.5 ns; miss | release_1_0 |
+| Search window local skew | at most 50 ps | 225 ps; miss | release_1_0 (clock report) |
+| Clock-pin slew, typical | at most 150 ps | met | release_1_0 (sign-off `clocks`) |
+| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | 6 SRAM address pins of trans_even at 0.71 to 0.79 ns against 0.595 ns, one SRAM output at 64.33 fF against 64 fF; miss | release_1_0 (sign-off `electrical`) |
+| Power (workload run, typical corner) | measured | 33.4 mW, from the netlist and extracted wires | release_1_0 (sign-off `power`) |
+| Static IR drop | 3% per rail, 0.5% of it in the block | within 3% (sign-off `ir`), fed at the TopMetal1 pins; the 0.5% share was not read off this run (0.10% on the block of final_signoff) | release_1_0 |
+| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | release_1_0 |
+| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, release_1_0 |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | doc/verification.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | doc/verification.rst |
 
@@ -41,7 +41,7 @@ The power figure rests on the SRAMs' Liberty views, and the IR drop on
 supplies fed over every TopMetal1 pin of the block; the SoC's own drop to
 those pins comes on top (doc/integration.rst).
 
-**Status: not signed off.** The last full run (r3 of runs/closure.rst) ends SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open by the figures above; of the project's own checks only the clock report fails. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The release run ends SIGNOFF OPEN: 25 checks pass, among them rtl, equiv, gatesim, crossings, lvs, drc, antenna, ir and power; slack (setup by 13 ps), electrical (seven SRAM pins) and clocks (port skew by 9 ps) are open, and of the project's own checks the clock report fails (insertion, skew, window, four SRAM clock pins) while the floorplan and scan check, the four-state run and the scan simulation with its bad-input test pass. Every open item, with its figure and cause, stands in `signoff/pending`.
 
 **RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
 starting utilization gives from the synthesized area of that RTL, 3:2 with
@@ -67,7 +67,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics |
 | `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
 | `make handoff-trial` | after `make signoff`: the views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
-| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; about 100 minutes on 6 threads |
+| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; 97.6 minutes on 6 threads in the release run |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
@@ -76,7 +76,7 @@ stage is redone when the content of its inputs changes.
 
 `make views` writes them into `build/flow/views` from the final database of
 the flow; those of the release come from the release run's database
-(runs/closure r3.rst). How the SoC uses them is in doc/integration.rst.
+(runs/release_1_0.rst). How the SoC uses them is in doc/integration.rst.
 
 | File | What it is |
 |---|---|
