@@ -31,7 +31,7 @@ commit eb5d96c (clean clone; the release commit changes only records and documen
 | Clock-pin slew, typical | at most 150 ps | met | release_1_0 (sign-off `clocks`) |
 | Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | 6 SRAM address pins of trans_even at 0.71 to 0.79 ns against 0.595 ns, one SRAM output at 64.33 fF against 64 fF; miss | release_1_0 (sign-off `electrical`) |
 | Power (workload run, typical corner) | measured | 33.4 mW, from the netlist and extracted wires | release_1_0 (sign-off `power`) |
-| Static IR drop | 3% per rail, 0.5% of it in the block | within 3% (sign-off `ir`), fed at the TopMetal1 pins; the 0.5% share was not read off this run (0.10% on the block of final_signoff) | release_1_0 |
+| Static IR drop | 3% per rail, 0.5% of it in the block | 0.10% on VDD (1.23 mV) and on VSS (1.14 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins: within the 0.5% share | release_1_0 |
 | DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | release_1_0 |
 | Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, release_1_0 |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | doc/verification.rst |
