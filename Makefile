@@ -159,7 +159,8 @@ $(FLOW)/routed_slow.spef: $(FLOW)/extract.stamp
 
 $(eval $(call stage,eco1,eco,$(FLOW)/routed.odb,$(FLOW)/routed_slow.spef,ECO_INPUT=routed ECO_OUTPUT=eco1))
 $(FLOW)/eco1.stamp: $(FLOW)/routed_slow.spef
-$(eval $(call stage,final,eco,$(FLOW)/eco1.odb,,ECO_INPUT=eco1 ECO_OUTPUT=final))
+$(eval $(call stage,eco2,eco,$(FLOW)/eco1.odb,,ECO_INPUT=eco1 ECO_OUTPUT=eco2))
+$(eval $(call stage,final,eco,$(FLOW)/eco2.odb,,ECO_INPUT=eco2 ECO_OUTPUT=final))
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb
