@@ -924,13 +924,34 @@ gated trees with 16 to 32 loads. The buffer of such a net is copied onto the
 same input net for every further 8 loads, and the loads are shared out by
 position, so no sink gets an extra level.
 
+Every clock gate then moves to the centre of the loads it drives. A gate
+has drive 1, and where placement had left it beside its enable logic it
+drove up to 400 um of wire to its subtree: 0.5 ns on placement estimates
+and 0.9 ns once routed, which the builder had balanced the whole tree
+against. At its loads the gate drives a short net, and the long wire is on
+its clock input, driven by an sg13g2_buf_16.
+
+The builder balances every branch to its latest with chains of delay
+buffers, so with the gates moved the tree is balanced again by script. A
+delay buffer is taken out, from the top of each chain, while the latest
+register below it stays at or after the latest arrival that no chain can
+lower, and while its input net stays within 8 loads. A gated branch whose
+registers then come more than 0.35 ns before that arrival gets
+sg13g2_buf_16 pads of about 0.1 ns each ahead of its gate. In trial c3
+(runs/closure.rst) this took 36 delay buffers out and put 41 pads ahead of
+gates, and the registers' arrivals went from 2.190 to 3.121 ns to 2.306 to
+2.741 ns on placement estimates.
+
 The SRAM clock pins leave the clock before the tree is built, because the
 builder would give them a tree of their own, apart from the registers that
 read them. Afterwards each pin joins the buffer-driven net behind the same
 clock gates whose arrival is nearest the mean arrival at the registers that
-launch its address, data and enables, counting 0.5 ps per um of distance.
+launch its address, data and enables, counting 0.2 ps per um of distance.
 When a full net fits better by more than 0.05 ns, its buffer is copied next
-to the SRAM. The pin is then clocked with its input registers, which keeps
+to the SRAM. A pin still more than 70 ps early gets pads, and a gate whose
+capture registers come more than 70 ps before an SRAM's input registers
+is padded too (the array's capture gate, 0.25 ns early against the point
+buffer's read address). The pin is then clocked with its input registers, which keeps
 hold at the SRAM without delay cells. The capture registers lie behind
 clock gates of their own and are clocked later, which the read data gains.
 Matched to the capture registers instead, the pins came up to 0.7 ns after

@@ -203,6 +203,39 @@ proc split_clock_fanout {limit} {
 
 split_clock_fanout $clock_fanout
 
+# A clock gate has drive 1, and the placer puts it by its enable logic, up
+# to 400 um from the tree below it: the first attitude gate of the
+# integrator took 0.50 ns on placement estimates and 0.89 ns routed, and
+# the builder balanced the whole tree on such gates. Each gate now stands
+# at the centre of the loads it drives, so that its own net is short and
+# the long wire is on its clock input, driven by a buffer of drive 16.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    incr moved
+  }
+}
+puts "clock tree: $moved clock gates at the centre of their loads"
+
 # The bracket window's eight clock gates hung on five nets of the tree,
 # whose arrivals differed by up to 0.13 ns, and the window's 384 flops
 # spread over 0.136 ns against the specification's 50 ps. They go on one
@@ -306,9 +339,236 @@ estimate_parasitics -placement
 join_gates u_bracket_search/window_entry*gate_entry.gate
 estimate_parasitics -placement
 
+# The builder balances every branch to its latest and pads the others with
+# chains of delay buffers: the ungated registers sat behind twelve of them
+# (1.2 ns), balanced against gates with long output nets. With the gates at
+# their loads, each chain is shortened from the top until the latest
+# register below it reaches the latest arrival that no chain can lower. A
+# gated branch that then comes more than 0.35 ns earlier gets buffers ahead
+# of its gate.
+proc clock_pin_arrival {iterm} {
+  set inst [$iterm getInst]
+  set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A builder's delay buffer can go where its input net then stays within
+# the fanout limit.
+proc removable_buffer {inst} {
+  global clock_fanout
+  if {![string match *delaybuf_* [$inst getName]]} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    return 0
+  }
+  set loads [llength [clock_loads $output]]
+  return [expr {$loads > 0 && [llength [clock_loads $input]] - 1 + $loads <= $clock_fanout}]
+}
+
+# least and latest register arrival below a net, and the latest less the
+# delay of the removable buffers on its way
+proc clock_walk {net removable} {
+  set least 1e9
+  set latest -1e9
+  set fixed -1e9
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$inst findITerm X] ne "NULL" && $pin eq "A"} {
+      set extra 0.0
+      set output [[$inst findITerm X] getNet]
+      if {[removable_buffer $inst]} {
+        set extra [expr {[clock_pin_arrival [lindex [clock_loads $output] 0]] - [clock_pin_arrival $iterm]}]
+        set ::clock_stage([$inst getName]) $extra
+      }
+      lassign [clock_walk $output [expr {$removable + $extra}]] low high floor
+    } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && $pin eq "CLK"} {
+      lassign [clock_walk [[$inst findITerm GCLK] getNet] $removable] low high floor
+    } elseif {$pin eq "CLK"} {
+      set low [clock_pin_arrival $iterm]
+      if {$low eq ""} {
+        continue
+      }
+      set high $low
+      set floor [expr {$low - $removable}]
+    } else {
+      continue
+    }
+    set least [expr {min($least, $low)}]
+    set latest [expr {max($latest, $high)}]
+    set fixed [expr {max($fixed, $floor)}]
+  }
+  set ::clock_below([$net getName]) [list $least $latest]
+  return [list $least $latest $fixed]
+}
+
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [clock_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Delay buffers go from the top of each chain while the latest register
+# below stays over the ceiling; registers taken under the floor are padded
+# at their gate afterwards. Shift is the delay taken out above the net.
+proc trim_chains {net shift ceiling} {
+  set removed 0
+  foreach iterm [clock_loads $net] {
+    incr removed [trim_load $iterm $net $shift $ceiling]
+  }
+  return $removed
+}
+
+proc trim_load {iterm net shift ceiling} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[removable_buffer $inst] && $pin eq "A"} {
+    set output [[$inst findITerm X] getNet]
+    set stage $::clock_stage([$inst getName])
+    set latest [lindex $::clock_below([$output getName]) 1]
+    if {$latest - $shift - $stage >= $ceiling} {
+      set loads [clock_loads $output]
+      bypass_buffer $inst
+      set removed 1
+      foreach load $loads {
+        incr removed [trim_load $load $net [expr {$shift + $stage}] $ceiling]
+      }
+      return $removed
+    }
+  }
+  if {[$inst findITerm X] ne "NULL" && $pin eq "A"} {
+    return [trim_chains [[$inst findITerm X] getNet] $shift $ceiling]
+  } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && $pin eq "CLK"} {
+    return [trim_chains [[$inst findITerm GCLK] getNet] $shift $ceiling]
+  }
+  return 0
+}
+
+set clock_net [$block findNet core_clk]
+lassign [clock_walk $clock_net 0.0] least latest clock_ceiling
+set clock_floor [expr {$clock_ceiling - 0.35}]
+puts [format "clock tree: core_clk registers at %.3f to %.3f ns, %.3f ns without delay buffers, floor %.3f ns" \
+  $least $latest $clock_ceiling $clock_floor]
+
+# A buffer taken out saves less than its own delay, since its driver then
+# drives the longer wire, so the chains are walked again until none goes.
+for {set pass 1} {$pass <= 4} {incr pass} {
+  if {$pass > 1} {
+    clock_walk $clock_net 0.0
+  }
+  set removed [trim_chains $clock_net 0.0 $clock_ceiling]
+  estimate_parasitics -placement
+  puts "clock tree: $removed delay buffers taken out in pass $pass"
+  if {!$removed} {
+    break
+  }
+}
+
+# Padding: buffers of about 0.1 ns each, chained ahead of a clock pin and
+# placed at its cell.
+set pad_master [[ord::get_db] findMaster sg13g2_buf_16]
+set pads 0
+proc pad_clock_pin {iterm count} {
+  global pad_master pads
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $pad_master clkbuf_pad_$pads]
+    set pad_net [odb::dbNet_create $block clknet_pad_$pads]
+    $pad_net setSigType CLOCK
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $pad_net
+    [$pad findITerm X] connect $pad_net
+    incr pads
+  }
+}
+
+# gates whose registers come before the floor, as long as their latest
+# stays under the latest arrival of the block
+lassign [clock_walk $clock_net 0.0] least latest fixed
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || ![info exists ::clock_below([$output getName])]} {
+    continue
+  }
+  lassign $::clock_below([$output getName]) low high
+  set count [expr {int(ceil(($clock_floor - $low) / 0.1))}]
+  set count [expr {min($count, int(floor(($latest - $high) / 0.1)))}]
+  if {$count > 0} {
+    pad_clock_pin [$inst findITerm CLK] $count
+  }
+}
+puts "clock tree: $pads buffers ahead of early clock gates"
+estimate_parasitics -placement
+
+# An SRAM clock pin goes with its input registers (below), and it must not
+# come more than 0.1 ns after its first capture register. The point
+# buffer's read data is captured behind the array's earliest gate, 0.25 ns
+# before its read address registers, so a capture gate more than 70 ps
+# early against the input registers is padded too.
+set capture_pads {}
+foreach entry $sram_clocks {
+  lassign $entry inst pin old_net gates
+  set target [mean_arrival [port_registers $inst $pin]]
+  if {$target eq ""} {
+    continue
+  }
+  foreach register [capture_registers $inst $pin] {
+    set gate [lindex [gate_chain [[$register findITerm CLK] getNet]] 0]
+    set value [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+    if {$gate eq "" || ![string is double -strict $value] || abs($value) > 1e6} {
+      continue
+    }
+    set count [expr {int(ceil(($target - 0.07 - $value) / 0.1))}]
+    if {![dict exists $capture_pads $gate] || [dict get $capture_pads $gate] < $count} {
+      dict set capture_pads $gate $count
+    }
+  }
+}
+dict for {gate count} $capture_pads {
+  set inst [$block findInst $gate]
+  set high [lindex $::clock_below([[[$inst findITerm GCLK] getNet] getName]) 1]
+  set count [expr {min($count, int(floor(($latest - $high) / 0.1)))}]
+  if {$count > 0} {
+    pad_clock_pin [$inst findITerm CLK] $count
+    puts "clock tree: $gate padded by $count for its SRAM"
+  }
+}
+estimate_parasitics -placement
+lassign [clock_walk $clock_net 0.0] least latest fixed
+puts [format "clock tree: core_clk registers at %.3f to %.3f ns after balancing, $pads pads" $least $latest]
+
 # Each SRAM clock pin goes on a buffer-driven net of the same gating as its
 # old net, whose arrival is nearest the mean arrival at the registers that
-# launch its inputs, counting 0.5 ps for every um from the pin. Matched to
+# launch its inputs, counting 0.2 ps for every um from the pin. Matched to
 # its capture registers instead, which lie behind clock gates, the pin was
 # clocked up to 0.7 ns after its address registers, and hold repair then
 # put 3.4 ns of delay cells into the pose ring's read address (-1.18 ns of
@@ -356,7 +616,7 @@ foreach entry $sram_clocks {
       continue
     }
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set score [expr {max(0.0, abs($value - $target) - 0.04) + 0.0005 * $distance}]
+    set score [expr {max(0.0, abs($value - $target) - 0.04) + 0.0002 * $distance}]
     if {$first_capture ne ""} {
       set score [expr {$score + max(0.0, $value - $first_capture - 0.04)}]
     }
@@ -392,6 +652,28 @@ foreach entry $sram_clocks {
     puts [format "clock tree: %s/%s on %s, score %.3f ns" [$inst getName] $pin [$best getName] $best_score]
   }
   $iterm connect $best
+}
+
+# A pin left more than 70 ps before its input registers is padded, as long
+# as it stays within 80 ps of its first capture register.
+estimate_parasitics -placement
+foreach entry $sram_clocks {
+  lassign $entry inst pin old_net gates
+  set iterm [$inst findITerm $pin]
+  set target [mean_arrival [port_registers $inst $pin]]
+  set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if {$target eq "" || ![string is double -strict $value] || abs($value) > 1e6} {
+    continue
+  }
+  set count [expr {int(round(($target - $value) / 0.1))}]
+  set first_capture [least_arrival [capture_registers $inst $pin]]
+  if {$first_capture ne ""} {
+    set count [expr {min($count, int(floor(($first_capture + 0.08 - $value) / 0.1)))}]
+  }
+  if {$target - $value > 0.07 && $count > 0} {
+    pad_clock_pin $iterm $count
+    puts [format "clock tree: %s/%s padded by %d (%.3f ns against %.3f ns)" [$inst getName] $pin $count $value $target]
+  }
 }
 global_connect
 
