@@ -31,6 +31,13 @@ proc corner_wire_rc {{corners {slow fast}}} {
       }
       [lindex $line 0] {*}$options -corner $corner
     }
+
+    # Clock nets are estimated as Metal4, where the router puts most of
+    # them. With the platform's figure (nearly Metal2's resistance) the tree
+    # of trial c1 read 0.153 ns later on average than routed, and its SRAM
+    # clock pins up to 0.15 ns off the routed balance; as Metal4 it read
+    # 0.034 ns early and the SRAM pins within 0.03 ns of routed.
+    set_wire_rc -clock -layer Metal4 -corner $corner
   }
 }
 

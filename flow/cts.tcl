@@ -691,6 +691,77 @@ report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -min -digits 3
 
+# Useful skew at the clock gates. The balanced tree clocked the
+# integrator's result registers 0.5 ns before the ungated registers that
+# launch into them, and three ECO rounds left that path at -0.35 ns (run
+# r5), while paths from the result registers had over 1 ns to spare. A
+# gate whose registers end paths with under 0.3 ns of slack is padded by
+# half the difference between its launch and capture slack, at most
+# 0.5 ns, and never more than 0.2 ns past the latest arrival that no chain
+# could lower or 0.5 ns past the earliest register. The bracket window
+# keeps its own balance.
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[$inst findITerm X] ne "NULL" && $pin eq "A"} {
+      lappend registers {*}[registers_below [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && $pin eq "CLK"} {
+      lappend registers {*}[registers_below [[$inst findITerm GCLK] getNet]]
+    } elseif {$pin eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc worst_pin_slack {registers pin} {
+  set worst 1e9
+  foreach register $registers {
+    set value [get_property [get_pins -quiet [$register getName]/$pin] slack_max]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      set worst [expr {min($worst, $value)}]
+    }
+  }
+  return $worst
+}
+
+lassign [clock_walk $clock_net 0.0] least latest fixed
+set skew_ceiling [expr {min($clock_ceiling + 0.2, $least + 0.5)}]
+set skew_pads {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+      || [string match u_bracket_search/window_entry* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL" || ![info exists ::clock_below([$output getName])]} {
+    continue
+  }
+  set registers [registers_below $output]
+  set capture [worst_pin_slack $registers D]
+  set launch [worst_pin_slack $registers Q]
+  if {$capture >= 0.3 || $launch > 1e6} {
+    continue
+  }
+  set high [lindex $::clock_below([$output getName]) 1]
+  set count [expr {min(5, int(floor(($launch - $capture) / 0.2)))}]
+  set count [expr {min($count, int(floor(($skew_ceiling - $high) / 0.1)))}]
+  if {$count > 0} {
+    lappend skew_pads [list $inst $count $capture $launch]
+  }
+}
+foreach entry $skew_pads {
+  lassign $entry inst count capture launch
+  pad_clock_pin [$inst findITerm CLK] $count
+  puts [format "clock tree: %s padded by %d (capture slack %.3f ns, launch slack %.3f ns)" \
+    [$inst getName] $count $capture $launch]
+}
+estimate_parasitics -placement
+report_tns -digits 3
+report_wns -digits 3
+
 # repair, setup at the slow corner and hold at the fast one, each on legal
 # positions
 repair_timing -setup -setup_margin 0.05
