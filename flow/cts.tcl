@@ -55,6 +55,17 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# clock gates that drive a net
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # A clock gate whose registers lie on both sides of the middle macro row
 # drives long leaf wires across it: leaves of the integrator's gated trees
 # served flops in band A and band B and reached 392 ps of clock slew at
@@ -62,14 +73,8 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 # its loads, on the same enable and test enable, next to those loads.
 set split_y [ord::microns_to_dbu [lindex [macro_box upper] 3]]
 set copies 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst [clock_gates] {
   set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL"} {
-    continue
-  }
   set sides(north) {}
   set sides(south) {}
   foreach iterm [$output getITerms] {
@@ -210,14 +215,8 @@ split_clock_fanout $clock_fanout
 # at the centre of the loads it drives, so that its own net is short and
 # the long wire is on its clock input, driven by a buffer of drive 16.
 set moved 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst [clock_gates] {
   set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL"} {
-    continue
-  }
   set x 0
   set y 0
   set count 0
@@ -511,12 +510,9 @@ proc pad_clock_pin {iterm count} {
 # gates whose registers come before the floor, as long as their latest
 # stays under the latest arrival of the block
 lassign [clock_walk $clock_net 0.0] least latest fixed
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst [clock_gates] {
   set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL" || ![info exists ::clock_below([$output getName])]} {
+  if {![info exists ::clock_below([$output getName])]} {
     continue
   }
   lassign $::clock_below([$output getName]) low high
@@ -730,13 +726,10 @@ proc worst_pin_slack {registers pin} {
 lassign [clock_walk $clock_net 0.0] least latest fixed
 set skew_ceiling [expr {min($clock_ceiling + 0.2, $least + 0.5)}]
 set skew_pads {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]
-      || [string match u_bracket_search/window_entry* [$inst getName]]} {
-    continue
-  }
+foreach inst [clock_gates] {
   set output [[$inst findITerm GCLK] getNet]
-  if {$output eq "NULL" || ![info exists ::clock_below([$output getName])]} {
+  if {[string match u_bracket_search/window_entry* [$inst getName]]
+      || ![info exists ::clock_below([$output getName])]} {
     continue
   }
   set registers [registers_below $output]
