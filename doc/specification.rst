@@ -942,6 +942,23 @@ sg13g2_buf_16 pads of about 0.1 ns each ahead of its gate. In trial c3
 gates, and the registers' arrivals went from 2.190 to 3.121 ns to 2.306 to
 2.741 ns on placement estimates.
 
+After the SRAM pins have joined (below), the clock gates are used for
+useful skew. A gate whose registers end paths with less than 0.3 ns of
+setup slack on placement estimates is padded by half the difference
+between the worst slack of paths that its registers launch and of those
+that they capture, by at most 0.5 ns, and to no more than 0.2 ns past the
+latest arrival that no chain could lower and 0.5 ns past the earliest
+register. The balanced tree had clocked the integrator's result registers
+0.5 ns before the ungated registers that launch into them, which left that
+path 0.35 ns short after the ECO (run r5), while paths from the result
+registers had over 1 ns to spare.
+
+Clock wires are estimated with Metal4's resistance and capacitance, where
+the router puts most of them. With the platform's own clock figure, close
+to Metal2's resistance, the tree read 0.15 ns later than routed on average
+and balanced the SRAM clock pins against the wrong arrivals (trial c1 of
+runs/closure.rst).
+
 The SRAM clock pins leave the clock before the tree is built, because the
 builder would give them a tree of their own, apart from the registers that
 read them. Afterwards each pin joins the buffer-driven net behind the same

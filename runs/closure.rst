@@ -270,3 +270,186 @@ cannot run on this block until the incremental global route of that net is
 mended. The ECO went back to eb5d96c's two rounds (commit e2a296b), so that
 the flow builds the released database; the trial stays here for the next
 closure step. No sign-off run was made on r4.
+
+The third ECO round and RSZ-0074 (trial e1)
+--------------------------------------------
+
+The round that stopped r4 was run again on r4's second-round block with
+single repair moves left out, one at a time. Only leaving out buffer
+removal let setup repair finish (without gate cloning, or without cloning
+and buffering, it stopped on the same net). Taking a buffer out needs the
+global route of the buffer's input net, and the incremental route of
+u_integrator/control_post[8] reached one of its two pins. The ECO now runs
+setup repair again without buffer removal when the first attempt stops on
+RSZ-0074 (commit 216f03f), and has three rounds with the SRAM-pin buffers
+of r4. On r4's block the third round then read::
+
+    eco: setup repair again without buffer removal
+    eco: 11 nets routed again
+    re-extracted   WNS 0.000 ns (worst slack +0.001 ns)   hold +0.048 ns
+
+Clock gates at their loads, and the tree balanced again (trials c1 to c4)
+--------------------------------------------------------------------------
+
+The clock report's misses on r3's routed block came from two things, read
+from the arrival at every clock driver of the clock-tree and routed
+databases:
+
+- The clock gates (drive 1) stood where placement had put them, by their
+  enable logic, up to 400 um from the subtree that they drive. The gate
+  stage took 0.19 to 0.97 ns routed, against 0.20 to 0.75 ns on placement
+  estimates; the first attitude gate of the integrator took 0.50 ns
+  estimated and 0.89 ns routed, and its registers were the latest of the
+  block (3.318 ns).
+- The builder balanced every branch to those gates with chains of delay
+  buffers: the 1,101 ungated registers sat behind twelve of them (1.2 ns),
+  and gated branches behind up to twelve more.
+
+Commit 3e2b643 moves every gate to the centre of its loads after the
+builder, then takes delay buffers out of the chains from the top while the
+latest register below stays at or after the latest arrival that no chain
+can lower, pads gated branches more than 0.35 ns early, pads the array's
+capture gate to the point buffer's read address, and pads SRAM clock pins
+left early. Trial c1 (an earlier state of the same script, without the
+SRAM padding and with 0.5 ps per um in the SRAM pins' score) was routed and extracted from release 1.0's placed block;
+c3 is the script of 3e2b643 on the tree's estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - r3, routed
+     - c3, estimates
+     - c1, routed
+   * - Insertion (2.7)
+     - 3.318
+     - 2.717
+     - 2.651
+   * - Skew (0.6)
+     - 0.919
+     - 0.433
+     - 0.544
+   * - Window (0.05)
+     - 0.225
+     - 0.068
+     - 0.062
+   * - SRAM clock pins over 0.1
+     - 4
+     - 0
+     - 7
+
+The SRAM pins of c1 were balanced on estimates that the routed clock did
+not keep. For the same tree of c1, the arrival at every register against
+its routed arrival, with clock wires estimated in four ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire estimate
+     - Mean, estimate less routed (ns)
+     - Standard deviation (ns)
+     - Skew, estimate (ns)
+   * - platform's clock figure
+     - +0.153
+     - 0.047
+     - 0.433
+   * - Metal2
+     - +0.259
+     - 0.051
+     - 0.468
+   * - Metal3
+     - +0.149
+     - 0.045
+     - 0.499
+   * - Metal4
+     - -0.034
+     - 0.049
+     - 0.541
+   * - Metal5
+     - -0.275
+     - 0.053
+     - 0.495
+
+Routed skew was 0.544 ns. With Metal4, the SRAM pins' offsets from their
+input registers came within 0.03 ns of the routed ones (quat_even -0.113
+against -0.133 ns, trans_even -0.118 against -0.142 ns, points_lo B_CLK
+-0.135 against -0.127 ns), where the platform's figure had read -0.026 and
+-0.034 ns for the first two. The flow now estimates clock wires as Metal4
+(``corner_wire_rc``, commit 4499735).
+
+Full run r5 (clean clone at 3e2b643, 8 threads)
+-----------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``. The clock report on
+the routed block passed insertion (2.661 ns), skew (0.555 ns) and every
+port register; it failed the window (0.080 ns) and two SRAM pins
+(quat_even A_CLK 0.112 ns and trans_even A_CLK 0.120 ns from their input
+registers), both balanced on the platform's clock estimate. Sign-off's
+clocks check passed (port skew within 0.5 ns), and so did electrical: the
+ECO buffered 15 SRAM pins in its first round. Setup did not close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS / TNS (ns)
+     - Hold (ns)
+   * - routed, extracted
+     - -0.825 / -10.203
+     - -0.025
+   * - ECO round 1
+     - -0.297 / -3.589
+     - +0.012
+   * - ECO round 2
+     - -0.358 / -3.915
+     - +0.051
+   * - ECO round 3
+     - -0.354 / -4.066
+     - +0.051
+
+Sign-off read -0.35411 ns on 15 endpoints, u_integrator/offset_select[7]
+to u_integrator/result[28]. The clock side of that path::
+
+    u_integrator/offset_select[7]$_DFF_PN0_/CLK          2.508 (launch, ungated)
+    u_integrator/result[28]$_DFF_P_/CLK           9.126 - 7.143 = 1.983 (capture, behind u_result_gate)
+
+The balanced tree clocked the result registers 0.5 ns before the ungated
+registers that launch into them, while paths from the result registers
+had 1.37 ns to spare on the tree's estimates; in r3 the capture had been
+0.1 ns later than the launch. Sizing could not make up 0.5 ns on a path of
+thirty gates, so the third round ended where the second had.
+
+Useful skew at the clock gates (trial c4)
+-----------------------------------------
+
+Commit 4499735 pads a gate whose registers end paths with under 0.3 ns of
+setup slack by half the difference between its launch and capture slack,
+by at most 0.5 ns, and to no more than 0.2 ns past the latest arrival that
+no chain can lower or 0.5 ns past the earliest register. On r5's placed
+block, with clock wires estimated as Metal4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree (estimates)
+     - 3e2b643 (r5, c3)
+     - 4499735, before the pads
+     - c4
+   * - Registers' arrivals (ns)
+     - 2.306 to 2.741 (platform's clock figure)
+     - 1.961 to 2.397 (Metal4)
+     - 1.941 to 2.476 (Metal4)
+   * - Setup before repair (ns)
+     - -0.513
+     - -0.512
+     - -0.147
+   * - Clock report misses
+     - 2 (c3: insertion 2.717 ns, window 0.068 ns)
+     -
+     - 0 (insertion 2.476 ns, skew 0.534 ns)
+
+c4 was run with a limit of 0.55 ns past the earliest register, and gave the
+result gate 0.4 ns. Commit 4499735 keeps 0.5 ns for margin against the
+routed clock (the standard deviation above is 0.05 ns), which gives the
+result gate 0.3 ns (setup before repair -0.236 ns in r6), the integrator's
+pipeline gate 0.1 ns and one gate of the pose ring 0.2 ns.
