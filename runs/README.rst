@@ -156,11 +156,29 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,654,950 with macros (65%)
+   * - `closure <closure.rst>`_ (r5)
+     - as r1; flow 3e2b643, clean clone, 8 threads
+     - routed, three ECO rounds, full sign-off (SIGNOFF FAIL: the clocks and electrical checks passed under pending rows)
+     - -0.354 (sign-off; ECO -0.354)
+     - -4.066 over 15 endpoints (sign-off)
+     - +0.051 (sign-off and ECO)
+     - 0
+     - 0 (kit's deck)
+     - 1,652,613 with macros (65%)
+   * - `closure <closure.rst>`_ (r6)
+     - as r1; flow 4499735, clean clone, 8 threads
+     - routed, three ECO rounds, full sign-off (SIGNOFF OPEN: slack only)
+     - -0.145 (sign-off; ECO -0.145)
+     - -0.174 over 4 endpoints (sign-off)
+     - +0.051 (sign-off and ECO)
+     - 0
+     - 0 (kit's deck)
+     - 1,650,079 with macros (64%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
 ``layout_small.png``, the README's picture, shows the routed block of
-release_1_0, written from its final database by OpenROAD's
+run r6 of closure, written from its final database by OpenROAD's
 ``save_image -resolution 2.876`` (the command of ``flow/image.tcl`` at a
-coarser scale). ``signoff.csv`` holds the main figures of release_1_0, as
+coarser scale). ``signoff.csv`` holds the main figures of run r6 of closure, as
 ``signoff run --record`` wrote them.

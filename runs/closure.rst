@@ -453,3 +453,81 @@ result gate 0.4 ns. Commit 4499735 keeps 0.5 ns for margin against the
 routed clock (the standard deviation above is 0.05 ns), which gives the
 result gate 0.3 ns (setup before repair -0.236 ns in r6), the integrator's
 pipeline gate 0.1 ns and one gate of the pose ring 0.2 ns.
+
+Full run r6 (clean clone at 4499735, 8 threads)
+-----------------------------------------------
+
+The clock tree with clock wires estimated as Metal4 and useful skew
+(12 pads from the balancing; the result gate 0.3 ns, the integrator's
+pipeline gate 0.1 ns and the north copy of the pose ring's odd stamp gate
+0.2 ns from useful skew). After the tree: setup -0.236 ns before repair,
++0.055 ns after, hold +0.042 ns. The ECO's rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS / TNS (ns)
+     - Hold (ns)
+   * - global route, after repair
+     - -0.464 / -3.007
+     - -0.133
+   * - routed, extracted
+     - -1.015 / -21.258
+     - -0.028
+   * - ECO round 1 (15 SRAM pins buffered)
+     - -0.335 / -1.064
+     - +0.031
+   * - ECO round 2
+     - -0.110 / -0.112
+     - +0.050
+   * - ECO round 3
+     - -0.145 / -0.174
+     - +0.051
+
+The clock report on the routed block passed every figure but one:
+insertion 2.578 ns, the window, every SRAM clock pin and every port
+register pass; skew is 0.651 ns against 0.6 ns. The latest registers are
+the single register behind the north copy of the odd stamp gate
+(2.578 ns), padded by useful skew, and the translation and pose gates of
+the integrator (2.51 to 2.56 ns), which the chain trimming left at
+2.43 to 2.46 ns on the tree's estimates; the earliest are transform
+matrix registers at 1.93 ns. On the tree's estimates the spread was
+0.521 ns, so the routed clock spread 0.13 ns further than the Metal4
+estimate foresaw, where in c1 the two had agreed within 3 ps.
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` took 144.6 minutes of
+wall time (49 of them in the DRC deck), with other runs on the machine.
+Sign-off read::
+
+    SIGNOFF OPEN tridacna_dsk (not signed off): 27 passed; open: slack
+    fail setup/func/slow_1p08V_125C: -0.14507 ns (at least 0),
+      u_integrator/offset_select[7]$_DFF_PN0_/Q to u_integrator/result[9]$_DFF_P_/D;
+      4 of 14272 endpoints miss, by 0.1737 ns in all
+
+The ECO's last figure (-0.145 ns) matches. electrical and clocks pass
+(port skew 0.154 ns, clock-pin slew 135.7 ps at typical), hold is
++0.051 ns at the fast corner, power 32.8 mW, IR drop 0.10% on VDD
+(1.15 mV) and 0.09% on VSS (1.02 mV). Of the project's own checks only the
+clock report fails, on skew alone; the floorplan and scan check, the
+four-state run and the scan simulation with its bad-input test pass. Run
+r6 is the best routed database of this closure: its one sign-off miss and
+its one clock report miss stand in signoff/pending with their causes and
+the attempts above. Commit a7df61a changes only how the clock-tree script
+finds its gates; at 8 threads it writes a clock-tree database identical to
+r6's, byte for byte.
+
+Trial e4: placement estimates under the extraction in the ECO (not kept)
+------------------------------------------------------------------------
+
+Setup repair in the ECO times the nets that it makes without wire
+(EST-0027), and its buffering fails on every net from the incremental
+global route (RSZ-0075), so it can only size. With
+``estimate_parasitics -placement`` after ``global_route -start_incremental``
+and the extraction read over it, the new nets got Steiner estimates and
+buffering worked, but repair then read the long nets that it touched as
+their placement estimate: the round ended at +0.001 ns in the session,
+after 5 resizes and one buffer, and at -0.573 ns (TNS -7.337 ns)
+re-extracted, against -0.335 ns (TNS -1.064 ns) for the same round of r6.
+Buffer removal also stopped on GRT-0703 (a route that reached no pin).
+The trial was stopped after its first round and the ECO left as it was.

@@ -12,28 +12,32 @@ clock, eight SRAMs and a 25 MHz register ring.
 
 ## Targets and measured results
 
-Figures from the release run (runs/release_1_0.rst): `make signoff` at
-commit eb5d96c (clean clone; the release commit changes only records and documents), the sign-off command's full run on the routed block.
+Figures from run r6 (runs/closure.rst): `make signoff` at commit 4499735
+on a clean clone, the sign-off command's full run on the routed block. The
+later commits change only documents, records and, without changing its
+result, the clock-tree script (runs/closure.rst). Release 1.0
+(runs/release_1_0.rst) came from the earlier run r3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | -0.013 ns on 2 of 14,272 endpoints (sign-off, max RC); miss | release_1_0 |
-| Hold, every corner | met, uncertainty 50 ps | +0.018 ns | release_1_0 |
-| Register-ring clock, scan shift | 40 ns | met (no ring_clk or shift-mode path among the misses) | release_1_0 |
-| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, release_1_0 |
+| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | -0.145 ns on 4 of 14,272 endpoints (sign-off, max RC); miss | r6 |
+| Hold, every corner | met, uncertainty 50 ps | +0.051 ns | r6 |
+| Register-ring clock, scan shift | 40 ns | met (no ring_clk or shift-mode path among the misses) | r6 |
+| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r6 |
 | Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (bench assertion) | bench `+test=basic` |
-| Cells | about 32,000 (ceiling 64,000) | 42,326 synthesized cells at ROW_LANES = 1 | sign-off `size`, release_1_0 |
-| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 53.2% at synthesis, 65% after routing | release_1_0 |
-| Clock insertion | at most 2.7 ns | 3.318 ns at the slow corner, routed and extracted; miss | release_1_0 (clock report) |
-| Clock skew | within 0.6 ns | 0.919 ns; miss (0.502 ns on the clock-tree database) | release_1_0 (clock report) |
-| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.108 ns at inputs, 0.072 ns at outputs (clock report); sign-off 0.509 ns on one register against its 0.5 ns; miss | release_1_0 |
-| Search window local skew | at most 50 ps | 225 ps; miss | release_1_0 (clock report) |
-| Clock-pin slew, typical | at most 150 ps | met | release_1_0 (sign-off `clocks`) |
-| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | 6 SRAM address pins of trans_even at 0.71 to 0.79 ns against 0.595 ns, one SRAM output at 64.33 fF against 64 fF; miss | release_1_0 (sign-off `electrical`) |
-| Power (workload run, typical corner) | measured | 33.4 mW, from the netlist and extracted wires | release_1_0 (sign-off `power`) |
-| Static IR drop | 3% per rail, 0.5% of it in the block | 0.10% on VDD (1.23 mV) and on VSS (1.14 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins: within the 0.5% share | release_1_0 |
-| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | release_1_0 |
-| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, release_1_0 |
+| Cells | about 32,000 (ceiling 64,000) | 42,326 synthesized cells at ROW_LANES = 1 | sign-off `size`, r6 |
+| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 53.2% at synthesis, 64% after routing | r6 |
+| Clock insertion | at most 2.7 ns | 2.578 ns at the slow corner, routed and extracted | r6 (clock report) |
+| Clock skew | within 0.6 ns | 0.651 ns; miss (0.521 ns on the clock-tree database) | r6 (clock report) |
+| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.149 ns at inputs, 0.100 ns at outputs (clock report); sign-off 0.154 ns | r6 |
+| Search window local skew | at most 50 ps | 33 ps | r6 (clock report) |
+| SRAM clock pins against their registers | within 0.1 ns | met at every SRAM port | r6 (clock report) |
+| Clock-pin slew, typical | at most 150 ps | 135.7 ps | r6 (sign-off `clocks`) |
+| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | met | r6 (sign-off `electrical`) |
+| Power (workload run, typical corner) | measured | 32.8 mW, from the netlist and extracted wires | r6 (sign-off `power`) |
+| Static IR drop | 3% per rail, 0.5% of it in the block | 0.10% on VDD (1.15 mV) and 0.09% on VSS (1.02 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins: within the 0.5% share | r6 |
+| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | r6 |
+| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, r6 |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | doc/verification.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | doc/verification.rst |
 
@@ -41,7 +45,7 @@ The power figure rests on the SRAMs' Liberty views, and the IR drop on
 supplies fed over every TopMetal1 pin of the block; the SoC's own drop to
 those pins comes on top (doc/integration.rst).
 
-**Status: not signed off.** The release run ends SIGNOFF OPEN: 25 checks pass, among them rtl, equiv, gatesim, crossings, lvs, drc, antenna, ir and power; slack (setup by 13 ps), electrical (seven SRAM pins) and clocks (port skew by 9 ps) are open, and of the project's own checks the clock report fails (insertion, skew, window, four SRAM clock pins) while the floorplan and scan check, the four-state run and the scan simulation with its bad-input test pass. Every open item, with its figure and cause, stands in `signoff/pending`.
+**Status: not signed off.** Run r6 ends SIGNOFF OPEN: 27 checks pass, among them rtl, equiv, gatesim, crossings, clocks, electrical, lvs, drc, antenna, ir and power; slack is open (setup by 145 ps on four integrator endpoints). Of the project's own checks the clock report fails on skew alone (0.651 ns against 0.6 ns), while the floorplan and scan check, the four-state run and the scan simulation with its bad-input test pass. Both misses, with their figures, causes and the attempts made, stand in `signoff/pending`.
 
 **RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
 starting utilization gives from the synthesized area of that RTL, 3:2 with
@@ -67,7 +71,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics |
 | `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
 | `make handoff-trial` | after `make signoff`: the views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
-| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; 97.6 minutes on 6 threads in the release run |
+| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; 144.6 minutes on 8 threads in run r6, beside other runs |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
@@ -75,8 +79,8 @@ stage is redone when the content of its inputs changes.
 ## Hand-off views
 
 `make views` writes them into `build/flow/views` from the final database of
-the flow; those of the release come from the release run's database
-(runs/release_1_0.rst). How the SoC uses them is in doc/integration.rst.
+the flow; run r6 built them from its final database, and those of release
+1.0 came from run r3 (runs/release_1_0.rst). How the SoC uses them is in doc/integration.rst.
 
 | File | What it is |
 |---|---|
