@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE \
-  clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative
+  clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator
 
 all: place
 
@@ -141,12 +141,17 @@ scan-sim-global: $(FLOW)/global.odb
 	SCAN_DATABASE=$(FLOW)/global.odb bash tests/scan/run.sh
 	SCAN_DATABASE=$(FLOW)/global.odb bash tests/scan/run_bad.sh
 
+# the integrator's unit test against the model, and its offset check on a
+# forced state load, which must fail
+unit-integrator:
+	bash tests/unit/strapdown_integrator_run.sh
+
 # four-state Icarus run: no control output unknown after reset
 fourstate:
 	bash tests/fourstate/run.sh
 
-ci: model-test sim-negative fourstate signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
-	@echo "ci: 9 passed, 0 failed"
+ci: model-test unit-integrator sim-negative fourstate signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
+	@echo "ci: 10 passed, 0 failed"
 
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
 # routing, then the timing ECO on the routed database

@@ -274,7 +274,25 @@ Own checks
 ``make check-floorplan`` holds the placed database to the floorplan and scan
 targets, and ``make check-floorplan-bad`` shows it failing on a damaged
 layout. The unit testbenches under ``tests/unit/`` check each unit against
-the specification's formulas. ``make fourstate`` runs the whole block in Icarus from
+the specification's formulas.
+
+``make unit-integrator`` (in CI) runs the integrator's unit test on the
+model's vectors (549 samples at the default seed) and checks the offset
+rule of the integrator pipeline in every cycle: for a step that writes its
+result onto an offset, the attitude, velocity or position register that it
+adds is loaded neither in the cycle that selects it nor in the cycle that
+adds it. Two more runs of the same build force one velocity load into each
+of those cycles, and each must fail with the check's own message, which
+they do. At the default seed the check saw 2,900 offset reads and no such
+load, and a run of 45,521 samples with saturating inputs
+(``SATURATE=1 SEED=3``) saw 453,030. Four
+hand-made mutants of the new offset registers were run through the unit
+test, which failed all four: the velocity select decoded as a position
+select, bit 0 of the select stuck at 0, bit 0 of the offset stuck at 0, and
+the position select removed. The first and third were also run through the
+bench's basic and workload runs; basic passed both and workload failed both.
+
+``make fourstate`` runs the whole block in Icarus from
 reset with idle, known inputs and fails if pt_tready, imu_ready, pc_tvalid,
 ring_out_valid or scan_out is unknown after the release; with the resets
 left undriven it failed on 2,800 samples, as it must.

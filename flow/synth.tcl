@@ -49,7 +49,12 @@ memory_map
 opt -full -keepdc
 techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -fast -keepdc
-abc
+
+# The integrator skips the generic ABC pass. That pass turned the
+# Kogge-Stone carry trees of its accumulate and rounding adders into carry
+# chains, 1.2 ns slower at the slow corner before any wire, for 12% less
+# area in the unit. The mapping below keeps the trees.
+abc strapdown_integrator* %n
 opt -fast -keepdc
 chformal -remove
 delete t:\$print

@@ -111,7 +111,6 @@ module strapdown_integrator (
     target_e                    target;
     logic [3:0]                 target_index;
     logic [ROUND_POSITIONS-1:0] round;
-    logic [9:0]                 offset;
   } post_t;
 
   localparam int STEP_WIDTH = $bits(step_t);
@@ -785,19 +784,62 @@ module strapdown_integrator (
       T_POSE_TRANS: post_next.round = 7'b100_0000;
       default: post_next.round = 7'b010_0000;
     endcase
-    case (control_accumulate.target)
-      T_MIDPOINT: post_next.offset = 10'b1 << control_accumulate.target_index;
-      T_VELOCITY: post_next.offset = 10'b1 << (4'd4 + control_accumulate.target_index);
-      T_POSITION: post_next.offset = 10'b1 << (4'd7 + control_accumulate.target_index);
-      default: post_next.offset = '0;
+  end
+
+  // Offset stage. The old value that a result adds to (attitude, velocity
+  // or position) is selected in the accumulate cycle and registered, so the
+  // post stage holds only the rounding add. Its select is decoded a cycle
+  // earlier still. The read is a cycle ahead of the add, which is safe
+  // because the program never writes a state register in the cycle that
+  // selects it as an offset.
+
+  logic [9:0] offset_select_next;
+  logic [9:0] offset_select;
+  logic [31:0] offset_next;
+  logic signed [31:0] offset;
+
+  always_comb begin
+    case (control_multiply.target)
+      T_MIDPOINT: offset_select_next = 10'b1 << control_multiply.target_index;
+      T_VELOCITY: offset_select_next = 10'b1 << (4'd4 + control_multiply.target_index);
+      T_POSITION: offset_select_next = 10'b1 << (4'd7 + control_multiply.target_index);
+      default: offset_select_next = '0;
     endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_select <= '0;
+    end else begin
+      offset_select <= offset_select_next;
+    end
+  end
+
+  always_comb begin
+    offset_next = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (offset_select[j]) begin
+        offset_next |= attitude[j];
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (offset_select[4 + i]) begin
+        offset_next |= velocity[i];
+      end
+      if (offset_select[7 + i]) begin
+        offset_next |= position[i];
+      end
+    end
+  end
+
+  always_ff @(posedge pipeline_gate) begin
+    offset <= offset_next;
   end
 
   // Post: round half to even, add the old value, saturate
 
   logic signed [WINDOW_WIDTH-1:0] window;
   logic tie;
-  logic signed [31:0] offset;
   logic signed [SUM_WIDTH-1:0] sum;
   logic [31:0] saturated_32;
   logic [15:0] saturated_16;
@@ -821,10 +863,8 @@ module strapdown_integrator (
   end
 
   logic [ROUND_POSITIONS-1:0] round_select;
-  logic [9:0] offset_select;
 
   assign round_select = control_post.round;
-  assign offset_select = control_post.offset;
 
   always_comb begin
     window = '0;
@@ -836,23 +876,6 @@ module strapdown_integrator (
   end
 
   assign tie = |(tie_at & round_select);
-
-  always_comb begin
-    offset = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (offset_select[j]) begin
-        offset |= attitude[j];
-      end
-    end
-    for (int i = 0; i < 3; i++) begin
-      if (offset_select[4 + i]) begin
-        offset |= velocity[i];
-      end
-      if (offset_select[7 + i]) begin
-        offset |= position[i];
-      end
-    end
-  end
 
   assign sum = SUM_WIDTH'(window) + SUM_WIDTH'(offset) + SUM_WIDTH'(tie && window[0]);
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Runs the strapdown_integrator unit test: SEED, COUNT and SATURATE may be set
+# Runs the strapdown_integrator unit test and its offset check's negative
+# run: SEED, COUNT and SATURATE may be set
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -28,3 +29,16 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-TIMESCALEMOD \
 
 "$out/obj/Vstrapdown_integrator_tb" +vectors="$out/vectors.txt" ${TRACE:+--trace} +verilator+seed+"$seed" | tee "$out/sim.log"
 grep -q '^PASS$' "$out/sim.log"
+
+# the offset check must catch a state load forced into the select cycle
+# and into the add cycle
+for delay in 0 1; do
+  log=$out/sim_hazard_$delay.log
+  "$out/obj/Vstrapdown_integrator_tb" +vectors="$out/vectors.txt" +offset_hazard=$delay > "$log" || true
+  if grep -q '^PASS$' "$log" || ! grep -q 'offset register .* loaded in the cycle' "$log"; then
+    echo "the offset check missed a state load $delay cycles after the select"
+    exit 1
+  fi
+  grep -m1 'offset register' "$log"
+done
+echo "the offset check caught both forced state loads, as it must"

@@ -70,6 +70,60 @@ module strapdown_integrator_tb;
     end
   end
 
+  // A step that writes its result onto an offset (attitude, velocity or
+  // position) selects that register in the accumulate cycle and adds it in
+  // the post cycle, so the register must not be loaded at the end of either:
+  // that would be a writer issued one or two cycles earlier. Targets 4, 5
+  // and 6 are attitude, velocity and position. The plusarg offset_hazard=N
+  // forces one load N cycles after the select (0 or 1), to show that the
+  // check fires.
+  logic [9:0] state_loads;
+  logic [9:0] post_select;
+  int offset_reads = 0;
+
+  always_comb begin
+    state_loads = '0;
+    if (dut.write) begin
+      case (4'(dut.write_target))
+        4'd4: state_loads = 10'd1 << dut.write_index;
+        4'd5: state_loads = 10'd1 << (4'd4 + dut.write_index);
+        4'd6: state_loads = 10'd1 << (4'd7 + dut.write_index);
+        default: state_loads = '0;
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    post_select <= (rst_n && dut.control_accumulate.write) ? dut.offset_select : '0;
+    if (rst_n && dut.control_accumulate.write && (dut.offset_select != '0)) begin
+      offset_reads <= offset_reads + 1;
+      if ((dut.offset_select & state_loads) != '0) begin
+        $display("ERROR: offset register %b loaded in the cycle that selects it", dut.offset_select);
+        errors++;
+      end
+    end
+    if (rst_n && ((post_select & state_loads) != '0)) begin
+      $display("ERROR: offset register %b loaded in the cycle that adds it", post_select);
+      errors++;
+    end
+  end
+
+  int hazard_delay = 0;
+
+  initial begin
+    if ($value$plusargs("offset_hazard=%d", hazard_delay)) begin
+      do @(negedge clk); while (!(dut.offset_select[4] && dut.control_accumulate.write));
+      repeat (hazard_delay) @(negedge clk);
+      force dut.write = 1'b1;
+      force dut.write_target = dut.T_VELOCITY;
+      force dut.write_index = 4'd0;
+      @(negedge clk);
+      release dut.write;
+      release dut.write_target;
+      release dut.write_index;
+    end
+  end
+
   task automatic check_field(string name, int line, logic [63:0] seen, logic [63:0] expected);
     if (seen !== expected) begin
       $display("ERROR: sample %0d: %s is %h, expected %h", line, name, seen, expected);
@@ -177,9 +231,9 @@ module strapdown_integrator_tb;
       $display("ERROR: sample latency %0d cycles", worst_latency + 1);
       errors++;
     end
-    $display("strapdown_integrator: %0d samples, worst acceptance to pw_valid %0d cycles, %0d errors",
-             line, worst_latency, errors);
-    if (errors == 0 && line > 0) begin
+    $display("strapdown_integrator: %0d samples, worst acceptance to pw_valid %0d cycles, %0d offset reads, %0d errors",
+             line, worst_latency, offset_reads, errors);
+    if (errors == 0 && line > 0 && offset_reads > 0) begin
       $display("PASS");
     end else begin
       $display("FAIL");
