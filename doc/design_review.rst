@@ -241,3 +241,79 @@ concrete cases through them.
      - minor
      - Corrected; the utilization of 53.0% stands.
      - floorplan check in CI (utilization)
+
+Review of the integrator pipeline and the clock routing
+-------------------------------------------------------
+
+The integrator's post stage gained an offset register, its synthesis lost
+the generic ABC pass, and the clock lost its useful skew (Tridacna-DSK
+specification, Integrator pipeline and Clock distribution). The reviewed
+plan also routed the clock on Metal4 and Metal5 with double spacing, which
+trial t4 then did not keep (runs/closure_cause.rst). The review was made
+apart from the change, from the requirements and those sections only, by
+working concrete cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - Trial c3 put the latest register at 2.741 ns on placement estimates,
+       over the 2.7 ns limit, and the plan gives no figure without the
+       useful-skew pads.
+     - serious
+     - None in the plan: c3 predates the Metal4 clock estimate, with which
+       r5 and r6 measured 2.661 and 2.578 ns routed. The clock report
+       measures the tree as built, on the clock-tree and routed databases.
+     - clock report insertion delay (clock-tree and routed databases)
+   * - DR-27
+     - The offset rule was stated as "no load in the select cycle". A
+       writer issued one cycle before the reader loads the register in the
+       add cycle, which that rule and its check let through.
+     - moderate
+     - Restated per register: a step whose result goes onto an offset must
+       issue at least three cycles after the last writer of that register.
+       The check covers the select and the add cycle, only for steps that
+       write, and each is shown failing on a forced load.
+     - unit-integrator (both forced loads must fail)
+   * - DR-28
+     - An SRAM pin joined to a net 80 ps after its input registers, whose
+       capture gate is 60 ps early (under the 70 ps trigger), ends 0.14 ns
+       after its earliest capture register.
+     - minor
+     - None in the plan: the pin's limits are measured on every built tree.
+     - clock report SRAM pin figures
+   * - DR-29
+     - A fanout copy adds a load to the net above it, which can then hold
+       nine loads.
+     - minor
+     - None in the plan: the fanout limit on clock nets is a sign-off item.
+     - sign-off electrical check (fanout on clocks)
+   * - DR-30
+     - With extreme biases, ``aw`` reaches 4.79e9 and needs 34 bits.
+     - none
+     - No fault: ``aw`` is never narrowed. The accumulator sums
+       ``M (ac h)`` and ``grav 2^15 h`` exactly in 67 bits, and ``ac h``
+       fits the 31-bit theta register.
+     - model and unit-integrator with saturating inputs
+   * - DR-31
+     - At 2 kHz an acceleration under 0.0156 m/s^2 adds nothing to the
+       velocity, whose unit is 2^-16 m/s.
+     - minor
+     - None: the formats are the frozen specification's, and this change
+       does not touch them.
+     - none
+   * - DR-32
+     - Without the generic ABC pass the integrator grows by 22,100 um^2,
+       and the synthesized block fills 54.1% of the core, over the 53% that
+       the outline was sized for.
+     - minor
+     - None: the outline was fixed at RTL freeze and stays. The pass is
+       left out for the integrator alone, and the cell count is recounted
+       (44,275 synthesized cells).
+     - floorplan check in CI; sign-off size check

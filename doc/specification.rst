@@ -652,6 +652,53 @@ Scan ports are declared on the top and left unconnected in the RTL apart from
 the clock gates' test enable and the reset bypass; scan_out is driven low
 until the chains are stitched.
 
+Integrator pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The integrator runs a fixed program of 90 steps through one 33 x 17
+multiplier. A step issued in cycle ``c`` moves through five registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Registered at its end
+   * - c
+     - program word, operand select
+     - operand_a, operand_b
+   * - c + 1
+     - radix-4 Booth rows and carry-save tree
+     - rows_sum, rows_carry
+   * - c + 2
+     - accumulate (67-bit add); offset select
+     - accumulator, offset
+   * - c + 3
+     - rounding window, tie, add of the offset
+     - result
+   * - c + 4
+     - saturation, write enable of one state register
+     - attitude, velocity, position and the other targets
+
+The program word itself is read in cycle ``c - 1``. A step's result is
+therefore readable as an operand from cycle ``c + 5``, and the program never
+reads a target sooner.
+
+A velocity, position or midpoint update adds the rounded product to the old
+state (``v + rne(aw h, 29)`` and the like). That old value, the offset, is
+selected from the ten attitude, velocity and position registers in cycle
+``c + 2`` and held in its own register, so that cycle ``c + 3`` holds only
+the rounding add. A step whose result goes onto an offset register must
+therefore issue at least three cycles after the last step that writes that
+register (two would do with the offset read in cycle ``c + 3``). The program
+meets this with a wide margin: each velocity and position register is the
+offset of the one step that writes it, and so was last written in the
+previous sample, and a midpoint's offset is an attitude register, last
+written in the previous sample as well, at least 40 cycles earlier. The
+integrator's unit test checks in every cycle that no offset register is
+loaded in the cycle that selects it or in the cycle that adds it, and fails
+runs in which one load is forced into either cycle.
+
 Sizing
 ------
 
@@ -942,19 +989,19 @@ sg13g2_buf_16 pads of about 0.1 ns each ahead of its gate. In trial c3
 gates, and the registers' arrivals went from 2.190 to 3.121 ns to 2.306 to
 2.741 ns on placement estimates.
 
-After the SRAM pins have joined (below), the clock gates are used for
-useful skew. A gate whose registers end paths with less than 0.3 ns of
-setup slack on placement estimates is padded by half the difference
-between the worst slack of paths that its registers launch and of those
-that they capture, by at most 0.5 ns, and to no more than 0.2 ns past the
-latest arrival that no chain could lower and 0.5 ns past the earliest
-register. The balanced tree had clocked the integrator's result registers
-0.5 ns before the ungated registers that launch into them, which left that
-path 0.35 ns short after the ECO (run r5), while paths from the result
-registers had over 1 ns to spare.
+The tree has no useful skew. Up to run r6 a clock gate whose registers
+ended paths with under 0.3 ns of slack was padded later, which took the
+integrator's result registers 0.3 ns past the balance and the skew over
+0.6 ns once routed. The integrator's post stage was then shortened at its
+cause (Integrator pipeline), and the pads were taken out.
 
 Clock wires are estimated with Metal4's resistance and capacitance, where
-the router puts most of them. With the platform's own clock figure, close
+the router puts most of them. Clock nets are routed with the signals and
+without a non-default rule. Confined to Metal4 and Metal5 with double
+spacing there, they came out 90 ps faster than this estimate on average,
+the detailed route took about twice as long, and setup on the routed block
+was 0.28 ns worse (trial t4 of runs/closure_cause.rst), so the default
+rule stays. With the platform's own clock figure, close
 to Metal2's resistance, the tree read 0.15 ns later than routed on average
 and balanced the SRAM clock pins against the wrong arrivals (trial c1 of
 runs/closure.rst).
