@@ -154,7 +154,8 @@ ci: model-test unit-integrator sim-negative fourstate signoff-design global earl
 	@echo "ci: 10 passed, 0 failed"
 
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
-# routing, then the timing ECO on the routed database
+# routing, then the timing ECO on the routed database in three rounds, with
+# the clock ECO ahead of the last
 $(eval $(call stage,routed,route,$(FLOW)/cts.odb))
 $(FLOW)/extract.stamp: $(FLOW)/routed.odb FORCE
 	@$(STAMP) $@ flow/extract.tcl $(FLOW_COMMON) $(FLOW)/routed.odb
@@ -165,7 +166,8 @@ $(FLOW)/routed_slow.spef: $(FLOW)/extract.stamp
 $(eval $(call stage,eco1,eco,$(FLOW)/routed.odb,$(FLOW)/routed_slow.spef,ECO_INPUT=routed ECO_OUTPUT=eco1))
 $(FLOW)/eco1.stamp: $(FLOW)/routed_slow.spef
 $(eval $(call stage,eco2,eco,$(FLOW)/eco1.odb,,ECO_INPUT=eco1 ECO_OUTPUT=eco2))
-$(eval $(call stage,final,eco,$(FLOW)/eco2.odb,,ECO_INPUT=eco2 ECO_OUTPUT=final))
+$(eval $(call stage,clock_eco,clock_eco,$(FLOW)/eco2.odb,,ECO_INPUT=eco2 ECO_OUTPUT=clock_eco))
+$(eval $(call stage,final,eco,$(FLOW)/clock_eco.odb,,ECO_INPUT=clock_eco ECO_OUTPUT=final))
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb

@@ -1022,6 +1022,18 @@ Matched to the capture registers instead, the pins came up to 0.7 ns after
 their address registers, and hold repair then put 3.4 ns of delay cells into
 the pose ring's read address.
 
+The tree is balanced on placement estimates, and a branch that routes
+slower than its estimate can end up late. The clock ECO (``flow/clock_eco.tcl``)
+therefore runs on the routed block between the second and the last timing
+round, on extracted parasitics. An SRAM clock pin more than 80 ps after the
+mean of its input registers, and the branch of the latest register while
+the registers spread over more than 0.57 ns, move one delay buffer up the
+builder's chain that feeds them, and the nets that changed are routed
+again. The margins under the limits of 0.1 and 0.6 ns cover the new wires.
+In run r7 the odd quaternion and translation SRAMs' clock pins came 0.18 ns
+after their input registers and one stamp register 0.15 ns after its
+estimate, which took the skew to 0.624 ns (runs/release_1_1.rst).
+
 ring_clk enters on the south edge next to the register ring and gets a small
 tree in the south-west, without a trunk.
 

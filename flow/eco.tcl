@@ -1,8 +1,9 @@
 # tridacna_dsk timing ECO on the routed block: setup and hold repair on
 # extracted parasitics at sign-off's corners, with only the touched nets
 # routed again. It runs three times: on the routed block (ECO_INPUT routed,
-# ECO_OUTPUT eco1), then on each round's result and extraction (eco2, final),
-# where the nets that the first round made have their routed wires.
+# ECO_OUTPUT eco1), then on each round's result and extraction (eco2, and
+# final after the clock ECO), where the nets that the first round made have
+# their routed wires.
 source flow/settings.tcl
 source flow/common.tcl
 
