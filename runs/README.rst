@@ -174,6 +174,42 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,650,079 with macros (64%)
+   * - `closure_cause <closure_cause.rst>`_ (r6 repeated)
+     - as r1; flow ac0127a, clean clone, 8 threads
+     - routed, extracted, no ECO
+     - -1.015 (routed, extracted; global route -0.464)
+     - -21.258
+     - -0.028
+     - 0
+     - 0 (router)
+     - not read
+   * - `closure_cause <closure_cause.rst>`_ (t1)
+     - offset register in the integrator's post stage; integrator without the generic ABC pass; tree without useful skew; 6 threads
+     - routed, extracted, no ECO
+     - -0.068 (routed, extracted; global route -0.070)
+     - -0.121
+     - -0.014
+     - 0
+     - 0 (router)
+     - 1,663,596 with macros (65%)
+   * - `closure_cause <closure_cause.rst>`_ (t4)
+     - as t1; clock on Metal4 and Metal5 with double spacing, from t1's clock-tree database, 5 threads
+     - routed, extracted, no ECO (not kept)
+     - -0.346 (routed, extracted; global route -0.069)
+     - -0.527
+     - -0.020
+     - 0
+     - 0 (router)
+     - 1,661,433 with macros (65%)
+   * - `release_1_1 <release_1_1.rst>`_ (r7)
+     - as t1; flow 61149f2, clean clone, 8 threads
+     - routed, three ECO rounds, full sign-off (SIGNOFF FAIL: only the stale pending row of slack); clock report 3 FAIL
+     - +0.075 (sign-off; ECO 0.000)
+     - 0
+     - +0.025 (sign-off; ECO +0.050)
+     - 0
+     - 0 (kit's deck)
+     - 1,666,981 with macros (65%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
