@@ -32,9 +32,9 @@ and it leaves TopMetal2 to the SoC. The SoC sees it through the views that
      - ``tridacna_dsk_func.sdc``, ``tridacna_dsk_shift.sdc``
      - each mode's constraints as the timer holds them on the routed block
 
-The figures below come from the routed block of commit c843019: its
-sign-off run (run final_signoff) and the hand-off trial on its views (run
-handoff_trial).
+The figures below come from the routed block of run r8 (release 1.1) at
+commit 322bbb9, from its sign-off run and from the hand-off trial on its
+views, and name it as run r8. The block includes the clock ECO.
 
 Supplies
 --------
@@ -42,7 +42,7 @@ Supplies
 The block has one supply domain, VDD and VSS. Its pins are the TopMetal1
 straps of its own grid, 2.2 um wide, running from y = 9.96 to 1339.5 um:
 
-.. list-table:: Supply pins in the LEF (run handoff_trial)
+.. list-table:: Supply pins in the LEF (run r8)
    :header-rows: 1
 
    * - Pin
@@ -66,10 +66,10 @@ TopVia2 array joins each stripe to every strap of its net that it crosses.
 The LEF obstructs TopMetal1 over the whole block, so the SoC reaches the
 straps only through these vias. In the trial a grid of 10 um stripes at a
 100 um pitch, built by pdngen, landed on the block through 339 via arrays
-on VDD and 342 on VSS (run handoff_trial).
+on VDD and 342 on VSS (run r8).
 
 Static IR drop within the block, with ideal supplies on every pin shape, is
-1.11 mV (0.093%) on VDD and 1.25 mV (0.104%) on VSS (run final_signoff).
+1.05 mV (0.088%) on VDD and 1.07 mV (0.089%) on VSS (run r8).
 The limit of 3% of the 1.2 V supply per rail holds from the SoC's supply to
 the block's cells, so the drop of the SoC's grid down to these pins counts
 against the same limit. The specification shares it out: the block's grid
@@ -80,8 +80,8 @@ Clocks
 ------
 
 core_clk enters on the south edge at x = 30 um, the south-west corner, on
-Metal4, and ring_clk at x = 97.9 um on Metal2, next to the register ring
-(LEF of run handoff_trial). A trunk of sg13g2_buf_16 takes core_clk north
+Metal4, and ring_clk at x = 87.4 um on Metal2, next to the register ring
+(LEF of run r8). A trunk of sg13g2_buf_16 takes core_clk north
 and east to the roots of the block's trees (Tridacna-DSK specification,
 Clock distribution), and ring_clk has a small tree of its own. The two
 clocks are asynchronous.
@@ -96,23 +96,23 @@ clocks are asynchronous.
      - ring_clk, fast
      - Run
    * - mean of every register
-     - 2.818
-     - 1.222
-     - 0.910
-     - 0.390
-     - final_signoff
+     - 2.029
+     - 0.901
+     - 1.043
+     - 0.447
+     - r8
    * - register the port budgets count from
-     - 2.818
-     - 1.222
-     - 0.890
-     - 0.390
-     - final_signoff
+     - 2.029
+     - 0.901
+     - 1.043
+     - 0.447
+     - r8
    * - earliest and latest register
-     - 2.504, 3.562
-     - 1.077, 1.464
-     - 0.863, 1.065
-     - 0.366, 0.452
-     - handoff_trial
+     - 1.782, 2.269
+     - 0.782, 1.033
+     - 1.004, 1.132
+     - 0.416, 0.504
+     - r8
    * - registers on port paths
      - 2.635 to 2.951
      - 1.153 to 1.281
@@ -120,20 +120,22 @@ clocks are asynchronous.
      - 0.366 to 0.390
      - handoff_trial
 
-The timing models give the earliest and latest register as their
-min_clock_tree_path and max_clock_tree_path arcs.
+The timing models give the earliest and latest register as the rising
+edge of their min_clock_tree_path and max_clock_tree_path arcs. The
+registers on port paths were measured on the block of run handoff_trial
+only, and have not been measured on this block.
 
 The port budgets count from the clock arrival at the register nearest the
 block's mean. The SoC's clock spine must therefore clock the SoC registers
-on the block's core_clk ports 2.818 ns (slow) and 1.222 ns (fast) after it
-clocks the block's core_clk pin, and those on the ring ports 0.890 ns and
-0.390 ns after the ring_clk pin. SoC registers clocked later than that take
+on the block's core_clk ports 2.029 ns (slow) and 0.901 ns (fast) after it
+clocks the block's core_clk pin, and those on the ring ports 1.043 ns and
+0.447 ns after the ring_clk pin. SoC registers clocked later than that take
 the difference from the setup budget of the block's inputs and the hold
 margin of its outputs, and add it to the others. Registers clocked earlier
 do the reverse. For example, SoC registers clocked together with the
-block's core_clk pin, as an unbalanced spine would give them, come 2.818 ns
+block's core_clk pin, as an unbalanced spine would give them, come 2.029 ns
 early at slow. The SoC's paths to the pc_* capture registers would then
-have 0.382 ns of their 3.2 ns, and every core_clk input would need 2.818 ns
+have 1.171 ns of their 3.2 ns, and every core_clk input would need 2.029 ns
 of hold delay on the SoC side.
 
 Resets
@@ -166,8 +168,8 @@ return every register to its reset value.
 In timing the SoC should treat both resets as asynchronous inputs. The
 models carry a setup arc on each reset, but it counts from the clock pin
 with the insertion delay inside, while sign-off bounds the resets to 7.0 ns
-without clock latency. In shift mode the model's arc read 5.271 ns of slack
-for core_rst_n where sign-off has 2.312 ns (slow, run handoff_trial). In
+without clock latency. In shift mode the model's arc read 5.238 ns of slack
+for core_rst_n where sign-off has 3.260 ns (slow, run r8). In
 test mode the resets drive every register directly, so they must be held
 high while the chains shift and capture.
 
@@ -210,7 +212,7 @@ The pins sit where the placer put their logic, so the bits of a bus are not
 in order along an edge and the south edge interleaves its groups. The LEF
 gives each pin's place. No pin is on the north edge.
 
-.. list-table:: Signal pins in the LEF (run handoff_trial)
+.. list-table:: Signal pins in the LEF (run r8)
    :header-rows: 1
 
    * - Edge
@@ -223,38 +225,38 @@ gives each pin's place. No pin is on the north edge.
      - core_clk
    * - south
      - x = 36.5 to 419.5
-     - Metal2, Metal4
+     - Metal2
      - 217: core_rst_n, ring_clk, ring_rst_n, imu_*, ring_in_*, ring_out_*,
        scan_*
    * - west
-     - y = 170.5 to 233.5
+     - y = 171.4 to 300.7
      - Metal3
-     - 68: pt_tdata, with pt_tvalid at 180.6, pt_tready at 181.4, pt_tlast
-       at 187.3 and pt_tuser at 189.8
+     - 68: pt_tdata, with pt_tuser at 198.2, pt_tvalid at 203.3, pt_tlast
+       at 212.5 and pt_tready at 214.2
    * - east
-     - y = 227.6 to 509.9
+     - y = 247.8 to 572.0
      - Metal3
-     - 99: pc_tdata, with pc_tready at 227.6, pc_tvalid at 229.3 and
-       pc_tlast at 291.5
+     - 99: pc_tdata, with pc_tvalid at 276.4, pc_tready at 278.9 and
+       pc_tlast at 348.6
 
 In the trial a wire from the wrapper's edge reached every signal pin from
-outside the outline, with six vias in all, and the router left no
-violation (run handoff_trial).
+outside the outline, with two vias in all, and the router left no
+violation (run r8).
 
 The timing models hold no derate and are optimistic against sign-off (run
-handoff_trial). At the inputs they read 0.37 to 0.49 ns more setup slack
-and 0.27 to 0.32 ns more hold slack at slow, and 0.15 to 0.20 ns and 0.12
-to 0.13 ns at fast. At the outputs they read up to 0.26 ns (slow) and
-0.11 ns (fast) more hold slack. An SoC that times the block through its
-models should keep that much of each budget in reserve, or time the block
-flat from its netlist, SPEF and SDC.
+r8). At the inputs they read 0.29 to 0.44 ns more setup slack and, at the
+core_clk inputs, 0.19 to 0.37 ns more hold slack at slow, and 0.13 to 0.18
+ns and 0.08 to 0.14 ns at fast. At the outputs they read up to 0.23 ns
+(slow) and 0.09 ns (fast) more hold slack. An SoC that times the block
+through its models should keep that much of each budget in reserve, or
+time the block flat from its netlist, SPEF and SDC.
 
 Scan
 ----
 
 Full scan has eight chains. The SRAMs are not in them.
 
-.. list-table:: Chains of the routed netlist (run final_signoff)
+.. list-table:: Chains of the routed netlist (run r8)
    :header-rows: 1
 
    * - Chain
@@ -264,31 +266,31 @@ Full scan has eight chains. The SRAMs are not in them.
    * - 0
      - core_clk
      - scan_in[0], scan_out[0]
-     - 901
+     - 914
    * - 1
      - core_clk
      - scan_in[1], scan_out[1]
-     - 902
+     - 914
    * - 2
      - core_clk
      - scan_in[2], scan_out[2]
-     - 902
+     - 914
    * - 3
      - core_clk
      - scan_in[3], scan_out[3]
-     - 901
+     - 914
    * - 4
      - core_clk
      - scan_in[4], scan_out[4]
-     - 902
+     - 914
    * - 5
      - core_clk
      - scan_in[5], scan_out[5]
-     - 902
+     - 914
    * - 6
      - core_clk
      - scan_in[6], scan_out[6]
-     - 902
+     - 915
    * - 7
      - ring_clk
      - scan_in[7], scan_out[7]
@@ -299,12 +301,13 @@ their ports, past the synchronizers. scan_en high shifts the chains and low
 captures, and it also opens every clock gate. Sign-off times shifting with
 both clocks at 40 ns.
 
-In the hand-off trial (run handoff_trial) scan_en reached the scan flops
-through a chain of 74 buffers, and its last flop saw it 31.9 ns after the
-pin at slow. The models give it a setup of 28.06 ns (slow) and 11.35 ns
-(fast) to core_clk, and 7.27 ns and 2.99 ns to ring_clk. With its 2.0 ns
-budget it met the 40 ns shift cycle by 6.974 ns at slow. The SoC must
-therefore change scan_en at least one 40 ns cycle ahead of the next clock
+In run r8 scan_en reaches the scan flops and the clock gates through a
+tree of 1,279 buffers, at most ten of them in series. Its arrival at the
+last flop was not measured on this block. The models give it a setup of
+3.48 ns (slow) and 1.15 ns (fast) to core_clk, and 4.30 ns and 1.54 ns to
+ring_clk. With its 2.0 ns budget it met the 40 ns shift cycle by 32.191 ns
+at slow in the hand-off trial. Only the shift cycle was timed, so the SoC
+must change scan_en at least one 40 ns cycle ahead of the next clock
 edge, also before a capture. Sign-off never times scan_en, since both of
 its modes hold it constant.
 
@@ -312,11 +315,11 @@ What the SoC must add
 ---------------------
 
 The block carries no metal fill. The kit's DRC deck passed the block with
-its density rules not checked (run final_signoff). The SoC's fill must
+its density rules not checked (run r8). The SoC's fill must
 bring every layer over the block to the kit's densities, and the fill adds
 capacitance that the block's SPEF does not hold.
 
-TopMetal2 is empty over the whole block (run handoff_trial), so the SoC may
+TopMetal2 is empty over the whole block (run r8), so the SoC may
 run its grid and its signals over it there. The LEF obstructs Metal1 to
 Metal5 and TopMetal1 from the origin to y = 1339.5 um.
 
@@ -352,9 +355,9 @@ test pins reaches a port:
      - 0
 
 The SRAMs can therefore not be tested through their BIST port from the SoC.
-The tied A_BIST_BM pins of stamp_even have a slew of 0.571 ns at the typical
-corner against the 0.476 ns limit, an open sign-off item (run
-final_signoff).
+No SRAM pin, tied or driven, is over its slew limit at any corner (run
+r8). The worst at the typical corner is an address pin of trans_even at
+0.345 ns against the 0.476 ns limit.
 
 Point-stream rate
 -----------------

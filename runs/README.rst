@@ -210,11 +210,20 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (kit's deck)
      - 1,666,981 with macros (65%)
+   * - `release_1_1 <release_1_1.rst>`_ (r8)
+     - as t1; flow 322bbb9 with the clock ECO, clean clone, 8 threads
+     - routed, three ECO rounds and the clock ECO, full sign-off (SIGNOFF PASS)
+     - +0.075 (sign-off; ECO 0.000)
+     - 0
+     - +0.024 (sign-off; ECO +0.050)
+     - 0
+     - 0 (kit's deck)
+     - 1,666,936 with macros (65%)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
 ``layout_small.png``, the README's picture, shows the routed block of
-run r6 of closure, written from its final database by OpenROAD's
+run r8 of release_1_1, written from its final database by OpenROAD's
 ``save_image -resolution 2.876`` (the command of ``flow/image.tcl`` at a
-coarser scale). ``signoff.csv`` holds the main figures of run r6 of closure, as
+coarser scale). ``signoff.csv`` holds the main figures of run r8 of release_1_1, as
 ``signoff run --record`` wrote them.

@@ -301,3 +301,171 @@ The SPEFs were made outside the flow, as above. Once the final stage writes
 them, ``make signoff`` and then ``make handoff-trial`` rebuild the views and
 repeat this trial on the new block. Until then ``make views`` stops at the
 missing ``build/flow/final_slow.spef``.
+
+Release 1.1
+-----------
+
+The trial was run again on the views of run r8 (release 1.1) at commit
+322bbb9 (runs/release_1_1.rst), which has the new integrator, the clock
+tree without useful skew and two ECO rounds. The block includes the clock
+ECO of ``flow/clock_eco.tcl``. The final stage now writes
+the slow and fast SPEFs itself, and the views take them as they are, so no
+view was made outside the flow. ``scripts/check_views.py`` passed all ten
+of its checks on these views. The wrapper was routed as before, and the
+router again cleared its 26 first violations in its second iteration.
+
+.. list-table:: The trial on the block of final_signoff and of run r8
+   :header-rows: 1
+
+   * - Figure
+     - final_signoff's block
+     - Run r8
+   * - views check
+     - seven of ten checks failed on the views as exported, none on the
+       views rebuilt by ``flow/views.tcl``
+     - none of ten failed
+   * - TopVia2 via arrays, VDD and VSS
+     - 339 and 342
+     - 339 and 342
+   * - wrapper routing
+     - 385 nets, 0 unrouted, 0 violations, six vias
+     - 385 nets, 0 unrouted, 0 violations, two vias
+   * - virtual clock, core_clk, slow and fast (ns)
+     - 2.818 and 1.222
+     - 2.029 and 0.901
+   * - virtual clock, ring_clk, slow and fast (ns)
+     - 0.890 and 0.390
+     - 1.043 and 0.447
+   * - scan_en in shift mode, setup slack at slow and fast (ns)
+     - 6.974 and 25.254
+     - 32.191 and 35.727
+
+The virtual clocks arrive with the reference registers of sign-off's
+timing files at each corner, as before. The port slack below is the
+trial's worst of each group in functional mode. The difference is the
+largest trial-minus-sign-off figure of one port in the group, as
+``build/handoff/compare.log`` gives it, and sign-off lists no setup path
+from pt_tdata or ring_in_data.
+
+.. list-table:: Worst port slack in ns, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow: before
+     - r8
+     - r8 difference
+     - Hold, slow: before
+     - r8
+     - r8 difference
+     - Hold, fast: before
+     - r8
+     - r8 difference
+   * - pt_tvalid
+     - 0.773
+     - 1.719
+     - +0.362
+     - 1.338
+     - 0.744
+     - +0.195
+     - 0.386
+     - 0.257
+     - +0.084
+   * - pt_tdata
+     - 2.157
+     - 3.145
+     - not listed
+     - 0.795
+     - 0.501
+     - +0.366
+     - 0.235
+     - 0.143
+     - +0.141
+   * - imu_valid
+     - 0.543
+     - 0.865
+     - +0.348
+     - 0.845
+     - 0.648
+     - +0.196
+     - 0.257
+     - 0.214
+     - +0.084
+   * - pc_tready
+     - 0.815
+     - 1.256
+     - +0.369
+     - 0.926
+     - 0.709
+     - +0.190
+     - 0.289
+     - 0.232
+     - +0.082
+   * - pc_tdata
+     - 2.844
+     - 2.825
+     - -0.097
+     - 0.550
+     - 0.664
+     - +0.159
+     - 0.237
+     - 0.243
+     - +0.067
+   * - ring_in_data
+     - 17.770
+     - 17.049
+     - not listed
+     - 0.413
+     - 0.422
+     - +0.033
+     - 0.144
+     - 0.132
+     - +0.016
+   * - ring_out_data
+     - 20.905
+     - 20.836
+     - -0.169
+     - 0.668
+     - 0.653
+     - +0.222
+     - 0.230
+     - 0.226
+     - +0.088
+   * - scan_in
+     - 3.170
+     - 3.741
+     - +0.292
+     - 0.320
+     - 0.238
+     - +0.213
+     - 0.096
+     - 0.058
+     - +0.091
+   * - scan_out
+     - 1.976
+     - 3.354
+     - -0.142
+     - 1.009
+     - 0.753
+     - +0.234
+     - 0.340
+     - 0.231
+     - +0.092
+
+The model is still optimistic at the inputs, by 0.29 to 0.44 ns for setup
+and, at the core_clk inputs, 0.19 to 0.37 ns for hold at slow, and by 0.13
+to 0.18 and 0.08 to 0.14 ns at fast. At the ring inputs the hold figures
+differ by less than 0.04 ns. At the outputs it reads 0.07 to 0.17 ns less
+setup slack and 0.16 to 0.23 ns more hold slack than sign-off at slow. The
+reset arcs are still not usable. In shift mode the trial reads 5.238 ns for
+core_rst_n against 3.260 ns at sign-off (slow), and in functional mode
+1.190 ns less than sign-off.
+
+scan_en now reaches the scan flops and clock gates through a tree of 1,279
+buffers, at most ten in series and each driving up to 8 loads, where
+final_signoff's block had a chain of 74. Its model arc is a 3.48 ns setup
+to core_clk at slow, against 28.06 ns before.
+
+The flat OpenROAD run of the routed block was not repeated, so this block
+has no nominal column, no clock arrival at the registers on port paths and
+no arrival of scan_en at its last flop. The other checks listed under Not
+checked were not made either.

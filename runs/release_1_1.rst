@@ -67,6 +67,85 @@ repair, and the clock report on that final database passed every figure:
 insertion 2.383 ns, skew 0.512 ns, bracket window 0.046 ns, the odd SRAM
 pins 0.085 and 0.076 ns from their input registers.
 
+Run r8: the release run
+-----------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` ran once on a clean
+clone at commit 322bbb9, with the lock beside it, from synthesis to the
+sign-off command. Between 322bbb9 and the commit that lands this record
+only the records, the README, the integration notes and the hand-off
+record changed. Wall time at 8 threads: 116.8 minutes, about 34 of them in
+the DRC deck, with other runs on the machine. Up to the second ECO round
+r8 repeated r7 to the last digit. The clock ECO made the same moves as on
+r7's eco2 database (above), and the last timing round found nothing to
+repair::
+
+    clock eco: registers at 1.871 to 2.383 ns after routing
+    eco: 0 SRAM pins over their limits buffered
+    eco: 0 nets routed again
+
+Sign-off read::
+
+    SIGNOFF PASS tridacna_dsk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: every check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO's last reading
+     - Sign-off
+   * - setup, slow corner (ns)
+     - 0.000 (worst +0.075 after repair)
+     - +0.075 (``u_integrator/rows_sum[26]``)
+   * - hold (ns)
+     - +0.050
+     - +0.024 (fast corner, ``u_integrator/sample[105]``)
+   * - clock skew at the port registers (ns)
+     -
+     - 0.215 (limit 0.5)
+   * - clock-pin slew, typical (ps)
+     -
+     - 145.9 (limit 150)
+   * - power, workload (mW)
+     -
+     - 32.5
+   * - IR drop
+     -
+     - 0.089% (1.07 mV)
+   * - DRC
+     - 0 router violations
+     - 0 (kit's deck, density not checked)
+
+Worst slack of each clock and mode from sign-off's timing (the endpoint's
+clock from its clock pin; clock-gate enables and SRAM pins, all of
+core_clk, were above these)::
+
+    mode   corner  clock     setup    hold
+    func   slow    core_clk  +0.075   +0.168
+    func   slow    ring_clk  +6.014   +0.235
+    func   fast    core_clk  +2.104   +0.024
+    func   fast    ring_clk  +6.633   +0.053
+    shift  slow    core_clk  +5.821   +0.168
+    shift  slow    ring_clk  +6.014   +0.235
+    shift  fast    core_clk  +6.582   +0.024
+    shift  fast    ring_clk  +6.633   +0.053
+
+The project's own checks all passed: the clock report on the final
+database (insertion 2.383 ns, skew 0.512 ns, window 0.046 ns, port
+registers 0.130 and 0.097 ns from the mean, every SRAM clock pin within
+0.1 ns), the floorplan and scan check, the four-state run, and the scan
+simulation of all eight chains with its bad-input run. The hand-off trial
+(``make handoff-trial``) was run on r8's views; its figures are in
+runs/handoff_trial.rst and the integration notes.
+
+The worst setup endpoint is still in the integrator (its multiplier's
+carry-save tree); the integrator's +0.6 ns at global route asked for in
+runs/closure_cause.rst was not reached.
+
+``signoff run --release`` was started on the same build after the record
+above; its verdict is not part of this record.
+
 Buffering in the ECO (RSZ-0075)
 -------------------------------
 

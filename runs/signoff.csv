@@ -1,17 +1,17 @@
 name,figure,value
 tridacna_dsk,bench_point_bound,15591
 tridacna_dsk,bench_point_cycles,15565
-tridacna_dsk,cell_area_um2,943123
+tridacna_dsk,cell_area_um2,959981
 tridacna_dsk,core_area_um2,2.5603e+06
 tridacna_dsk,die_area_um2,2.73375e+06
-tridacna_dsk,excepted_endpoints,3994
+tridacna_dsk,excepted_endpoints,3988
 tridacna_dsk,exceptions,10
-tridacna_dsk,hold_slack_ns,0.050607
+tridacna_dsk,hold_slack_ns,0.024489
 tridacna_dsk,max_delays_ns,7
 tridacna_dsk,period_ns,7.143
-tridacna_dsk,power_mw,32.7861
-tridacna_dsk,setup_slack_ns,-0.145071
-tridacna_dsk,synth_cells,42326
+tridacna_dsk,power_mw,32.5076
+tridacna_dsk,setup_slack_ns,0.074975
+tridacna_dsk,synth_cells,44267
 tridacna_dsk,throughput_ratio,0.998332
-tridacna_dsk,timed_endpoints,31731
-tridacna_dsk,wire_length_um,3.30823e+06
+tridacna_dsk,timed_endpoints,31856
+tridacna_dsk,wire_length_um,3.21911e+06

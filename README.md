@@ -12,32 +12,32 @@ clock, eight SRAMs and a 25 MHz register ring.
 
 ## Targets and measured results
 
-Figures from run r6 (runs/closure.rst): `make signoff` at commit 4499735
-on a clean clone, the sign-off command's full run on the routed block. The
-later commits change only documents, records and, without changing its
-result, the clock-tree script (runs/closure.rst). Release 1.0
-(runs/release_1_0.rst) came from the earlier run r3.
+Figures from run r8, release 1.1 (runs/release_1_1.rst): `make signoff` at
+commit 322bbb9 on a clean clone, the sign-off command's full run on the
+routed block. The later commits change only documents and records.
+Release 1.0 (runs/release_1_0.rst) came from the earlier run r3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | -0.145 ns on 4 of 14,272 endpoints (sign-off, max RC); miss | r6 |
-| Hold, every corner | met, uncertainty 50 ps | +0.051 ns | r6 |
-| Register-ring clock, scan shift | 40 ns | met (no ring_clk or shift-mode path among the misses) | r6 |
-| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r6 |
+| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | +0.075 ns setup (sign-off, max RC) | r8 |
+| Hold, every corner | met, uncertainty 50 ps | +0.024 ns (fast corner) | r8 |
+| Register-ring clock | 40 ns | setup +6.014 ns, hold +0.053 ns (fast) | r8 |
+| Scan shift, both clocks | 40 ns | core_clk setup +5.821 ns, ring_clk +6.014 ns; hold +0.024 and +0.053 ns (fast) | r8 |
+| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r8 |
 | Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (bench assertion) | bench `+test=basic` |
-| Cells | about 32,000 (ceiling 64,000) | 42,326 synthesized cells at ROW_LANES = 1 | sign-off `size`, r6 |
-| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 53.2% at synthesis, 64% after routing | r6 |
-| Clock insertion | at most 2.7 ns | 2.578 ns at the slow corner, routed and extracted | r6 (clock report) |
-| Clock skew | within 0.6 ns | 0.651 ns; miss (0.521 ns on the clock-tree database) | r6 (clock report) |
-| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.149 ns at inputs, 0.100 ns at outputs (clock report); sign-off 0.154 ns | r6 |
-| Search window local skew | at most 50 ps | 33 ps | r6 (clock report) |
-| SRAM clock pins against their registers | within 0.1 ns | met at every SRAM port | r6 (clock report) |
-| Clock-pin slew, typical | at most 150 ps | 135.7 ps | r6 (sign-off `clocks`) |
-| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | met | r6 (sign-off `electrical`) |
-| Power (workload run, typical corner) | measured | 32.8 mW, from the netlist and extracted wires | r6 (sign-off `power`) |
-| Static IR drop | 3% per rail, 0.5% of it in the block | 0.10% on VDD (1.15 mV) and 0.09% on VSS (1.02 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins: within the 0.5% share | r6 |
-| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | r6 |
-| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, r6 |
+| Cells | about 32,000 (ceiling 64,000) | 44,267 synthesized cells at ROW_LANES = 1 | sign-off `size`, r8 |
+| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 54.1% at synthesis, 65% after routing | r8 |
+| Clock insertion | at most 2.7 ns | 2.383 ns at the slow corner, routed and extracted | r8 (clock report) |
+| Clock skew | within 0.6 ns | 0.512 ns | r8 (clock report) |
+| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.130 ns at inputs, 0.097 ns at outputs (clock report); sign-off 0.215 ns | r8 |
+| Search window local skew | at most 50 ps | 46 ps | r8 (clock report) |
+| SRAM clock pins against their registers | within 0.1 ns | met at every SRAM port (worst 0.085 ns) | r8 (clock report) |
+| Clock-pin slew, typical | at most 150 ps | 145.9 ps | r8 (sign-off `clocks`) |
+| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | met | r8 (sign-off `electrical`) |
+| Power (workload run, typical corner) | measured | 32.5 mW, from the netlist and extracted wires | r8 (sign-off `power`) |
+| Static IR drop | 3% per rail, 0.5% of it in the block | 0.088% on VDD (1.05 mV) and 0.089% on VSS (1.07 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins | r8 |
+| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | r8 |
+| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, r8 |
 | Coverage | 90% of lines and branches | 99.4% and 98.8% | doc/verification.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | doc/verification.rst |
 
@@ -45,14 +45,16 @@ The power figure rests on the SRAMs' Liberty views, and the IR drop on
 supplies fed over every TopMetal1 pin of the block; the SoC's own drop to
 those pins comes on top (doc/integration.rst).
 
-**Status: not signed off.** Run r6 ends SIGNOFF OPEN: 27 checks pass, among them rtl, equiv, gatesim, crossings, clocks, electrical, lvs, drc, antenna, ir and power; slack is open (setup by 145 ps on four integrator endpoints). Of the project's own checks the clock report fails on skew alone (0.651 ns against 0.6 ns), while the floorplan and scan check, the four-state run and the scan simulation with its bad-input test pass. Both misses, with their figures, causes and the attempts made, stand in `signoff/pending`.
+**Status: signed off.** Run r8 (release 1.1) ends SIGNOFF PASS with 29 checks passing, and every own check passes: the clock report on the routed block, the floorplan and scan check, the four-state run, and the scan simulation with its bad-input test. `signoff/pending` is empty.
 
 **RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
 starting utilization gives from the synthesized area of that RTL, 3:2 with
 the wide side horizontal, is a 2,025 x 1,350 um die with a 1,974.72 x
 1,296.54 um core, derived in the specification (Floorplan and clocking,
-Outline at RTL freeze). Since then only the flow, the synthesis script, the
-testbench and the documents have changed.
+Outline at RTL freeze). Since then the flow, the synthesis script, the
+testbench and the documents have changed, and for release 1.1 the
+integrator's post stage gained an offset register (commit b6f5b39, design
+review DR-26 to DR-32); the outline stays.
 
 ## Tools
 
@@ -71,7 +73,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics |
 | `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
 | `make handoff-trial` | after `make signoff`: the views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
-| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; 144.6 minutes on 8 threads in run r6, beside other runs |
+| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; 116.8 minutes on 8 threads in run r8, beside other runs |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
@@ -79,7 +81,7 @@ stage is redone when the content of its inputs changes.
 ## Hand-off views
 
 `make views` writes them into `build/flow/views` from the final database of
-the flow; run r6 built them from its final database, and those of release
+the flow; run r8 (release 1.1) built them from its final database, and those of release
 1.0 came from run r3 (runs/release_1_0.rst). How the SoC uses them is in doc/integration.rst.
 
 | File | What it is |
