@@ -143,8 +143,11 @@ The worst setup endpoint is still in the integrator (its multiplier's
 carry-save tree); the integrator's +0.6 ns at global route asked for in
 runs/closure_cause.rst was not reached.
 
-``signoff run --release`` was started on the same build after the record
-above; its verdict is not part of this record.
+``signoff run signoff/tridacna_dsk.toml --release`` on the same build, at
+12 threads, with its own output folder, read::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS tridacna_dsk: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Buffering in the ECO (RSZ-0075)
 -------------------------------
