@@ -317,3 +317,84 @@ working concrete cases through them.
        left out for the integrator alone, and the cell count is recounted
        (44,275 synthesized cells).
      - floorplan check in CI; sign-off size check
+
+Review of ECO 1
+---------------
+
+ECO 1 makes release 1.2 from the signed-off release 1.1. A SNAPSHOT with
+CLEAR zeroes the six event counters in the core cycle that takes the
+snapshot, and the identifier reads 0x44534B02 (Tridacna-DSK specification,
+Snapshot with clear). The RTL change is a patch applied to a copy of the
+frozen RTL, and the ECO works on release 1.1's routed database. The review
+was done by reading the ECO's plan and the block as released (the
+specification, the interface description, the register ring's RTL and the
+sign-off configuration), working concrete cases through them. No test or
+run was made for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1-R1
+     - POINTS_DROPPED holds 7 and CONTROL is written 0x6, with no drop in
+       the take cycle. The counter's clock gate still opens only for its
+       event, so the counter is not clocked and keeps 7 while the snapshot
+       reads 7. The next snapshot reads 7 + n and counts the 7 twice. An
+       ECO that copies only the cones of the flops' D pins misses the gate
+       the same way.
+     - serious
+     - Each counter's gate opens for its event or the clear, in the RTL
+       patch, and the ECO copies the enable cones of the six counter gates
+       as well.
+     - ring run of the ECO bench (snapshot with clear with and without an
+       event in the take cycle, the next snapshot reading exactly the
+       events since the clear); equiv and rtl checks of the ECO's sign-off
+       configuration on the ECO netlist
+   * - ECO1-R2
+     - POINTS_DROPPED holds 100. CONTROL is written 0x6, and SNAPSHOT again
+       three ring cycles later while the first request is still high. Kept
+       one deep, the second starts after the first, clears again and
+       copies 0 over the 100 before CONTROL bit 1 ever reads 0, so software
+       waiting for bit 1 reads 0 and the 100 drops are lost.
+     - serious
+     - A SNAPSHOT written while a snapshot with clear is in progress is
+       absorbed, not kept. The integration notes give snapshots with clear
+       to one owner.
+     - ring run of the ECO bench (back-to-back SNAPSHOT writes at each ring
+       cycle of a snapshot with clear); the model's cases for it
+   * - ECO1-R3
+     - The ECO's [frozen] table keeps pins, pin order, outline and
+       placement, and lists the added flops under except. Placement
+       compares only the start database's cells, so those entries match no
+       change, and an except entry that matches nothing fails the frozen
+       check.
+     - moderate
+     - The table keeps the clock tree as well. Each added flop shows there
+       as a new sink and is listed under clock_tree with its reason, as is
+       any added clock buffer, and removed cells are listed under
+       placement. A clock cell that routing or repair touches is then
+       caught.
+     - frozen check of the ECO's sign-off run, with its except list
+   * - ECO1-R4
+     - A new ring_clk flop hung on the nearest leaf that already drives 8
+       sinks gives that leaf 9 against the kit's fanout limit of 8, and
+       raises its slew where the worst typical clock-pin slew is already
+       145.9 ps against 150 ps.
+     - minor
+     - A new flop takes the nearest leaf with fewer than 8 sinks, or a copy
+       of that leaf's buffer on the same parent net.
+     - electrical and clocks checks of the ECO's sign-off run; the clock
+       report on the ECO block
+
+The review also recomputed three figures and found them to close. The
+200 ns reset minimum still covers a snapshot with clear, since the flag
+adds no synchronizer and is read only while the synchronized request is
+high. The flag reaches the counters and their gate enables only through
+the synchronized request, inside the existing 7.0 ns bound between the
+clocks. The copied cones come to about 400 to 430 cells, within the ECO's
+bound of 600 added cells.

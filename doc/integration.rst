@@ -163,7 +163,9 @@ may release them at any time. Each must stay low for at least 200 ns
 
 A reset of one domain during an apply or snapshot never leaves mixed values
 in the other (Tridacna-DSK specification, Resets). Both resets together
-return every register to its reset value.
+return every register to its reset value. A ring reset during a snapshot
+with clear can lose the counts since the last snapshot (Event counters,
+below).
 
 In timing the SoC should treat both resets as asynchronous inputs. The
 models carry a setup arc on each reset, but it counts from the clock pin
@@ -373,3 +375,33 @@ most about 255,700 points per second without being held back, and at
 640,000 points per second 640 points would wait for one pose. TIMEOUT must
 cover the IMU period with a margin. Its reset value of 168,000 cycles
 (1.2 ms) suits a 1 kHz IMU.
+
+Event counters
+--------------
+
+From release 1.2 software can read the six event counters and restart them
+without stopping the core. It writes 0x6 to CONTROL (SNAPSHOT with CLEAR),
+waits until CONTROL bits 1 and 2 both read 0, and then reads 0x10 to 0x15.
+These hold the counts up to the core cycle of the clear, and the counters
+start again from 0 in that cycle, so successive snapshots with clear
+return every event exactly once (Tridacna-DSK specification, Snapshot with
+clear). Restarted often enough, a counter never reaches 0xFFFF, and a
+saturated one is cleared like the others.
+
+Snapshots with clear should have one owner in the SoC's software. A
+SNAPSHOT written by anyone while a snapshot with clear is in progress is
+absorbed and returns the same result, so a second agent that restarts the
+counts at the same moment gets the first one's figures and not its own.
+Every later snapshot also overwrites the snapshot registers, so other
+software should not write SNAPSHOT between the owner's write and its reads.
+
+After a ring reset, software should write one snapshot with clear and take
+the counts from there. A ring reset during a snapshot with clear can lose
+the counts since the last snapshot, because the core may clear its counters
+while the ring, being reset, drops the copy, and the snapshot registers
+read 0 after any ring reset. A core reset clears the counters too, and
+the counts since the last snapshot go with them.
+
+Release 1.1 (ID 0x44534B01) has no snapshot with clear. It ignores CONTROL
+bit 2, so a write of 0x6 there is a plain SNAPSHOT and the counters keep
+counting. Software can tell the releases apart by the ID register.
