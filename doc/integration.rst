@@ -122,8 +122,12 @@ clocks are asynchronous.
 
 The timing models give the earliest and latest register as the rising
 edge of their min_clock_tree_path and max_clock_tree_path arcs. The
-registers on port paths were measured on the block of run handoff_trial
-only, and have not been measured on this block.
+registers on port paths are those whose data input an input port reaches,
+or that drive an output port, through combinational logic only: the pt_*,
+imu_* and pc_* ports for core_clk, ring_in_* and ring_out_* for ring_clk.
+Their figures come from ``scripts/port_arrivals.tcl``, which times the
+routed block on its extraction at both corners and takes each register's
+arrival midway between early and late.
 
 The port budgets count from the clock arrival at the register nearest the
 block's mean. The SoC's clock spine must therefore clock the SoC registers
@@ -304,14 +308,15 @@ captures, and it also opens every clock gate. Sign-off times shifting with
 both clocks at 40 ns.
 
 In run r8 scan_en reaches the scan flops and the clock gates through a
-tree of 1,279 buffers, at most ten of them in series. Its arrival at the
-last flop was not measured on this block. The models give it a setup of
-3.48 ns (slow) and 1.15 ns (fast) to core_clk, and 4.30 ns and 1.54 ns to
-ring_clk. With its 2.0 ns budget it met the 40 ns shift cycle by 32.191 ns
-at slow in the hand-off trial. Only the shift cycle was timed, so the SoC
-must change scan_en at least one 40 ns cycle ahead of the next clock
-edge, also before a capture. Sign-off never times scan_en, since both of
-its modes hold it constant.
+tree of 1,279 buffers, at most ten of them in series. Its latest arrival
+at a scan flop and at a clock gate, from the port with no input delay in
+shift mode, comes from ``scripts/port_arrivals.tcl``. The models give it
+a setup of 3.48 ns (slow) and 1.15 ns (fast) to core_clk, and 4.30 ns and
+1.54 ns to ring_clk. With its 2.0 ns budget it met the 40 ns shift cycle
+by 32.191 ns at slow in the hand-off trial. Only the shift cycle was
+timed, so the SoC must change scan_en at least one 40 ns cycle ahead of
+the next clock edge, also before a capture. Sign-off never times scan_en,
+since both of its modes hold it constant.
 
 What the SoC must add
 ---------------------
