@@ -30,6 +30,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE \
+  eco-sources eco-synth eco-route eco-signoff-design eco-views eco-clock-report \
+  eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad \
   clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator
 
 all: place
@@ -187,61 +189,69 @@ $(FLOW)/final.gds: $(FLOW)/gds.stamp
 
 gds: $(FLOW)/final.gds
 
-# Hand-off views of the routed block. Each corner's timing model and each
-# mode's SDC is written by an OpenROAD run of its own. The SPEF of each corner is
-# the final stage's sign-off extraction, copied as it is.
-VIEWS := $(FLOW)/views
-VIEW_SPEF := $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
+# Hand-off views of a routed block (release 1.1's in build/flow, the ECO's in
+# build/eco1). Each corner's timing model and each mode's SDC is written by an
+# OpenROAD run of its own. The SPEF of each corner is the final stage's
+# sign-off extraction, copied as it is.
 VIEW_FILES := tridacna_dsk.gds tridacna_dsk.lef tridacna_dsk_slow.lib tridacna_dsk_fast.lib \
   tridacna_dsk_slow.spef tridacna_dsk_fast.spef tridacna_dsk_func.sdc tridacna_dsk_shift.sdc
 
-$(FLOW)/views.stamp: $(FLOW)/final.odb FORCE
-	@mkdir -p $(VIEWS) $(FLOW)/logs
-	@$(STAMP) $@ flow/views.tcl flow/lef_antenna.py $(FLOW_COMMON) constraints/common.sdc \
-	  constraints/func.sdc constraints/shift.sdc $(FLOW)/final.odb $(VIEW_SPEF)
+define view_rules
+$(1)/views.stamp: $(1)/final.odb FORCE
+	@mkdir -p $(1)/views $(1)/logs
+	@$$(STAMP) $$@ flow/views.tcl flow/lef_antenna.py $$(FLOW_COMMON) constraints/common.sdc \
+	  constraints/func.sdc constraints/shift.sdc $(1)/final.odb $(1)/final_slow.spef $(1)/final_fast.spef
 
-$(VIEWS)/tridacna_dsk.lef: $(FLOW)/views.stamp
-	VIEW=abstract $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_abstract.log
-	openroad -python -no_init -no_splash -exit flow/lef_antenna.py 2>&1 | tee -a $(FLOW)/logs/views_abstract.log
+$(1)/views/tridacna_dsk.lef: $(1)/views.stamp
+	FLOW_DIR=$(1) VIEW=abstract $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_abstract.log
+	FLOW_DIR=$(1) openroad -python -no_init -no_splash -exit flow/lef_antenna.py 2>&1 \
+	  | tee -a $(1)/logs/views_abstract.log
 
-$(VIEWS)/tridacna_dsk_%.lib: $(FLOW)/views.stamp
-	VIEW=liberty VIEW_CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
+$(1)/views/tridacna_dsk_%.lib: $(1)/views.stamp
+	FLOW_DIR=$(1) VIEW=liberty VIEW_CORNER=$$* $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_$$*.log
 
-$(VIEWS)/tridacna_dsk_%.sdc: $(FLOW)/views.stamp
-	VIEW=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW)/logs/views_$*.log
+$(1)/views/tridacna_dsk_%.sdc: $(1)/views.stamp
+	FLOW_DIR=$(1) VIEW=constraints VIEW_MODE=$$* $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_$$*.log
 
-$(VIEWS)/tridacna_dsk_%.spef: $(FLOW)/views.stamp
-	cp $(FLOW)/final_$*.spef $@
+$(1)/views/tridacna_dsk_%.spef: $(1)/views.stamp
+	cp $(1)/final_$$*.spef $$@
 
-$(VIEWS)/tridacna_dsk.gds: $(FLOW)/final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(1)/views/tridacna_dsk.gds: $(1)/final.gds
+	@mkdir -p $(1)/views
+	cp $$< $$@
+endef
 
+$(eval $(call view_rules,$(FLOW)))
+VIEWS := $(FLOW)/views
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
-# Hand-off trial, outside CI: the views checked against what the SoC needs,
-# then the block in a wrapper, under a TopMetal2 grid and with wires routed
-# to its pins, and its ports timed at each corner and mode against the
-# sign-off run of the same build. It reads that run's timing, so make
-# signoff (or the sign-off command) comes first.
+# Hand-off trial, outside CI, on the released block's views (the ECO
+# block's): the views checked against what the SoC needs, then the block in a
+# wrapper, under a TopMetal2 grid and with wires routed to its pins, and its
+# ports timed at each corner and mode against the sign-off run of the same
+# build. It reads that run's timing, so make signoff (or the sign-off
+# command) comes first.
 HANDOFF := build/handoff
+HANDOFF_SIGNOFF := build/signoff/tridacna_dsk_eco1
 .PHONY: handoff-trial
 
-handoff-trial: views
+handoff-trial: eco-views
 	@mkdir -p $(HANDOFF)
-	python3 scripts/check_views.py $(VIEWS) 2>&1 | tee $(HANDOFF)/check_views.log
+	python3 scripts/check_views.py $(ECO)/views 2>&1 | tee $(HANDOFF)/check_views.log
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    TRIAL_CORNER=$$corner TRIAL_MODE=$$mode $(OPENROAD) flow/handoff_trial.tcl 2>&1 \
-	      | tee $(HANDOFF)/trial_$${corner}_$$mode.log; \
+	    FLOW_DIR=$(ECO) SIGNOFF_DIR=$(HANDOFF_SIGNOFF) TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
+	      $(OPENROAD) flow/handoff_trial.tcl 2>&1 | tee $(HANDOFF)/trial_$${corner}_$$mode.log; \
 	  done; \
 	done
-	python3 scripts/handoff_compare.py --trial $(HANDOFF) 2>&1 | tee $(HANDOFF)/compare.log
+	python3 scripts/handoff_compare.py --trial $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) 2>&1 \
+	  | tee $(HANDOFF)/compare.log
 
 # The full rebuild to GDS and views, then the project's own checks and the
 # sign-off command. Every check runs, and the summary lists those that failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS := clock-report-final check-floorplan-place fourstate scan-sim scan-sim-bad
+OWN_CHECKS := clock-report-final check-floorplan-place fourstate scan-sim scan-sim-bad \
+  eco-clock-report eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad
 
 clock-report-final: $(FLOW)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
@@ -249,14 +259,112 @@ clock-report-final: $(FLOW)/final.odb
 check-floorplan-place: $(FLOW)/place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=place
 
-signoff: views
+# Release 1.1's configuration judges the base block and the ECO's judges
+# the ECO block. The two sign-off runs go side by side.
+SIGNOFF_JOBS ?= 7
+
+signoff: views eco-views
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	mkdir -p build/logs; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed signoff"; \
+	wait $$eco || failed="$$failed signoff-eco1"; \
+	tail -n 5 build/logs/signoff.log build/logs/signoff_eco1.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
+
+# ---------------------------------------------------------------------------
+# ECO 1 on release 1.1's routed database
+# ---------------------------------------------------------------------------
+# The RTL and bench patches of eco/ are applied to copies under build/eco1/src,
+# never to rtl/ or tb/. The copy also holds design.json, the four-state test
+# and the cases, so that scripts run from its root see the patched design.
+ECO := build/eco1
+ECO_SRC := $(ECO)/src
+ECO_CONFIG := signoff/tridacna_dsk_eco1.toml
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_ORFS_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/tridacna_dsk/base
+ECO_COPIED := $(RTL) $(sort $(wildcard tb/*.sv tb/*.sh tb/cells/*)) design.json \
+  $(sort $(wildcard tests/fourstate/*)) $(sort $(shell find tests/cases -type f))
+
+$(ECO)/rtl.stamp: FORCE
+	@$(STAMP) $@ $(RTL) eco/rtl.patch
+
+$(ECO_SRC)/rtl/register_ring.sv: $(ECO)/rtl.stamp
+	rm -rf $(ECO_SRC)/rtl
+	mkdir -p $(ECO_SRC)
+	cp -r rtl $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/rtl.patch
+
+$(ECO)/src.stamp: FORCE
+	@$(STAMP) $@ $(ECO_COPIED) eco/tb.patch
+
+$(ECO_SRC)/tb/tridacna_tb.sv: $(ECO)/src.stamp $(ECO_SRC)/rtl/register_ring.sv
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/design.json
+	mkdir -p $(ECO_SRC)/tests
+	cp -r tb design.json $(ECO_SRC)/
+	cp -r tests/fourstate tests/cases $(ECO_SRC)/tests/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/tb.patch
+
+eco-sources: $(ECO_SRC)/tb/tridacna_tb.sv
+
+# the patched RTL through the unchanged synthesis script
+$(ECO)/synth.stamp: $(ECO_SRC)/rtl/register_ring.sv FORCE
+	@$(STAMP) $@ $(ECO_RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS) --text "$(ECO_RTL)"
+
+$(ECO)/synth.v: $(ECO)/synth.stamp
+	rm -rf $(ECO)/orfs
+	$(ORFS) WORK_HOME=$(CURDIR)/$(ECO)/orfs VERILOG_FILES="$(abspath $(ECO_RTL))" synth
+	cp $(ECO_ORFS_RESULTS)/1_synth.odb $(ECO)/synth.odb
+	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
+
+eco-synth: $(ECO)/synth.v
+
+# the ECO script on release 1.1's final database and its extraction
+$(ECO)/final.stamp: $(ECO)/synth.v $(FLOW)/final.odb FORCE
+	@$(STAMP) $@ eco/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO)/synth.v \
+	  $(FLOW)/final.odb $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
+
+$(ECO)/final.odb: $(ECO)/final.stamp
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	FLOW_DIR=$(ECO) $(OPENROAD) eco/functional_eco.tcl 2>&1 | tee $(ECO)/logs/final.log
+
+eco-route: $(ECO)/final.odb
+
+# GDS and views of the ECO block, by the base flow's scripts
+$(ECO)/gds.stamp: $(ECO)/final.odb FORCE
+	@$(STAMP) $@ scripts/stream_gds.sh $(ECO)/final.odb
+
+$(ECO)/final.gds: $(ECO)/gds.stamp
+	FLOW_DIR=$(ECO) bash scripts/stream_gds.sh 2>&1 | tee $(ECO)/logs/gds.log
+
+$(eval $(call view_rules,$(ECO)))
+eco-views: $(addprefix $(ECO)/views/,$(VIEW_FILES))
+
+# own checks on the ECO block; the four-state run reads the patched copy
+eco-clock-report: $(ECO)/final.odb
+	FLOW_DIR=$(ECO) CLOCK_STAGE=final $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	  | tee $(ECO)/logs/clock_report_final.log
+
+eco-check-floorplan: $(ECO)/final.odb
+	CHECK_DATABASE=$(ECO)/final.odb CHECK_LEGAL=1 $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO)/logs/check_floorplan.log
+
+eco-fourstate: eco-sources
+	bash $(ECO_SRC)/tests/fourstate/run.sh
+
+eco-scan-sim: $(ECO)/final.odb
+	SCAN_DATABASE=$(ECO)/final.odb bash tests/scan/run.sh
+
+eco-scan-sim-bad: $(ECO)/final.odb
+	SCAN_DATABASE=$(ECO)/final.odb bash tests/scan/run_bad.sh
+
+eco-signoff-design: eco-sources
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -73,7 +73,7 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 verdict outline [expr {abs($ratio - 1.5) < 0.015}] [format "die %.2f x %.2f um, ratio %.3f" \
   [um [$die dx]] [um [$die dy]] $ratio]
 
-# utilization: cells and macros over the core
+# utilization: cells without fill, and macros, over the core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -291,7 +291,7 @@ proc loads_through_buffers {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+      } elseif {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }

@@ -2,7 +2,7 @@
 # GDS of the routed block from its DEF, streamed by KLayout as ORFS does
 set -euo pipefail
 
-flow=build/flow
+flow=${FLOW_DIR:-build/flow}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 srams="RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,753 @@
+# ECO 1 on release 1.1's final database: the registers whose next state the
+# patch changes get their fan-in cones from the patched netlist
+source flow/settings.tcl
+source flow/common.tcl
+
+set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/flow"}]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+open_stage $base_dir/final.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Registers whose next state eco/rtl.patch changes, by their RTL names. The
+# six counters take the clear, their clock gates open for it, the pending
+# snapshot is absorbed during a snapshot with clear, the two flags are new,
+# and ring_out_data bits 0 to 2 carry the new identifier and CONTROL bit 2.
+# Sign-off's equivalence check proves every register of the result against
+# the patched netlist, so a register missed here fails there.
+set changed_registers {
+  {u_register_ring/g_counter\[*\].value\[*\]}
+  {u_register_ring/g_counter\[*\].u_counter_gate.gate}
+  u_register_ring/snapshot_pending
+  u_register_ring/snapshot_pending_clear
+  u_register_ring/snapshot_clear
+  {u_register_ring/ring_out_data\[[012]\]}
+}
+
+proc plain_name {name} {
+  return [string map {\\ ""} $name]
+}
+
+# a register's RTL name, without the cell type that synthesis appends
+proc register_name {inst} {
+  set name [plain_name [$inst getName]]
+  regsub {\$_[A-Z0-9_]+$} $name {} name
+  return $name
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [expr {[string match sg13g2_*df* [$master getName]] || [string match sg13g2_*lgcp* [$master getName]]}]
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# loads other than antenna diodes, which hang on a net without reading it
+proc real_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc data_pin {inst} {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    return GATE
+  }
+  return D
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ---------------------------------------------------------------------------
+# Timing before, on release 1.1's extraction
+# ---------------------------------------------------------------------------
+
+set start_cells {}
+set held_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst isDoNotTouch]} {
+    dict set held_cells [$inst getName] 1
+  }
+}
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] [$net isDoNotTouch]
+}
+
+# Timing is read on the extraction before the global router starts, the
+# order of the base flow's timing ECO. Repair then times the new nets
+# without wire. The placer checks the rows before repair places a buffer
+# (runs/release_1_1.rst, buffering in the ECO).
+read_corner_spef $base_dir/final
+puts "eco1: timing of release 1.1"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+remove_fillers
+check_placement
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Patched netlist
+# ---------------------------------------------------------------------------
+
+set new_db [odb::dbDatabase_create]
+odb::read_db $new_db $flow_dir/synth.odb
+set new_block [[$new_db getChip] getBlock]
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[is_register $inst]} {
+    dict set registers [register_name $inst] $inst
+  }
+}
+
+set targets {}
+foreach inst [$new_block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  foreach pattern $changed_registers {
+    if {[string match $pattern [register_name $inst]]} {
+      lappend targets $inst
+      break
+    }
+  }
+}
+puts "eco1: [llength $targets] registers change"
+
+# New flops are scan flops from the start, named as synthesis names them.
+set added {}
+foreach target $targets {
+  set name [register_name $target]
+  if {[dict exists $registers $name]} {
+    continue
+  }
+  set master [string map {sg13g2_df sg13g2_sdf} [[$target getMaster] getName]]
+  set flop [odb::dbInst_create $block [$db findMaster $master] [$target getName]]
+  set output [odb::dbNet_create $block eco1_flop_net_[llength $added]]
+  [$flop findITerm Q] connect $output
+  dict set registers $name $flop
+  lappend added $flop
+  puts "eco1: new flop [$flop getName] ($master)"
+}
+
+# ---------------------------------------------------------------------------
+# Cones
+# ---------------------------------------------------------------------------
+
+# A net of the patched netlist maps to the database: a port to its net, a
+# register output to the same register's output, and any other gate is
+# copied with its own fan-in. A buffer is left out where the net before it
+# and the net after it together stay within the kit's fanout limit of 8.
+set copied {}
+set copied_cells {}
+proc copy_net {net} {
+  global block db registers copied copied_cells
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {[llength [real_loads $input]] - 1 + [llength [real_loads $net]] > 8} {
+      break
+    }
+    set net $input
+  }
+  if {[dict exists $copied $net]} {
+    return [dict get $copied $net]
+  }
+
+  # An input port's net is held by its port buffer, so the copy reads the
+  # buffer's output.
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set mapped [port_net [$bterm getName]]
+      set loads [real_loads $mapped]
+      if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        utl::error FLW 65 "port [$bterm getName] has no port buffer"
+      }
+      foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set mapped [$iterm getNet]
+        }
+      }
+      dict set copied $net $mapped
+      return $mapped
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 60 "net [$net getName] of the patched netlist has no driver"
+  }
+
+  set gate [$driver getInst]
+  set pin [[$driver getMTerm] getName]
+  if {[is_register $gate]} {
+    set name [register_name $gate]
+    if {![dict exists $registers $name]} {
+      utl::error FLW 61 "register $name of the patched netlist is not in the database"
+    }
+    set mapped [[[dict get $registers $name] findITerm $pin] getNet]
+    if {$mapped eq "NULL"} {
+      utl::error FLW 62 "register $name has no net on $pin"
+    }
+    dict set copied $net $mapped
+    return $mapped
+  }
+
+  set index [llength $copied_cells]
+  set cell [odb::dbInst_create $block [$db findMaster [[$gate getMaster] getName]] eco1_cell_$index]
+  lappend copied_cells $cell
+  set mapped [odb::dbNet_create $block eco1_net_$index]
+  [$cell findITerm $pin] connect $mapped
+  dict set copied $net $mapped
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$cell findITerm [[$iterm getMTerm] getName]] connect [copy_net [$iterm getNet]]
+    }
+  }
+  return $mapped
+}
+
+set old_nets {}
+foreach target $targets {
+  set register [dict get $registers [register_name $target]]
+  set pin [data_pin $target]
+  set cone [copy_net [[$target findITerm $pin] getNet]]
+  set iterm [$register findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $cone
+}
+puts "eco1: [llength $copied_cells] gates copied from the patched netlist"
+
+# Reset pins of the new flops: the net of a register that shares the reset
+# in the patched netlist
+foreach flop $added {
+  set target [$new_block findInst [$flop getName]]
+  set reset [[$target findITerm RESET_B] getNet]
+  set found ""
+  foreach iterm [$reset getITerms] {
+    set other [$iterm getInst]
+    if {[is_register $other] && [dict exists $registers [register_name $other]] && $other ni $added
+        && [[dict get $registers [register_name $other]] findITerm RESET_B] ne "NULL"} {
+      set found [[[dict get $registers [register_name $other]] findITerm RESET_B] getNet]
+      break
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 63 "no register shares the reset of [$flop getName]"
+  }
+  [$flop findITerm RESET_B] connect $found
+}
+
+# ---------------------------------------------------------------------------
+# Dead cones
+# ---------------------------------------------------------------------------
+
+# Gates of the old cones that nothing reads any more go, with the antenna
+# diodes on their nets.
+set removed {}
+set shrunk $old_nets
+set queue [dict keys $old_nets]
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [llength [real_loads $net]] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    set gate [$driver getInst]
+    if {[is_register $gate]} {
+      continue
+    }
+    set dead 1
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net
+          && [llength [real_loads [$iterm getNet]]]} {
+        set dead 0
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [[$iterm getNet] getName]
+        dict set shrunk [[$iterm getNet] getName] 1
+      }
+    }
+    lappend removed [$gate getName]
+    odb::dbInst_destroy $gate
+  }
+  foreach iterm [$net getITerms] {
+    lappend removed [[$iterm getInst] getName]
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  dict unset shrunk [$net getName]
+  odb::dbNet_destroy $net
+}
+set queue {}
+puts "eco1: [llength $removed] cells of the old cones removed"
+
+# ---------------------------------------------------------------------------
+# Placement of the new cells
+# ---------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the placed cells it connects to, in
+# a few passes so that gates between new gates follow their neighbours.
+set new_cells [concat $added $copied_cells]
+set placed {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach cell $new_cells {
+    if {[dict exists $placed $cell]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $cell || ([$neighbour getPlacementStatus] eq "NONE" && ![dict exists $placed $neighbour])} {
+          continue
+        }
+        lassign [center $neighbour] cx cy
+        incr x $cx
+        incr y $cy
+        incr count
+      }
+    }
+    if {$count} {
+      $cell setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $cell setPlacementStatus PLACED
+      dict set placed $cell 1
+    }
+  }
+}
+foreach cell $new_cells {
+  if {![dict exists $placed $cell]} {
+    utl::error FLW 64 "new cell [$cell getName] connects to nothing placed"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Clock and scan of the new flops
+# ---------------------------------------------------------------------------
+
+# The leaf nets of each clock: nets of its tree, through buffers and
+# inverters only, that reach register clock pins.
+proc leaf_nets {clock} {
+  set leaves {}
+  set queue [list [port_net $clock]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc clock_sinks {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  return $sinks
+}
+
+# A new flop takes the nearest leaf that drives fewer than 8 sinks, the
+# kit's fanout limit, within 100 um. Failing that it gets a copy of the
+# nearest leaf's buffer on that buffer's input net.
+set clock_buffers {}
+foreach flop $added {
+  set target [$new_block findInst [$flop getName]]
+  set clock [[[$target findITerm CLK] getNet] getName]
+  lassign [center $flop] fx fy
+  set best ""
+  set best_full ""
+  foreach net [leaf_nets $clock] {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [center [$driver getInst]] bx by
+    set distance [expr {abs($bx - $fx) + abs($by - $fy)}]
+    if {$best_full eq "" || $distance < [lindex $best_full 0]} {
+      set best_full [list $distance $net]
+    }
+    if {[clock_sinks $net] < 8 && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best ne "" && [lindex $best 0] <= [ord::microns_to_dbu 100]} {
+    set leaf [lindex $best 1]
+  } else {
+    set copy_of [[driver_of [lindex $best_full 1]] getInst]
+    set buffer [odb::dbInst_create $block [$copy_of getMaster] eco1_clock_buffer_[llength $clock_buffers]]
+    set leaf [odb::dbNet_create $block eco1_clock_net_[llength $clock_buffers]]
+    $leaf setSigType CLOCK
+    foreach iterm [$copy_of getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        [$buffer findITerm $pin] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$buffer findITerm $pin] connect $leaf
+      }
+    }
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    lappend clock_buffers $buffer
+    lappend new_cells $buffer
+  }
+  [$flop findITerm CLK] connect $leaf
+  puts "eco1: [$flop getName] clocked from [$leaf getName] ([clock_sinks $leaf] sinks)"
+}
+
+# A new flop joins the chain of its clock just ahead of the nearest flop of
+# that chain, and takes that flop's shift enable.
+foreach flop $added {
+  set clock [clock_root [$flop findITerm CLK]]
+  lassign [center $flop] fx fy
+  set best ""
+  foreach inst [$block getInsts] {
+    if {$inst in $added || [$inst findITerm SCD] eq "NULL" || [clock_root [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  set next [lindex $best 1]
+  set link [[$next findITerm SCD] getNet]
+  [$flop findITerm SCD] connect $link
+  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
+  dict set shrunk [$link getName] 1
+  puts "eco1: [$flop getName] in the $clock chain ahead of [$next getName]"
+}
+
+# A start net that the new loads take past the fanout limit of 8 gets a
+# buffer for its new loads, since its start loads are not to be touched.
+set fanout_buffers {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || ![dict exists $start_nets [$net getName]] || [llength [real_loads $net]] <= 8} {
+      continue
+    }
+    set moved_loads {}
+    foreach load [real_loads $net] {
+      if {![dict exists $start_cells [[$load getInst] getName]]} {
+        lappend moved_loads $load
+      }
+    }
+    set index [llength $fanout_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco1_fanout_buffer_$index]
+    set output [odb::dbNet_create $block eco1_fanout_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set x 0
+    set y 0
+    foreach load $moved_loads {
+      $load disconnect
+      $load connect $output
+      lassign [center [$load getInst]] cx cy
+      incr x $cx
+      incr y $cy
+    }
+    $buffer setLocation [expr {$x / [llength $moved_loads]}] [expr {$y / [llength $moved_loads]}]
+    $buffer setPlacementStatus PLACED
+    lappend fanout_buffers $buffer
+    puts "eco1: [$net getName] buffered for [llength $moved_loads] new loads"
+  }
+}
+set new_cells [concat $new_cells $fanout_buffers]
+global_connect
+
+# ---------------------------------------------------------------------------
+# Legal places and timing repair on the new cells only
+# ---------------------------------------------------------------------------
+
+proc lock_start_cells {status} {
+  global block start_cells
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+lock_start_cells LOCKED
+detailed_placement
+lock_start_cells PLACED
+
+# Repair may size and buffer the new cells; start cells and nets are held,
+# and those that were held at the start stay held.
+proc hold_start {held} {
+  global block start_cells start_nets held_cells
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && ![dict exists $held_cells [$inst getName]]} {
+      $inst setDoNotTouch $held
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]] && ![dict get $start_nets [$net getName]]} {
+      $net setDoNotTouch $held
+    }
+  }
+}
+
+hold_start 1
+estimate_parasitics -placement
+read_corner_spef $base_dir/final
+puts "eco1: timing after the edits, before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $repair_dont_use $weak_cells]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+unset_dont_use $weak_cells
+repair_timing -hold -hold_margin 0.05
+hold_start 0
+
+lock_start_cells LOCKED
+detailed_placement
+lock_start_cells PLACED
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Routing of the changed nets
+# ---------------------------------------------------------------------------
+
+# Every net that reaches a cell that is new or resized since the round
+# began, or that lost a pin, is routed again. Start cells have not moved, so
+# no other net changed.
+proc route_changed {round_cells lost tag} {
+  global block report_dir
+  set touched {}
+  foreach name $lost {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_cells $name] && [dict get $round_cells $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco1: $tag: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+
+  # as in the base flow's timing ECO, the router stops after 20 iterations
+  detailed_route -output_drc $report_dir/eco1_${tag}_drc.rpt -droute_end_iter 20 -verbose 1
+  check_route $report_dir/eco1_${tag}_drc.rpt
+  for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 3
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $report_dir/eco1_${tag}_drc_$round.rpt -droute_end_iter 20 -verbose 1
+    check_route $report_dir/eco1_${tag}_drc_$round.rpt
+  }
+  check_antennas
+  check_placement -verbose
+  return [dict size $touched]
+}
+
+proc master_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] [[$inst getMaster] getName]
+  }
+  return $names
+}
+
+set start_masters {}
+dict for {name entry} $start_cells {
+  dict set start_masters $name [lindex $entry 1]
+}
+set rerouted [route_changed $start_masters [dict keys $shrunk] edits]
+
+# ---------------------------------------------------------------------------
+# Repair on the routed wires
+# ---------------------------------------------------------------------------
+
+# Repair before routing timed the new loads of start nets on those nets'
+# old extraction, which holds none of their new wire. The first route read
+# the saturation compare of two counter gate enables up to 0.5 ns late, so
+# repair runs again on the extracted block, on the new cells only.
+write_corner_spef $flow_dir/routed
+read_corner_spef $flow_dir/routed
+puts "eco1: timing after the first route"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+set round_cells [master_names]
+remove_fillers
+check_placement
+global_route -start_incremental
+hold_start 1
+set_dont_use [concat $repair_dont_use $weak_cells]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+unset_dont_use $weak_cells
+repair_timing -hold -hold_margin 0.05
+hold_start 0
+lock_start_cells LOCKED
+detailed_placement
+lock_start_cells PLACED
+check_placement -verbose
+set rerouted [expr {$rerouted + [route_changed $round_cells {} repair]}]
+
+write_stage final
+write_def $flow_dir/final.def
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+
+set added_count 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $start_cells $name]} {
+    incr added_count
+    continue
+  }
+  lassign [dict get $start_cells $name] location master
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set file [open $report_dir/eco1_cells.txt w]
+puts $file "cells added $added_count"
+puts $file "cells removed [llength $removed]"
+puts $file "cells resized $resized"
+puts $file "cells moved $moved"
+puts $file "nets routed again $rerouted"
+foreach name $removed {
+  puts $file "removed $name"
+}
+close $file
+puts "eco1: cells added $added_count, removed [llength $removed], resized $resized, moved $moved"
+
+# The except list of the ECO's frozen check, named as the check prints
+# cells, for signoff/tridacna_dsk_eco1_frozen.toml
+proc printed_name {name} {
+  return [string map {/ .} [plain_name $name]]
+}
+set file [open $report_dir/frozen_except.toml w]
+puts $file "# Generated by eco/functional_eco.tcl (build/eco1/reports/frozen_except.toml):"
+puts $file "# the changes of ECO 1 that the frozen check of release 1.2 excepts"
+puts $file "\[frozen\]"
+puts $file "except = \["
+puts $file "  # clock tree: the new ring_clk flops are new sinks, each on a copy of a"
+puts $file "  # leaf buffer where no leaf within 100 um drove fewer than 8 sinks"
+foreach cell [concat $added $clock_buffers] {
+  puts $file "  \"[printed_name [$cell getName]]\","
+}
+puts $file "  # placement: gates of the old cones that nothing reads after the ECO"
+foreach name [lsort $removed] {
+  puts $file "  \"[printed_name $name]\","
+}
+puts $file "\]"
+close $file
+
+write_corner_spef $flow_dir/final
+read_corner_spef $flow_dir/final
+puts "eco1: timing of the ECO block"
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
+
+# paths through the copied gates
+set copies [get_pins -quiet -of_objects [get_cells eco1_*] -filter "direction == output"]
+report_checks -path_delay max -through $copies -group_path_count 20 -format end
+report_checks -path_delay min -through $copies -group_path_count 20 -format end
+report_design_area
