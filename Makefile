@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE \
   eco-sources eco-synth eco-route eco-signoff-design eco-views eco-clock-report \
-  eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad \
+  eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals \
   clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator
 
 all: place
@@ -251,7 +251,7 @@ handoff-trial: eco-views
 # sign-off command. Every check runs, and the summary lists those that failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 OWN_CHECKS := clock-report-final check-floorplan-place fourstate scan-sim scan-sim-bad \
-  eco-clock-report eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad
+  eco-clock-report eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals
 
 clock-report-final: $(FLOW)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=final
@@ -362,6 +362,11 @@ eco-scan-sim: $(ECO)/final.odb
 
 eco-scan-sim-bad: $(ECO)/final.odb
 	SCAN_DATABASE=$(ECO)/final.odb bash tests/scan/run_bad.sh
+
+# clock arrivals at the port-path registers and scan_en's latest arrival,
+# for the integration notes
+eco-port-arrivals: $(ECO)/final.odb
+	FLOW_DIR=$(ECO) $(OPENROAD) scripts/port_arrivals.tcl 2>&1 | tee $(ECO)/logs/port_arrivals.log
 
 eco-signoff-design: eco-sources
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants

@@ -69,6 +69,17 @@ proc real_loads {net} {
   return $loads
 }
 
+# every input pin on a net, antenna diodes too, as the fanout limit counts
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc data_pin {inst} {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
     return GATE
@@ -412,7 +423,7 @@ proc clock_sinks {net} {
 
 # A new flop takes the nearest leaf that drives fewer than 8 sinks, the
 # kit's fanout limit, within 100 um. Failing that it gets a copy of the
-# nearest leaf's buffer on that buffer's input net.
+# nearest leaf's buffer on that buffer's input net, where that net has room.
 set clock_buffers {}
 foreach flop $added {
   set target [$new_block findInst [$flop getName]]
@@ -427,7 +438,8 @@ foreach flop $added {
     }
     lassign [center [$driver getInst]] bx by
     set distance [expr {abs($bx - $fx) + abs($by - $fy)}]
-    if {$best_full eq "" || $distance < [lindex $best_full 0]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[fanout $parent] < 8 && ($best_full eq "" || $distance < [lindex $best_full 0])} {
       set best_full [list $distance $net]
     }
     if {[clock_sinks $net] < 8 && ($best eq "" || $distance < [lindex $best 0])} {
@@ -484,21 +496,78 @@ foreach flop $added {
   puts "eco1: [$flop getName] in the $clock chain ahead of [$next getName]"
 }
 
-# A start net that the new loads take past the fanout limit of 8 gets a
-# buffer for its new loads, since its start loads are not to be touched.
+# A new load on a start net that it takes past the fanout limit of 8 moves
+# to the nearest net of the same signal with room, through the buffers
+# before and after it. Where there is none, a buffer takes the new loads
+# and as many of the nearest start loads as the limit needs.
+proc same_signal {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    set current [lindex $found $index]
+    set driver [driver_of $current]
+    set next {}
+    if {$driver ne "" && [is_buffer [$driver getInst]]} {
+      lappend next [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    foreach candidate $next {
+      if {$candidate ne "NULL" && $candidate ni $found} {
+        lappend found $candidate
+      }
+    }
+  }
+  return $found
+}
+
 set fanout_buffers {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-        || ![dict exists $start_nets [$net getName]] || [llength [real_loads $net]] <= 8} {
+        || ![dict exists $start_nets [$net getName]] || [fanout $net] <= 8} {
       continue
     }
+    lassign [center $inst] x y
+    set best ""
+    foreach candidate [same_signal $net] {
+      set driver [driver_of $candidate]
+      if {$candidate eq $net || $driver eq "" || [fanout $candidate] >= 8} {
+        continue
+      }
+      lassign [center [$driver getInst]] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $candidate]
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      dict set shrunk [$net getName] 1
+      puts "eco1: [$inst getName] moved from [$net getName] to [[lindex $best 1] getName] for fanout"
+      continue
+    }
+
     set moved_loads {}
-    foreach load [real_loads $net] {
-      if {![dict exists $start_cells [[$load getInst] getName]]} {
+    set start_loads {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[dict exists $start_cells [[$load getInst] getName]]} {
+        lassign [center [$load getInst]] lx ly
+        lappend start_loads [list [expr {abs($lx - $x) + abs($ly - $y)}] $load]
+      } else {
         lappend moved_loads $load
       }
+    }
+    set extra [expr {[fanout $net] - [llength $moved_loads] + 1 - 8}]
+    foreach entry [lrange [lsort -integer -index 0 $start_loads] 0 [expr {$extra - 1}]] {
+      lappend moved_loads [lindex $entry 1]
     }
     set index [llength $fanout_buffers]
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco1_fanout_buffer_$index]
@@ -517,7 +586,8 @@ foreach inst $new_cells {
     $buffer setLocation [expr {$x / [llength $moved_loads]}] [expr {$y / [llength $moved_loads]}]
     $buffer setPlacementStatus PLACED
     lappend fanout_buffers $buffer
-    puts "eco1: [$net getName] buffered for [llength $moved_loads] new loads"
+    dict set shrunk [$net getName] 1
+    puts "eco1: [$net getName] buffered for [llength $moved_loads] loads"
   }
 }
 set new_cells [concat $new_cells $fanout_buffers]
@@ -542,12 +612,15 @@ lock_start_cells PLACED
 
 # Repair may size and buffer the new cells; start cells and nets are held,
 # and those that were held at the start stay held.
-proc hold_start {held} {
+proc hold_start {held {nets 1}} {
   global block start_cells start_nets held_cells
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && ![dict exists $held_cells [$inst getName]]} {
       $inst setDoNotTouch $held
     }
+  }
+  if {!$nets} {
+    return
   }
   foreach net [$block getNets] {
     if {[dict exists $start_nets [$net getName]] && ![dict get $start_nets [$net getName]]} {
@@ -650,30 +723,46 @@ set rerouted [route_changed $start_masters [dict keys $shrunk] edits]
 # Repair before routing timed the new loads of start nets on those nets'
 # old extraction, which holds none of their new wire. The first route read
 # the saturation compare of two counter gate enables up to 0.5 ns late, so
-# repair runs again on the extracted block, on the new cells only.
-write_corner_spef $flow_dir/routed
-read_corner_spef $flow_dir/routed
-puts "eco1: timing after the first route"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+# repair runs again on the extracted block, on the new cells only, until
+# setup and hold are met or three rounds are spent.
+for {set round 1} {$round <= 3} {incr round} {
+  write_corner_spef $flow_dir/routed
+  estimate_parasitics -placement
+  read_corner_spef $flow_dir/routed
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "eco1: routed, round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
+  }
 
-set round_cells [master_names]
-remove_fillers
-check_placement
-global_route -start_incremental
-hold_start 1
-set_dont_use [concat $repair_dont_use $weak_cells]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
-unset_dont_use $weak_cells
-repair_timing -hold -hold_margin 0.05
-hold_start 0
-lock_start_cells LOCKED
-detailed_placement
-lock_start_cells PLACED
-check_placement -verbose
-set rerouted [expr {$rerouted + [route_changed $round_cells {} repair]}]
+  # A gate that repair changes is timed on its placement estimate, since
+  # the global router's guides of the new nets miss some of their pins
+  # (EST-0026) and read too light.
+  set round_cells [master_names]
+  remove_fillers
+  check_placement
+  global_route -start_incremental
+  hold_start 1
+  set_dont_use [concat $repair_dont_use $weak_cells]
+  repair_design -slew_margin 10 -cap_margin 10
+
+  # Setup repair here only sizes the new gates and swaps their pins. A pin
+  # swap connects a new gate to a start net, which a held net refuses
+  # (ODB-0373), so only the start cells stay held.
+  hold_start 0
+  hold_start 1 0
+  repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  hold_start 1
+  unset_dont_use $weak_cells
+  repair_timing -hold -hold_margin 0.05
+  hold_start 0
+  lock_start_cells LOCKED
+  detailed_placement
+  lock_start_cells PLACED
+  check_placement -verbose
+  set rerouted [expr {$rerouted + [route_changed $round_cells {} repair_$round]}]
+}
 
 write_stage final
 write_def $flow_dir/final.def
