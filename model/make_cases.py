@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench cases tests/cases/*.txt from the reference model."""
 
+import functools
 import math
 import os
 import random
@@ -15,14 +16,21 @@ IMU_PERIOD = 1049           # 1 kHz in ticks
 RESET_NS = 200
 
 
+def case_name(name, release):
+    """Release 1.1's cases stay in tests/cases, ECO 1's go to tests/cases/eco1."""
+    return name if release == "1.1" else f"eco1/{name}"
+
+
 class Case:
     """Stimulus lines and the expected beats that the model gives for them."""
 
-    def __init__(self, name, title, seed):
-        self.name = name
+    def __init__(self, name, title, seed, release="1.1"):
+        self.name = case_name(name, release)
+        if release != "1.1":
+            title = f"{title}; release {release}"
         self.lines = [HEADER, f"# {title}"]
         self.rng = random.Random(seed)
-        self.models = [tm.TridacnaDsk()]
+        self.models = [tm.TridacnaDsk(release)]
         self.pending = [[]]
         self.beats = 0
 
@@ -76,12 +84,19 @@ class Case:
         self.models = [self.model] + [self.model.fork() for _ in range(count - 1)]
         self.pending = [[] for _ in self.models]
 
-    def merge(self):
-        keys = {model.state_key() for model in self.models}
+    def merge(self, snapshot_differs=False):
+        """Back to one model. With snapshot_differs the snapshot registers
+        may still differ, and they are unknown until the next snapshot."""
+        if snapshot_differs:
+            keys = {model.state_key()[:-1] for model in self.models}
+        else:
+            keys = {model.state_key() for model in self.models}
         if len(keys) != 1:
             raise RuntimeError("alternatives have not converged")
         self.models = [self.model]
         self.pending = [[]]
+        if snapshot_differs:
+            self.model.snapshot = [None] * len(tm.COUNTERS)
 
     def _all(self, action):
         results = [action(model) for model in self.models]
@@ -141,6 +156,11 @@ class Case:
         self.sync()
         self.wait(200)
 
+    def snapshot_clear(self):
+        self.wr(tm.REG_CONTROL, tm.CONTROL_SNAPSHOT | tm.CONTROL_CLEAR)
+        self.sync()
+        self.wait(200)
+
     def read_counters(self, skip=()):
         for address in tm.REG_COUNTERS:
             if address not in skip:
@@ -196,6 +216,38 @@ class Case:
     def held(self, cycles):
         """The next point-stream beat must find pt_tready low for this many cycles."""
         self.line(f"held {cycles}")
+
+    def check(self, text):
+        """Names the check that the following lines make, in every failure."""
+        self.line(f"check {text}")
+
+    def eventat(self, cycle):
+        """The next segment's stream beats start at this core cycle, counted
+        from the data beat of its first ring frame."""
+        self.line(f"eventat data {cycle}")
+
+    def gap(self, cycles):
+        """The next ring frame follows this many idle ring cycles, not one."""
+        self.line(f"gap {cycles}")
+
+    def samechoice(self):
+        """This segment's rdalt reads keep the choice of the segment before."""
+        self.line("samechoice")
+
+    def sweepstep(self, name, step):
+        """The segment's rdalt choice is step STEP of sweep NAME, whose first
+        alternative must turn into the second between two adjacent steps."""
+        self.line(f"sweepstep {name} {step}")
+
+    def dropped_points(self, count):
+        """Points with no open group, each dropped and counted."""
+        assert all(model.open_group is None for model in self.models)
+        word = self.scene_point()
+        if count > 1:
+            self.line(f"repeat {count}")
+        self.line(f"pt {word:016x} 0")
+        for _ in range(count):
+            self._all(lambda m: m.point(word, 0))
 
     def end(self):
         self.line("end")
@@ -381,8 +433,8 @@ def basic():
     return case
 
 
-def backpressure():
-    case = Case("backpressure", "random back-pressure on every stream", 103)
+def backpressure(release="1.1"):
+    case = Case("backpressure", "random back-pressure on every stream", 103, release)
     rng = case.rng
     case.cfg("backpressure", 30)
     motion = Motion(rng, rate=0.8, accel=1.0)
@@ -412,8 +464,8 @@ def backpressure():
     return case
 
 
-def ring():
-    case = Case("ring", "register ring: every register, frame forms, apply and snapshot", 104)
+def ring(release="1.1"):
+    case = Case("ring", "register ring: every register, frame forms, apply and snapshot", 104, release)
     rng = case.rng
 
     case.comment("reset values")
@@ -513,8 +565,187 @@ def ring():
     for i in range(2, 7):
         case.group(offset(stamps[i], 400), 3)
     case.sync()
+    if release != "1.1":
+        clear_checks(case)
     case.end()
     return case
+
+
+# Snapshot with clear
+
+# Cycles of an event against the data beat of a snapshot with clear, counted
+# as in the reset sweeps. The event's own latency is not specified, so every
+# step accepts the event before or after the take, and the sweep must show
+# the change between two adjacent steps.
+CLEAR_SWEEP_CYCLES = range(-10, 31)
+
+# Ring cycles from the data beat of a snapshot with clear to that of a second
+# SNAPSHOT. A frame needs an idle cycle before the next, so three is the least.
+ABSORB_OFFSETS = range(3, 13)
+
+
+def absorb_outcome(distance):
+    # The ring lowers its request at its third edge at the earliest and its
+    # synchronizer shows the acknowledge low two edges later, so a write up
+    # to the fifth edge meets the snapshot in progress and is absorbed (A).
+    # With the bounds of the reset sweeps the request is low by the fourth
+    # edge and the ring has seen the acknowledge low by the seventh, so a
+    # write from the eighth edge starts a new snapshot (N).
+    if distance <= 5:
+        return "A"
+    if distance >= 8:
+        return "N"
+    return "AN"
+
+
+def control_frame(case, value):
+    case.raw([tm.command(tm.REG_CONTROL, write=True), value])
+
+
+def control_read(case):
+    case.raw([tm.command(tm.REG_CONTROL), 0x00000000])
+
+
+def clear_checks(case):
+    clear = tm.CONTROL_SNAPSHOT | tm.CONTROL_CLEAR
+
+    case.comment("snapshot with clear: every counter is cleared and the next snapshot reads 0")
+    case.check("snapshot with clear of every counter")
+    case.wr(tm.REG_TIMEOUT, 300)
+    case.apply()
+    counter_events(case, 0x40000000)
+    assert all(case.model.counters.values())
+    case.snapshot_clear()
+    case.read_counters()
+    case.rd(tm.REG_CONTROL)
+    case.sync()
+    case.snapshot()
+    case.read_counters()
+    case.sync()
+
+    case.comment("CONTROL bit 2 while a snapshot with clear is in progress or kept, and 0 after")
+    case.check("CONTROL read of bit 2")
+    for writes in ((clear,), (tm.CONTROL_SNAPSHOT, clear), (tm.CONTROL_SNAPSHOT,)):
+        for value in writes:
+            control_frame(case, value)
+        control_read(case)
+        case.sync()
+        case.wait(200)
+        case.rd(tm.REG_CONTROL)
+        case.sync()
+
+    case.comment("CONTROL bit 2 without bit 1 starts nothing and clears nothing")
+    case.check("CONTROL bit 2 without bit 1")
+    case.dropped_points(3)
+    case.sync()
+    for value in (tm.CONTROL_CLEAR, tm.CONTROL_CLEAR | tm.CONTROL_APPLY):
+        control_frame(case, value)
+        control_read(case)
+        case.sync()
+        case.wait(200)
+        case.read_counters()
+        case.rd(tm.REG_CONTROL)
+        case.sync()
+    case.snapshot()
+    case.read_counters()
+    case.sync()
+
+    case.comment("SNAPSHOT kept behind a plain one clears if any write it stands for had bit 2")
+    for writes in ((2, 2), (2, clear), (2, clear, 2), (2, 2, clear)):
+        case.check("SNAPSHOT kept behind a plain one, CONTROL writes " + " ".join(f"{w:x}" for w in writes))
+        case.dropped_points(2)
+        case.sync()
+        for value in writes:
+            control_frame(case, value)
+        case.sync()
+        case.wait(200)
+        case.read_counters()
+        case.rd(tm.REG_CONTROL)
+        case.sync()
+        case.snapshot()
+        case.read_counters()
+        case.sync()
+
+    case.comment("SNAPSHOT during a snapshot with clear is absorbed, and the 100 drops are read")
+    assert not any(case.model.counters.values())
+    for distance in ABSORB_OFFSETS:
+        outcome = absorb_outcome(distance)
+        case.dropped_points(100)
+        case.sync()
+        case.comment(f"SNAPSHOT {distance} ring cycles after the first: "
+                     + " or ".join({"A": "absorbed", "N": "a new snapshot"}[name] for name in outcome))
+        case.check(f"SNAPSHOT {distance} ring cycles after a snapshot with clear")
+        case.line(f"wr {tm.REG_CONTROL:02x} {clear:08x}")
+        case.gap(distance - 2)
+        case.line(f"wr {tm.REG_CONTROL:02x} {tm.CONTROL_SNAPSHOT:08x}")
+        absorbed = case.model.fork()
+        absorbed.write_register(tm.REG_CONTROL, clear)
+        absorbed.write_register(tm.REG_CONTROL, tm.CONTROL_SNAPSHOT)
+        started = case.model.fork()
+        started.write_register(tm.REG_CONTROL, clear)
+        started.snapshot_take()
+        alternatives(case, outcome, {"A": absorbed, "N": started})
+        case.sync()
+        case.wait(200)
+        for address in tm.REG_COUNTERS:
+            case.rdalt(address)
+        case.rd(tm.REG_CONTROL)
+        case.sync()
+        case.snapshot()
+        case.read_counters()
+        case.sync()
+        case.merge()
+
+    case.comment("snapshot with clear and one event in each core cycle of its handshake")
+    reference = case.model.t_ref
+    sample = tm.imu_word(offset(reference, 100), (0, 0, 0), (0, 0, 10042))
+    for name, counter in (("points", "points_dropped"), ("samples", "samples_dropped")):
+        for cycle in CLEAR_SWEEP_CYCLES:
+            case.dropped_points(2)
+            case.imu(offset(reference, 100))
+            case.sync()
+            case.comment(f"one {counter} event at core cycle {cycle}, counted before the take or after it")
+            case.check(f"snapshot with clear and a {counter} event at core cycle {cycle}")
+            case.eventat(cycle)
+            case.line(f"wr {tm.REG_CONTROL:02x} {clear:08x}")
+            if name == "points":
+                assert case.model.open_group is None
+                case.line(f"pt {case.scene_point():016x} 0")
+            else:
+                assert 0 < tm.int32(offset(reference, 100) - case.model.t_ref) < tm.MIN_INTERVAL
+                case.line(f"imu {sample:032x}")
+            before = case.model.fork()
+            before.count_event(counter)
+            before.write_register(tm.REG_CONTROL, clear)
+            after = case.model.fork()
+            after.write_register(tm.REG_CONTROL, clear)
+            after.count_event(counter)
+            alternatives(case, "BA", {"B": before, "A": after})
+            case.sync()
+            case.wait(200)
+            for address in tm.REG_COUNTERS:
+                case.rdalt(address)
+            case.rd(tm.REG_CONTROL)
+            case.sync()
+            case.samechoice()
+            case.snapshot_clear()
+            case.samechoice()
+            for address in tm.REG_COUNTERS:
+                case.rdalt(address)
+            case.sweepstep(name, cycle)
+            case.sync()
+            case.merge(snapshot_differs=True)
+
+    case.comment("a saturated counter is cleared too")
+    case.check("snapshot with clear of a saturated counter")
+    case.dropped_points(0x10004)
+    case.sync()
+    case.snapshot_clear()
+    case.read_counters()
+    case.sync()
+    case.snapshot()
+    case.read_counters()
+    case.sync()
 
 
 def imu_idle():
@@ -809,6 +1040,12 @@ def core_apply_outcome(cycle):
     return phase_outcome(cycle, "B", 4 * RING_NS, "R", start=RING_NS)
 
 
+def ring_clear_outcome(cycle):
+    # As for an apply: the counters are kept (K) if the write is not taken,
+    # and cleared (Z) once the core has loaded its holding register.
+    return phase_outcome(cycle, "K", RING_NS + 3 * CORE_NS, "Z")
+
+
 def core_snapshot_outcome(cycle):
     # Cleared counters if the core is reset before the request is raised, and
     # the counters before the reset once the ring has copied them, by its
@@ -928,8 +1165,8 @@ def counter_events(case, t):
     return offset(t, 2000)
 
 
-def reset_ring_apply():
-    case = Case("reset_ring_apply", "ring reset in every cycle of an apply, shadow writes and queued applies", 111)
+def reset_ring_apply(release="1.1"):
+    case = Case("reset_ring_apply", "ring reset in every cycle of an apply, shadow writes and queued applies", 111, release)
 
     def reveal_old(start):
         # gyro bias and gravity show in the matrix and translation
@@ -1007,8 +1244,8 @@ def reset_ring_apply():
     return case
 
 
-def reset_ring_snapshot():
-    case = Case("reset_ring_snapshot", "ring reset in every cycle of a snapshot, and between a frame's beats", 114)
+def reset_ring_snapshot(release="1.1"):
+    case = Case("reset_ring_snapshot", "ring reset in every cycle of a snapshot, and between a frame's beats", 114, release)
 
     case.comment("ring reset between the beats of a frame")
     probe = [tm.command(0x02), tm.command(0x0B, write=True), 0x00000005]
@@ -1050,12 +1287,47 @@ def reset_ring_snapshot():
         case.snapshot()
         case.read_counters()
         case.sync()
+    if release != "1.1":
+        case.comment("ring reset at its minimum length in every core cycle of a snapshot with clear")
+        case.check("ring reset over a snapshot with clear")
+        t = 0x06000000
+        for cycle in SWEEP_CYCLES:
+            outcome = ring_clear_outcome(cycle)
+            t = counter_events(case, t)
+            case.comment(f"cycle {cycle}: the counters are "
+                         + " or ".join({"K": "kept", "Z": "cleared"}[name] for name in outcome)
+                         + ", and the snapshot registers read 0")
+            case.resetat("ring", "data", cycle)
+            case.line(f"wr {tm.REG_CONTROL:02x} {tm.CONTROL_SNAPSHOT | tm.CONTROL_CLEAR:08x}")
+            kept = case.model
+            cleared = kept.fork()
+            cleared.snapshot_take(clear=True)
+            alternatives(case, outcome, {"K": kept, "Z": cleared})
+            for model in case.models:
+                model.reset_ring()
+            case.after()
+            case.unserved(FIRST_FRAME)
+            case.sync()
+            case.wait(200)
+            case.read_counters()
+            for address in range(0x01, 0x0C):
+                case.rd(address)
+            case.sync()
+            case.snapshot_clear()
+            for address in tm.REG_COUNTERS:
+                case.rdalt(address)
+            case.rd(tm.REG_CONTROL)
+            case.sync()
+            case.snapshot()
+            case.read_counters()
+            case.sync()
+            case.merge()
     case.end()
     return case
 
 
-def reset_core_apply():
-    case = Case("reset_core_apply", "core reset in every cycle of an apply, in mid-traffic and after a barrier", 110)
+def reset_core_apply(release="1.1"):
+    case = Case("reset_core_apply", "core reset in every cycle of an apply, in mid-traffic and after a barrier", 110, release)
     rng = case.rng
     case.wr(0x0A, 9000)
     case.wr(0x04, 300)
@@ -1154,8 +1426,8 @@ def reset_core_apply():
     return case
 
 
-def reset_core_snapshot():
-    case = Case("reset_core_snapshot", "core reset in every cycle of a snapshot, and both resets", 112)
+def reset_core_snapshot(release="1.1"):
+    case = Case("reset_core_snapshot", "core reset in every cycle of a snapshot, and both resets", 112, release)
     rng = case.rng
 
     def random_traffic(base, samples):
@@ -1249,7 +1521,16 @@ def reset_core_snapshot():
 
     case.comment("core reset at its minimum length in every core cycle of a snapshot")
     case.wr(tm.REG_TIMEOUT, 300)
-    t = 0x17000000
+    t = core_snapshot_sweep(case, 0x17000000, tm.CONTROL_SNAPSHOT)
+    if release != "1.1":
+        case.comment("core reset at its minimum length in every core cycle of a snapshot with clear")
+        case.check("core reset over a snapshot with clear")
+        core_snapshot_sweep(case, t, tm.CONTROL_SNAPSHOT | tm.CONTROL_CLEAR)
+    case.end()
+    return case
+
+
+def core_snapshot_sweep(case, t, control):
     for cycle in SWEEP_CYCLES:
         outcome = core_snapshot_outcome(cycle)
         case.apply()
@@ -1258,9 +1539,9 @@ def reset_core_snapshot():
         case.comment(f"cycle {cycle}: the snapshot holds the counters "
                      f"{' or '.join({'K': 'before the reset', 'Z': 'cleared'}[name] for name in outcome)}")
         case.resetat("core", "data", cycle)
-        case.line(f"wr {tm.REG_CONTROL:02x} 00000002")
+        case.line(f"wr {tm.REG_CONTROL:02x} {control:08x}")
         before = case.model.fork()
-        before.snapshot = [before.counters[name] for name in tm.COUNTERS]
+        before.snapshot_take(clear=bool(control & tm.CONTROL_CLEAR))
         before.reset_core()
         cleared = case.model.fork()
         cleared.reset_core()
@@ -1281,8 +1562,7 @@ def reset_core_snapshot():
         reveal(case, t, first=False)
         case.merge()
         t = offset(t, 0x100000)
-    case.end()
-    return case
+    return t
 
 
 def held_negative():
@@ -1319,6 +1599,12 @@ def choice_negative():
 CASES = (workload, basic, backpressure, ring, imu_idle, rate, search, interval,
          reset_ring_apply, reset_ring_snapshot, reset_core_apply, reset_core_snapshot)
 
+# release 1.2 (ECO 1): the runs that read the identifier or take a snapshot
+# with clear, in tests/cases/eco1; the other runs keep release 1.1's cases
+ECO1_CASES = tuple(functools.partial(make, "1.2") for make in
+                   (backpressure, ring, reset_ring_apply, reset_ring_snapshot,
+                    reset_core_apply, reset_core_snapshot))
+
 # runs that the bench must fail, checked by tb/run_bench.sh --negative
 NEGATIVE_CASES = (held_negative, unserved_negative, choice_negative)
 
@@ -1332,6 +1618,10 @@ def main():
         total += case.beats
         print(f"{case.name:14s} {case.beats:6d} beats {len(case.lines):6d} lines")
     print(f"{'total':14s} {total:6d} beats")
+    for make in ECO1_CASES:
+        case = make()
+        case.write()
+        print(f"{case.name:24s} {case.beats:6d} beats {len(case.lines):6d} lines")
     for make in NEGATIVE_CASES:
         case = make()
         case.write()

@@ -211,6 +211,148 @@ def test_timing_hazard_is_caught():
         model.imu(sample(13000))
 
 
+# Snapshot with clear (release 1.2)
+
+def counting_model(release="1.2", dropped=3):
+    model = tm.TridacnaDsk(release)
+    model.imu(sample(1000))
+    model.imu(sample(1100))                      # 100: dropped
+    for _ in range(dropped):
+        model.point(tm.point_word(256, 0, 0, 0), 0)
+    model.sync()
+    return model
+
+
+def snapshot_of(model, name):
+    return model.snapshot[tm.COUNTERS.index(name)]
+
+
+def test_identifier_by_release():
+    assert tm.TridacnaDsk().read_register(tm.REG_ID) == 0x44534B01
+    assert tm.TridacnaDsk("1.2").read_register(tm.REG_ID) == 0x44534B02
+    with pytest.raises(ValueError):
+        tm.TridacnaDsk("1.3")
+
+
+def test_snapshot_with_clear():
+    model = counting_model()
+    model.write_register(tm.REG_CONTROL, 0x6)
+    assert model.read_register(tm.REG_CONTROL) == 0x6
+    assert snapshot_of(model, "points_dropped") == 3
+    assert snapshot_of(model, "samples_dropped") == 1
+    assert not any(model.counters.values())
+    model.sync()
+    assert model.read_register(tm.REG_CONTROL) == 0
+
+
+def test_release_1_1_ignores_bit_2():
+    model = counting_model("1.1")
+    model.write_register(tm.REG_CONTROL, 0x6)
+    assert model.read_register(tm.REG_CONTROL) == 0x2
+    assert snapshot_of(model, "points_dropped") == 3
+    assert model.counters["points_dropped"] == 3
+
+
+def test_bit_2_alone_does_nothing():
+    model = counting_model()
+    model.write_register(tm.REG_CONTROL, 0x4)
+    assert model.read_register(tm.REG_CONTROL) == 0
+    model.write_register(tm.REG_CONTROL, 0x5)
+    assert model.read_register(tm.REG_CONTROL) == 0x1
+    model.sync()
+    assert model.counters["points_dropped"] == 3
+    assert model.snapshot == [0] * len(tm.COUNTERS)
+
+
+@pytest.mark.parametrize("event_first", [True, False])
+def test_event_in_take_cycle_sum_rule(event_first):
+    # An event before the take reads in this snapshot; one in the take cycle
+    # or after it reads in the next. The two add up to every event.
+    model = counting_model()
+    if event_first:
+        model.count_event("points_dropped")
+        model.snapshot_take(clear=True)
+    else:
+        model.snapshot_take(clear=True, events=["points_dropped"])
+    first = snapshot_of(model, "points_dropped")
+    model.snapshot_take()
+    second = snapshot_of(model, "points_dropped")
+    assert first + second == 4
+    assert (first, second) == ((4, 0) if event_first else (3, 1))
+
+
+def test_event_in_take_cycle_without_clear():
+    model = counting_model()
+    model.snapshot_take(events=["points_dropped"])
+    assert snapshot_of(model, "points_dropped") == 3
+    assert model.counters["points_dropped"] == 4
+
+
+def test_saturated_counter_cleared():
+    model = counting_model(dropped=0x10005)
+    assert model.counters["points_dropped"] == 0xFFFF
+    model.snapshot_take(clear=True, events=["points_dropped"])
+    assert snapshot_of(model, "points_dropped") == 0xFFFF
+    assert model.counters["points_dropped"] == 1
+
+
+def test_snapshot_absorbed_by_snapshot_with_clear():
+    # POINTS_DROPPED = 100, CONTROL 0x6, then SNAPSHOT while the first is in
+    # progress: the second is absorbed and the 100 are read
+    model = counting_model(dropped=100)
+    model.write_register(tm.REG_CONTROL, 0x6)
+    model.write_register(tm.REG_CONTROL, 0x2)
+    assert model.read_register(tm.REG_CONTROL) == 0x6
+    model.sync()
+    assert model.read_register(tm.REG_CONTROL) == 0
+    assert snapshot_of(model, "points_dropped") == 100
+    model.write_register(tm.REG_CONTROL, 0x2)
+    model.sync()
+    assert snapshot_of(model, "points_dropped") == 0
+
+
+@pytest.mark.parametrize("writes, clears", [
+    ((0x2, 0x2), False),
+    ((0x2, 0x6), True),
+    ((0x2, 0x6, 0x2), True),
+    ((0x2, 0x2, 0x6), True),
+    ((0x2, 0x4), False),
+])
+def test_kept_snapshot_clears_for_any_bit_2(writes, clears):
+    model = counting_model()
+    for value in writes:
+        model.write_register(tm.REG_CONTROL, value)
+    assert model.read_register(tm.REG_CONTROL) == (0x6 if clears else 0x2)
+    assert model.counters["points_dropped"] == 3
+    model.sync()
+    assert snapshot_of(model, "points_dropped") == 3
+    assert model.counters["points_dropped"] == (0 if clears else 3)
+
+
+def test_ring_reset_after_snapshot_with_clear():
+    model = counting_model()
+    model.write_register(tm.REG_CONTROL, 0x6)
+    model.reset_ring()
+    assert model.snapshot == [0] * len(tm.COUNTERS)
+    assert model.read_register(tm.REG_CONTROL) == 0
+    assert model.counters["points_dropped"] == 0
+
+
+def test_core_reset_clears_counters():
+    model = counting_model()
+    model.reset_core()
+    model.write_register(tm.REG_CONTROL, 0x6)
+    assert model.snapshot == [0] * len(tm.COUNTERS)
+
+
+def test_absorb_windows():
+    import make_cases
+
+    outcomes = [make_cases.absorb_outcome(distance) for distance in make_cases.ABSORB_OFFSETS]
+    assert outcomes[0] == "A" and outcomes[-1] == "N"
+    assert "AN" in outcomes
+
+
 # Committed cases
 
 def test_order_renormalizes_every_component():
@@ -245,7 +387,7 @@ def test_order_renormalizes_every_component():
 def test_cases_match_generator():
     import make_cases
 
-    for make in make_cases.CASES + make_cases.NEGATIVE_CASES:
+    for make in make_cases.CASES + make_cases.NEGATIVE_CASES + make_cases.ECO1_CASES:
         case = make()
         path = f"{make_cases.CASE_DIR}/{case.name}.txt"
         with open(path) as handle:

@@ -22,9 +22,13 @@ FIFO_DEPTH = 16
 REBASE_COUNT = 4
 TIMEOUT_RESET = 168000
 
+# releases: 1.1 as signed off, 1.2 with ECO 1 (snapshot with clear)
+RELEASES = ("1.1", "1.2")
+
 # register ring
 NODE = 0x44
 ID_VALUE = 0x44534B01
+ID_VALUES = {"1.1": 0x44534B01, "1.2": 0x44534B02}
 CMD_WRITE = 1 << 23
 CMD_DONE = 1 << 22
 REG_ID = 0x00
@@ -34,6 +38,9 @@ REG_ACCEL_BIAS = (0x05, 0x06, 0x07)
 REG_GRAVITY = (0x08, 0x09, 0x0A)
 REG_TIMEOUT = 0x0B
 REG_COUNTERS = (0x10, 0x11, 0x12, 0x13, 0x14, 0x15)
+CONTROL_APPLY = 0x1
+CONTROL_SNAPSHOT = 0x2
+CONTROL_CLEAR = 0x4
 SHADOW_RESET = {
     0x02: 0, 0x03: 0, 0x04: 0,
     0x05: 0, 0x06: 0, 0x07: 0,
@@ -195,12 +202,17 @@ class Segment:
     apply_pending: bool = False
     snapshot_busy: bool = False
     snapshot_pending: bool = False
+    snapshot_clear: bool = False
+    pending_clear: bool = False
 
 
 class TridacnaDsk:
     """tridacna_dsk as seen at its ports, untimed between barriers."""
 
-    def __init__(self):
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
         self.segment = Segment()
         self.outputs = []
         self.group_log = []
@@ -241,6 +253,8 @@ class TridacnaDsk:
         self.segment.apply_pending = False
         self.segment.snapshot_busy = False
         self.segment.snapshot_pending = False
+        self.segment.snapshot_clear = False
+        self.segment.pending_clear = False
 
     # Barriers
 
@@ -262,7 +276,7 @@ class TridacnaDsk:
         if segment.apply_pending:
             self._load_config()
         if segment.snapshot_pending:
-            self.snapshot = [self.counters[name] for name in COUNTERS]
+            self.snapshot_take(segment.pending_clear)
         self.segment = Segment(number=segment.number + 1, start_poses=len(self.poses))
 
     def wait(self, cycles):
@@ -550,16 +564,32 @@ class TridacnaDsk:
     def _count(self, name):
         self.counters[name] = min(0xFFFF, self.counters[name] + 1)
 
+    def count_event(self, name):
+        """One counter event outside the stream rules, for a case that times it."""
+        self._count(name)
+
+    def snapshot_take(self, clear=False, events=()):
+        """The core loads its holding register, and a snapshot with clear
+        zeroes every counter in that cycle. Events of that same cycle (counter
+        names) count after the load, into the cleared counters."""
+        self.snapshot = [self.counters[name] for name in COUNTERS]
+        if clear:
+            self.counters = dict.fromkeys(COUNTERS, 0)
+        for name in events:
+            self._count(name)
+
     # Register ring
 
     def read_register(self, address):
         segment = self.segment
         if address == REG_ID:
-            return ID_VALUE
+            return ID_VALUES[self.release]
         if address == REG_CONTROL:
             apply_bit = segment.apply_busy or segment.apply_pending
             snapshot_bit = segment.snapshot_busy or segment.snapshot_pending
-            return int(apply_bit) | int(snapshot_bit) << 1
+            clear_bit = (segment.snapshot_busy and segment.snapshot_clear) \
+                or (segment.snapshot_pending and segment.pending_clear)
+            return int(apply_bit) | int(snapshot_bit) << 1 | int(clear_bit) << 2
         if address in self.shadow:
             return self.shadow[address]
         if address in REG_COUNTERS:
@@ -587,12 +617,18 @@ class TridacnaDsk:
             else:
                 segment.apply_busy = True
                 self._load_config()
-        if data & 2:
+        if data & CONTROL_SNAPSHOT:
+            clear = self.release != "1.1" and bool(data & CONTROL_CLEAR)
             if segment.snapshot_busy:
-                segment.snapshot_pending = True
+                # A snapshot with clear in progress absorbs the write, since
+                # a second one would copy only the events since the clear.
+                if not segment.snapshot_clear:
+                    segment.snapshot_pending = True
+                    segment.pending_clear |= clear
             else:
                 segment.snapshot_busy = True
-                self.snapshot = [self.counters[name] for name in COUNTERS]
+                segment.snapshot_clear = clear
+                self.snapshot_take(clear)
 
     def _load_config(self):
         self.gyro_bias = [signed(self.shadow[a], 16) for a in REG_GYRO_BIAS]
