@@ -1322,6 +1322,29 @@ def reset_ring_snapshot(release="1.1"):
             case.read_counters()
             case.sync()
             case.merge()
+
+        # The sweep ends about 215 ns after the first data beat, before the
+        # first snapshot can have finished (240 ns at the earliest), so the
+        # kept one never starts and the counters are always kept.
+        case.comment("ring reset in every core cycle of a snapshot with clear kept behind a plain one")
+        case.check("ring reset over a snapshot with clear kept behind a plain one")
+        for cycle in SWEEP_CYCLES:
+            t = counter_events(case, t)
+            case.comment(f"cycle {cycle}: the kept snapshot clears nothing, and the snapshot registers read 0")
+            case.resetat("ring", "data", cycle)
+            case.line(f"wr {tm.REG_CONTROL:02x} {tm.CONTROL_SNAPSHOT:08x}")
+            case.line(f"wr {tm.REG_CONTROL:02x} {tm.CONTROL_SNAPSHOT | tm.CONTROL_CLEAR:08x}")
+            case.model.reset_ring()
+            case.after()
+            case.unserved(FIRST_FRAME)
+            case.sync()
+            case.wait(200)
+            case.read_counters()
+            case.rd(tm.REG_CONTROL)
+            case.sync()
+            case.snapshot()
+            case.read_counters()
+            case.sync()
     case.end()
     return case
 
