@@ -268,6 +268,183 @@ the cycle of an event that the specification does not fix.
        use pose o, so imu_ready rises a cycle earlier and the bracket read
        follows a cycle later, with the same values.
 
+ECO 1 bench
+-----------
+
+Release 1.2 adds the snapshot with clear and reads 0x44534B02 as its
+identifier (Tridacna-DSK specification, Snapshot with clear). Its bench is
+the release 1.1 bench with ``eco/tb.patch`` applied, run on the copy of the
+RTL that ``eco/rtl.patch`` changes. The model takes a release setting
+(``TridacnaDsk("1.2")``), and at release 1.1 it behaves as before, so the
+cases in ``tests/cases/`` stay as they are. ``model/make_cases.py`` also
+writes release 1.2's cases into ``tests/cases/eco1/``: backpressure,
+reset_ring_apply and reset_core_apply again with the new identifier, and
+ring, reset_ring_snapshot and reset_core_snapshot with the new identifier and
+the checks below. The patched bench reads ``tests/cases/eco1/NAME.txt``
+where it exists and ``tests/cases/NAME.txt`` otherwise, so the other six runs
+keep their release 1.1 cases and the list of twelve runs is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - What it does
+   * - every counter cleared
+     - ring
+     - all six counters above 0, CONTROL written 0x6 with no event near the
+       take: the snapshot reads the counters and the next one reads 0
+       (ECO1-R1)
+   * - event in the take cycle
+     - ring
+     - one dropped point, and in a second sweep one dropped IMU sample,
+       presented at each core cycle from 10 before the data beat of the 0x6
+       write to 30 after it. Two dropped points and a dropped sample before
+       each step keep the other counter above 0 with no event near the take
+   * - absorbed SNAPSHOT
+     - ring
+     - POINTS_DROPPED at 100, CONTROL 0x6 and then 0x2 with its data beat 3
+       to 12 ring cycles after the first (ECO1-R2)
+   * - kept behind a plain snapshot
+     - ring
+     - CONTROL writes 2 2, 2 6, 2 6 2 and 2 2 6 in one burst: the snapshot
+       registers get the counters, and the next snapshot reads 0 only where
+       a write had bit 2
+   * - bit 2 without bit 1
+     - ring
+     - 0x4 and 0x5 change neither the counters nor the snapshot registers,
+       and CONTROL reads 0 and 1 straight after them
+   * - CONTROL bit 2
+     - ring
+     - CONTROL read three ring cycles after 0x6, and after 0x2 then 0x6,
+       reads 0x6, after 0x2 alone 0x2, and 0 once the barrier has passed
+   * - saturated counter
+     - ring
+     - 65,540 dropped points hold POINTS_DROPPED at 0xFFFF, and a snapshot
+       with clear reads 0xFFFF and clears it
+   * - identifier
+     - ring, backpressure and the four reset runs
+     - ID reads 0x44534B02
+   * - ring reset over a snapshot with clear
+     - reset_ring_snapshot
+     - the reset sweep over a 0x6 write, from a state with all six counters
+       above 0
+   * - ring reset over a kept snapshot with clear
+     - reset_ring_snapshot
+     - the reset sweep over 0x2 followed by 0x6
+   * - core reset over a snapshot with clear
+     - reset_core_snapshot
+     - the reset sweep of the plain snapshot, repeated with 0x6
+
+The take is the core cycle of step 2 and cannot be seen at the ports, and
+the specification gives no latency from a dropped point or sample to its
+counter. Each step of the event sweep therefore accepts the event counted
+before the take (the snapshot reads c + 1 and the next one 0) or in or
+after the take cycle (c, then 1). Both reads must agree on the same
+alternative, which is the rule that the two snapshots add up to every event,
+and the other five counters must read their value and then 0. At the end of
+the run the bench requires a step with the first alternative followed by
+one with the second, so the sweep is seen to cross the take. With a fixed
+latency from the beat to its counter, the first step of the second
+alternative has its event in the take cycle. Both sweeps change between
+cycles -2 and -1 on the patched RTL (``sweep points: the outcome changes
+between steps -2 and -1`` in the ring run's log).
+
+The absorbed SNAPSHOT uses the bounds of the reset sweeps. The ring lowers
+its request at its third edge at the earliest and its synchronizer shows the
+acknowledge low two edges later, so a second write whose data beat is taken
+up to 5 ring cycles after the first must be absorbed, and the 100 drops are
+read. By the bounds the ring has lowered its request by its fourth edge and
+seen the acknowledge low by its seventh, so from 8 cycles on the write must
+start a new snapshot, which reads 0. At 6 and 7 either is accepted, with the
+same choice for every counter. On the patched RTL the writes at 6 and 7 are
+absorbed too, so the RTL sits at the slow end of the bounds. A frame needs
+an idle cycle before the next, so 3 ring cycles is the closest a second
+write can follow, and it is the case of the design review.
+
+In the ring reset sweep over a 0x6 write the snapshot registers must read 0
+after the reset, CONTROL and the shadows their reset values, and the next
+snapshot with clear must read either every counter as it was (K) or every
+counter cleared (Z), never a mix, followed by a snapshot that reads 0. As
+for an apply, K holds up to cycle -2, Z from cycle 9 (one ring cycle and
+three core cycles after the data beat), and either between. In the sweep
+over 0x2 and then 0x6 the reset comes before the plain snapshot can have
+finished, so the kept snapshot with clear is dropped and must clear nothing:
+the next plain snapshot reads the counters as they were. The core reset
+sweep expects what it expects for a plain snapshot, and the counters read 0
+afterwards in both.
+
+The patched bench reads these case lines as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``eventat data C``
+     - the segment's stream beats start at core cycle C, counted as for
+       ``resetat`` from the data beat of the segment's first frame
+   * - ``gap N``
+     - the next ring frame follows N idle ring cycles instead of one
+   * - ``repeat N``
+     - the next ``pt`` or ``imu`` line is sent N times
+   * - ``samechoice``
+     - the segment's ``rdalt`` reads keep the choice of the segment before
+   * - ``sweepstep NAME S``
+     - the segment's ``rdalt`` choice is step S of sweep NAME
+   * - ``check TEXT``
+     - every failure from here on names the check TEXT
+
+Negative case. ``tests/faults/eco1_clear_gate.patch`` is applied on top of
+the RTL patch to a further copy and takes the clear out of the enables of the
+six counter clock gates, the fault of ECO1-R1. ``bash
+tests/faults/eco1_negative.sh`` runs the patched bench's ring run on that
+copy and passes only if the run ends in BENCH FAIL with a failure of the
+check "snapshot with clear of every counter". On commit 5a994ff it failed as it
+must, first with ``FAIL ring beat for case line 293: 00000006, expected
+00000000 [snapshot with clear of every counter]``, the POINTS_DROPPED read
+of the snapshot after the clear. Six more hand-made faults of the patched
+register ring were run through the same ring run, and each failed its own
+check: the event in the take cycle lost, a SNAPSHOT kept during a snapshot
+with clear, the kept snapshot ignoring bit 2 of the writes it stands for,
+CONTROL bit 2 not shown for a kept snapshot with clear, no clear at all, and
+a saturated counter left uncleared.
+
+Figures of the ECO 1 bench, from ``signoff run signoff/tridacna_dsk_eco1.toml
+-j 4 --only lock,design,bench,coverage,mutants`` on commit 5a994ff with the
+patched copy from ``make eco-sources``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs pass in 13.3 s of RTL simulation; point_cycles 15,565
+       against point_bound 15,591
+   * - coverage
+     - 99.4% of lines (1,280 of 1,288) and 98.8% of branches (580 of 587)
+   * - mutants, all modules
+     - 26 of 30 caught (86.7%)
+   * - mutants, control logic
+     - 19 of 20 caught (95%), with one mutant set aside and redrawn
+
+The runs took between 0.10 s (rate) and 2.94 s (reset_core_snapshot) under
+the sign-off command, which runs them four at a time. Run one after the
+other by ``tb/run_bench.sh`` of the patched copy they took 11.2 s, of which
+ring took 1.74 s, reset_ring_snapshot 2.26 s and reset_core_snapshot 3.32 s.
+The ring run now covers 275,755 core cycles and reset_core_snapshot, the
+longest, 418,770.
+
+The survivors are four of those of release 1.1 (the midpoint clock gate,
+``state == FINISH``, the transform even read and the window valid bits) and
+br_ready at the handoff, each analysed under Surviving mutants. The mutant
+set aside, the enable of quat_even stuck at 1, only adds reads of that SRAM
+in cycles whose data no capture register takes, since the capture flops load
+only in the cycle after a granted read. The three mutants drawn in the
+register ring (the kept snapshot's clear flag inverted, and the first stage
+of each snapshot synchronizer stuck at 0) are caught.
+
 Own checks
 ----------
 
