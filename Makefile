@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE \
-  eco-sources eco-synth eco-route eco-signoff-design eco-views eco-clock-report \
+  eco-sources eco-synth eco-route eco-sim-negative eco-signoff-design eco-views eco-clock-report \
   eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals \
   clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator
 
@@ -152,8 +152,8 @@ unit-integrator:
 fourstate:
 	bash tests/fourstate/run.sh
 
-ci: model-test unit-integrator sim-negative fourstate signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
-	@echo "ci: 10 passed, 0 failed"
+ci: model-test unit-integrator sim-negative fourstate signoff-design eco-sim-negative eco-signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
+	@echo "ci: 12 passed, 0 failed"
 
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
 # routing, then the timing ECO on the routed database in three rounds, with
@@ -367,6 +367,11 @@ eco-scan-sim-bad: $(ECO)/final.odb
 # for the integration notes
 eco-port-arrivals: $(ECO)/final.odb
 	FLOW_DIR=$(ECO) $(OPENROAD) scripts/port_arrivals.tcl 2>&1 | tee $(ECO)/logs/port_arrivals.log
+
+# the ECO 1 bench must fail a block whose snapshot with clear leaves the
+# counter clock gates shut
+eco-sim-negative: eco-sources
+	bash tests/faults/eco1_negative.sh
 
 eco-signoff-design: eco-sources
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants
