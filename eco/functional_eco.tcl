@@ -727,7 +727,6 @@ set rerouted [route_changed $start_masters [dict keys $shrunk] edits]
 # setup and hold are met or three rounds are spent.
 for {set round 1} {$round <= 3} {incr round} {
   write_corner_spef $flow_dir/routed
-  estimate_parasitics -placement
   read_corner_spef $flow_dir/routed
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -736,9 +735,13 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 
-  # A gate that repair changes is timed on its placement estimate, since
-  # the global router's guides of the new nets miss some of their pins
-  # (EST-0026) and read too light.
+  # A net that repair changes is timed on its global route, whose guides
+  # miss some pins of the new nets (EST-0026) and read too light: after the
+  # first route, repair read the worst path 0.073 ns early that the
+  # extraction then read at -0.249 ns. Setup repair therefore works to a
+  # margin of 0.5 ns, and the round is repeated on the new extraction.
+  # Estimating from placement here instead stopped repair (EST-0104, an
+  # inconsistent parasitics state after the extraction).
   set round_cells [master_names]
   remove_fillers
   check_placement
@@ -752,7 +755,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # (ODB-0373), so only the start cells stay held.
   hold_start 0
   hold_start 1 0
-  repair_timing -setup -setup_margin 0.15 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   hold_start 1
   unset_dont_use $weak_cells
   repair_timing -hold -hold_margin 0.05
