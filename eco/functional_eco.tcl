@@ -178,8 +178,9 @@ foreach target $targets {
 # and the net after it together stay within the kit's fanout limit of 8.
 set copied {}
 set copied_cells {}
+set cell_register {}
 proc copy_net {net} {
-  global block db registers copied copied_cells
+  global block db registers copied copied_cells cell_register current_register
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
@@ -235,6 +236,7 @@ proc copy_net {net} {
   set index [llength $copied_cells]
   set cell [odb::dbInst_create $block [$db findMaster [[$gate getMaster] getName]] eco1_cell_$index]
   lappend copied_cells $cell
+  dict set cell_register $cell $current_register
   set mapped [odb::dbNet_create $block eco1_net_$index]
   [$cell findITerm $pin] connect $mapped
   dict set copied $net $mapped
@@ -249,6 +251,7 @@ proc copy_net {net} {
 set old_nets {}
 foreach target $targets {
   set register [dict get $registers [register_name $target]]
+  set current_register $register
   set pin [data_pin $target]
   set cone [copy_net [[$target findITerm $pin] getNet]]
   set iterm [$register findITerm $pin]
@@ -334,10 +337,24 @@ puts "eco1: [llength $removed] cells of the old cones removed"
 # Placement of the new cells
 # ---------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the placed cells it connects to, in
-# a few passes so that gates between new gates follow their neighbours.
+# A copied gate starts at the register whose cone first reached it, where
+# the old cone's gates stood. Placed at the mean of their connections
+# instead, the gates of the counter gate enables spread toward the far
+# event sources, and the first route read those enables 0.5 ns late.
+# The new flops and their cones then start at the mean of the placed cells
+# they connect to, in a few passes so that gates between new gates follow
+# their neighbours.
 set new_cells [concat $added $copied_cells]
 set placed {}
+foreach cell $copied_cells {
+  set register [dict get $cell_register $cell]
+  if {$register ni $added} {
+    lassign [center $register] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    dict set placed $cell 1
+  }
+}
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach cell $new_cells {
     if {[dict exists $placed $cell]} {
@@ -629,16 +646,56 @@ proc hold_start {held {nets 1}} {
   }
 }
 
+# A start net whose pins changed keeps its old extraction, which holds none
+# of the new wire: timed so, the first route read a counter gate enable
+# 0.6 ns later than repair had. Such nets are left out of the extraction
+# that repair reads, so that they are timed on their placement estimate.
+set changed_nets [dict keys $shrunk]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $start_nets [$net getName]]} {
+      lappend changed_nets [$net getName]
+    }
+  }
+}
+set changed_nets [lsort -unique $changed_nets]
+foreach corner {slow fast} {
+  set input [open $base_dir/final_$corner.spef]
+  set output [open $report_dir/unchanged_$corner.spef w]
+  set index {}
+  set skip 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*([0-9]+) (\S+)$} $line -> number name]} {
+      dict set index $number $name
+    } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> number]} {
+      set skip [expr {[lsearch -sorted -exact $changed_nets [dict get $index $number]] >= 0}]
+    }
+    if {!$skip} {
+      puts $output $line
+    }
+    if {$skip && $line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $input
+  close $output
+}
+puts "eco1: [llength $changed_nets] start nets with changed pins timed on their estimate"
+
 hold_start 1
 estimate_parasitics -placement
-read_corner_spef $base_dir/final
+read_corner_spef $report_dir/unchanged
 puts "eco1: timing after the edits, before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [concat $repair_dont_use $weak_cells]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin 0.05
 hold_start 0
@@ -746,25 +803,30 @@ for {set round 1} {$round <= 3} {incr round} {
   remove_fillers
   check_placement
   global_route -start_incremental
-  hold_start 1
-  set_dont_use [concat $repair_dont_use $weak_cells]
-  repair_design -slew_margin 10 -cap_margin 10
 
-  # Setup repair here only sizes the new gates and swaps their pins. A pin
-  # swap connects a new gate to a start net, which a held net refuses
-  # (ODB-0373), so only the start cells stay held.
-  hold_start 0
+  # Setup repair here only sizes the new gates and swaps their pins, since
+  # a buffer tree needs whole global routes, which some new nets lack
+  # (RSZ-0074 stopped slew repair in a second round). A pin swap connects a
+  # new gate to a start net, which a held net refuses (ODB-0373), so only
+  # the start cells stay held.
   hold_start 1 0
+  set_dont_use [concat $repair_dont_use $weak_cells]
   repair_timing -setup -setup_margin 0.5 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  hold_start 1
   unset_dont_use $weak_cells
+  hold_start 1
   repair_timing -hold -hold_margin 0.05
   hold_start 0
   lock_start_cells LOCKED
   detailed_placement
   lock_start_cells PLACED
   check_placement -verbose
-  set rerouted [expr {$rerouted + [route_changed $round_cells {} repair_$round]}]
+  set changed [route_changed $round_cells {} repair_$round]
+  set rerouted [expr {$rerouted + $changed}]
+
+  # A round that changed nothing leaves what only start cells can mend.
+  if {$changed == 0} {
+    break
+  }
 }
 
 write_stage final
