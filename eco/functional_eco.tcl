@@ -614,18 +614,28 @@ global_connect
 # Legal places and timing repair on the new cells only
 # ---------------------------------------------------------------------------
 
+# Start cells are locked around each legalization and then get their own
+# status back, so that macros stay FIRM and taps FIXED.
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
 proc lock_start_cells {status} {
-  global block start_cells
+  global block start_status
   foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-      $inst setPlacementStatus $status
+    if {[dict exists $start_status [$inst getName]]} {
+      if {$status eq "LOCKED"} {
+        $inst setPlacementStatus LOCKED
+      } else {
+        $inst setPlacementStatus [dict get $start_status [$inst getName]]
+      }
     }
   }
 }
 
 lock_start_cells LOCKED
 detailed_placement
-lock_start_cells PLACED
+lock_start_cells restore
 
 # Repair may size and buffer the new cells; start cells and nets are held,
 # and those that were held at the start stay held.
@@ -702,7 +712,7 @@ hold_start 0
 
 lock_start_cells LOCKED
 detailed_placement
-lock_start_cells PLACED
+lock_start_cells restore
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
@@ -818,7 +828,7 @@ for {set round 1} {$round <= 3} {incr round} {
   hold_start 0
   lock_start_cells LOCKED
   detailed_placement
-  lock_start_cells PLACED
+  lock_start_cells restore
   check_placement -verbose
   set changed [route_changed $round_cells {} repair_$round]
   set rerouted [expr {$rerouted + $changed}]
