@@ -618,7 +618,9 @@ global_connect
 # status back, so that macros stay FIRM and taps FIXED.
 set start_status {}
 foreach inst [$block getInsts] {
-  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  if {[dict exists $start_cells [$inst getName]]} {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+  }
 }
 proc lock_start_cells {status} {
   global block start_status

@@ -220,10 +220,29 @@ named. Overflow comes from a global route that is not kept
      - 0 (kit's deck)
      - 1,666,936 with macros (65%)
 
+   * - `eco1 <eco1.rst>`_ (e1 to e10)
+     - ECO 1 patch on release 1.1's final database; 8 or 4 threads
+     - functional ECO, routed and extracted; e8 and e10 as the release
+     - -0.522 (e1), -0.249 (e3), -0.368 (e6), -0.004 (e8, e10)
+     - -0.79 (e1), -0.004 (e8)
+     - +0.050
+     - 0
+     - 0 (router); sign-off DRC not run
+     - 571 to 576 cells added, 378 removed
+   * - `release_1_2 <release_1_2.rst>`_ (r9)
+     - release 1.1 rebuilt, then ECO 1; clean clone at 2cc3800 moved to b7e9d46 before the ECO, 8 threads
+     - both blocks routed, full sign-off: release 1.1 SIGNOFF PASS, ECO block SIGNOFF FAIL (slack)
+     - -0.004 (sign-off, ECO block); +0.075 (release 1.1)
+     - -0.004
+     - +0.022 (sign-off, fast)
+     - 0
+     - 0 (kit's deck)
+     - 1,668,217 with macros (65.2%)
+
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
-``layout_small.png``, the README's picture, shows the routed block of
-run r8 of release_1_1, written from its final database by OpenROAD's
+``layout_small.png``, the README's picture, shows the ECO block of run r9
+(release 1.2), written from its final database by OpenROAD's
 ``save_image -resolution 2.876`` (the command of ``flow/image.tcl`` at a
-coarser scale). ``signoff.csv`` holds the main figures of run r8 of release_1_1, as
-``signoff run --record`` wrote them.
+coarser scale). ``signoff.csv`` holds the main figures of both configurations from run
+r9 of release_1_2, as ``signoff run --record`` wrote them.

@@ -1,0 +1,193 @@
+eco1: the functional ECO on release 1.1
+========================================
+
+ECO 1 makes release 1.2 from release 1.1's routed database. A CONTROL write
+with bits 1 and 2 set is a SNAPSHOT with CLEAR, which zeroes the six event
+counters in the cycle the core takes their snapshot, and the identifier
+reads 0x44534B02 (Tridacna-DSK specification, Snapshot with clear). rtl/
+stays as release 1.1 has it. ``eco/rtl.patch`` changes only
+``register_ring.sv`` in a copy under ``build/eco1/src``, the unchanged
+``flow/synth.tcl`` synthesizes the copy (44,234 cells against release
+1.1's 44,275; Yosys numbers its internal nets across modules, so ABC maps
+some unchanged units differently), and ``eco/functional_eco.tcl`` changes
+``build/flow/final.odb`` as ``make`` rebuilds it.
+
+How the script works
+--------------------
+
+The registers whose next state the patch changes are named in the script
+by their RTL names: the 96 counter bits (the clear), the six counter clock
+gates (their enables open for the clear), ``snapshot_pending`` (a SNAPSHOT
+during a snapshot with clear is absorbed), ``ring_out_data[0]`` to ``[2]``
+(identifier bits and CONTROL bit 2), and the new flags ``snapshot_clear``
+and ``snapshot_pending_clear``: 108 registers. A structural comparison of
+the two synthesized netlists could not pick them, since it also flagged
+1,912 registers of unchanged units. Sign-off's equivalence check compares
+every register of the result with the patched netlist, so a register left
+off the list would fail there.
+
+Each register's fan-in cone, or enable cone for a clock gate, is copied
+from the patched netlist. A cone stops at registers, found in the database
+by name, and at input ports, read behind their port buffers. A synthesis
+buffer is left out where the nets on both sides together stay within the
+kit's fanout limit of 8. The gates of the old cones that nothing reads any
+more are removed with the antenna diodes on their nets. The two new flops
+are scan flops. Each joins chain 7 just ahead of the nearest ring_clk flop
+and takes that flop's shift enable. No ring_clk leaf within 100 um drives
+fewer than 8 sinks (the nearest with room is 226 um away), so each new
+flop hangs on a copy of the nearest leaf buffer whose parent net has room
+(design review ECO1-R4). A new load that would take a start net past 8
+moves to a buffered net of the same signal.
+
+Copied gates start at the register whose cone reached them, and the new
+cells are legalized with every start cell locked. Repair works on the new
+cells only: start cells are held (dont_touch), and start nets too while
+repair may buffer. Start nets whose pins changed are timed on their
+placement estimate in that first repair. The changed nets are routed
+incrementally, and repair runs again on the extracted block, sizing new
+gates only, until setup and hold are met, a round changes nothing, or
+three rounds are spent.
+
+Result in run r9
+----------------
+
+Run r9 is the ECO stage of the release run (runs/release_1_2.rst), at
+8 threads, on release 1.1's final database as that run rebuilt it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO script
+     - Sign-off frozen check
+   * - registers changed
+     - 108 (2 new)
+     -
+   * - gates copied
+     - 554 (33 of them synthesis buffers kept for fanout)
+     -
+   * - cells added
+     - 572
+     - 571 (goal: at most 600)
+   * - cells removed
+     - 378 (377 synthesized gates and one placement buffer)
+     - 378
+   * - cells resized, moved
+     - 0, 0
+     - 0, 0 (goal: no start cell moved)
+   * - nets routed again
+     - 817
+     - 1,396 (the router also rewired neighbours)
+   * - chain 7
+     - 489 flops (487 in release 1.1)
+     -
+
+The frozen check passed with its except list
+(``signoff/tridacna_dsk_eco1_frozen.toml``, written by the script): the
+two new flops and the two clock buffer copies under clock_tree, and the
+378 removed cells under placement.
+
+Timing of the paths through the new gates, on the flow's extraction of the
+ECO block (``report_checks -through`` the copies' outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst endpoint
+     - Slack (ns)
+   * - core_clk setup
+     - ``g_counter[1].u_counter_gate.gate/GATE``
+     - +1.69
+   * - ring_clk setup
+     - ``snapshot_pending_clear/D``
+     - +18.05
+   * - between the clocks (7.0 ns bound)
+     - ``g_counter[4].value[3]/D``
+     - +1.60
+   * - core_clk hold
+     - ``g_counter[5].value[0]/D``
+     - +0.25
+   * - ring_clk hold
+     - ``ring_out_data[2]/D``
+     - +0.27
+
+Before and after, on the flow's extraction: release 1.1 reads setup
++0.075 ns and hold +0.050 ns; the ECO block reads setup -0.004 ns and hold
++0.050 ns. Sign-off reads release 1.1 at +0.074975 ns setup and
++0.024489 ns hold, and the ECO block at -0.004396 ns setup::
+
+    fail setup/func/slow_1p08V_125C: -0.004396 ns (at least 0), u_integrator/instruction[21]$_DFF_PN0_/Q to u_integrator/operand_a[18]$_SDFF_PN0_/D; 1 of 14340 endpoints miss, by 0.004396 ns in all
+
+That path runs through no new gate: it is release 1.1's fanout chain of
+placement buffers from ``instruction[21]`` in the integrator, beside the
+register ring. In release 1.1 it is not among the five worst core_clk
+endpoints of sign-off's report, the fifth of which reads +0.167 ns; on
+the ECO block it reads -0.004 ns, and ``operand_a[6]`` of the same select
+fell from +0.113 ns to +0.040 ns. The cause was not found in the
+time of this run. The frozen check counts 1,396 nets routed again against
+the 817 that the script released, so the router rewired neighbours of the
+new cells, and the integrator's nets near the ring are the likely ones;
+that was not measured. The miss stands in ``signoff/pending``.
+
+The ECO script of run r9 also left every start cell PLACED after its
+legalizations, the eight SRAMs included, where release 1.1 has them FIRM,
+so the floorplan check on the ECO block failed on the eight macro targets
+(placement and orientation are unchanged). The script now gives every
+start cell its own status back (commit f9a3897 and the commit after it; run e10 below).
+
+What failed on the way
+----------------------
+
+The development runs e1 to e10 ran the script on run r8's final database,
+which is release 1.1's (the rebuild at 1544d70 repeated it exactly).
+
+* e1 stopped several times before it routed. A copied gate was connected
+  to a held port net (``[ERROR ODB-0373] Attempt to connect iterm to
+  dont_touch net pt_tdata[19]``), so ports are read behind their port
+  buffers. Repair stopped after an estimate from the global routes had
+  been read ahead of the netlist changes (``[ERROR EST-0104] inconsistent
+  parasitics state``), so the extraction is read first and the global
+  router started afterwards, as the base flow's timing ECO does; the ECO
+  needed no buffering on routed nets. Slew repair tried to buffer a start
+  net whose loads are held (``[WARNING ODB-1211] InsertBufferBeforeLoads:
+  Load pin 'u_register_ring/apply_request$_DFFE_PN0P_/RESET_B' is
+  dont_touch``, ``[ERROR RSZ-3006]``), so new loads on full start nets
+  move elsewhere. Two faults of the script itself (a register-name pattern
+  and a removal queue that held freed nets) were fixed on the way. The
+  first whole run read setup -0.522 ns on the enables of counter gates 4
+  and 2: the copied saturation compare, nine gates deep like release
+  1.1's, had slews of 0.6 to 0.9 ns against 0.2 to 0.4 ns, because the
+  copies, placed at the mean of their connections, had spread toward the
+  event sources (arrival 8.77 ns against 5.04 ns in release 1.1).
+* e2 added repair on the extraction with start nets held, and a pin swap
+  stopped it (``[ERROR ODB-0373] Attempt to connect iterm to dont_touch
+  net u_register_ring/g_counter\[4\].value\[11\]``).
+* e3 held only start cells for setup repair. Repair read the worst enable
+  at +0.073 ns after one resize and seven pin swaps, and the next
+  extraction read -0.249 ns: repair times the nets that it changes on
+  their global routes, which miss pins of the new nets (``[WARNING
+  EST-0026] Missing route to pin eco1_cell_290/A in net
+  eco1_net_276``). Sign-off on that block (without DRC, and without the
+  bench, whose ECO cases were not there yet) passed equiv, rtl, frozen,
+  crossings, clocks, LVS and IR drop, and failed fanout at one start buffer
+  (``u_register_ring/place20558/X 9 (at most 8)``), where a new flop's
+  reset had been given a buffer on a net already at 8.
+* e4 was stopped for e5. e5 estimated from placement after the extraction
+  in the repair rounds (``[ERROR EST-0104]`` again).
+* e6 repaired to a margin of 0.5 ns in rounds: -0.519 ns, then -0.368 ns,
+  then slew repair stopped on a partial global route (``[ERROR RSZ-0074]
+  Failed to build tree from global routes for pin 'fanout24363/X' and net
+  'net24353' ... found route to 7 pins, expected 8``). Repair on routed
+  wires now only sizes and swaps pins.
+* e7 timed the start nets with changed pins on their placement estimate.
+  Repair still saw no miss on the enables; it was stopped for e8.
+* e8 placed each copied gate at the register whose cone reached it. The
+  first route read -0.004 ns, on the integrator path above, and the
+  repair rounds found nothing to change. It then stopped in its last
+  lines because the script file was edited while it ran (``invalid
+  command name "}"``): OpenROAD reads the script as it goes.
+* e9 and e10 tried the placement status fix. In e9 the status was also
+  taken for the new cells, which stayed locked (``[WARNING DPL-0006] Site
+  aligned check failed (559)``, ``[ERROR DPL-0033]``); e10 is the fixed
+  script.

@@ -8,44 +8,60 @@ them to every point of the group, so the points leave in world coordinates.
 It is one flat hard macro, `tridacna_dsk`, on IHP SG13G2 with a 140 MHz core
 clock, eight SRAMs and a 25 MHz register ring.
 
-![routed layout](runs/layout_small.png)
+![routed layout of release 1.2](runs/layout_small.png)
 
 ## Targets and measured results
 
-Figures from run r8, release 1.1 (runs/release_1_1.rst): `make signoff` at
-commit 322bbb9 on a clean clone, the sign-off command's full run on the
-routed block. The later commits change only documents and records.
-Release 1.0 (runs/release_1_0.rst) came from the earlier run r3.
+Release 1.2 is release 1.1 with ECO 1 (a SNAPSHOT with CLEAR that zeroes
+the event counters, and identifier 0x44534B02), made as a functional ECO on
+release 1.1's routed database (runs/eco1.rst). Figures from run r9
+(runs/release_1_2.rst): `make signoff` at commit b7e9d46 at 8 threads,
+the sign-off command's full run on the ECO block. Release 1.1 (run r8,
+runs/release_1_1.rst) is the block that the ECO started from; r9 rebuilt
+it and its sign-off read SIGNOFF PASS again with the same figures.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, release 1.2 | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | +0.075 ns setup (sign-off, max RC) | r8 |
-| Hold, every corner | met, uncertainty 50 ps | +0.024 ns (fast corner) | r8 |
-| Register-ring clock | 40 ns | setup +6.014 ns, hold +0.053 ns (fast) | r8 |
-| Scan shift, both clocks | 40 ns | core_clk setup +5.821 ns, ring_clk +6.014 ns; hold +0.024 and +0.053 ns (fast) | r8 |
-| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r8 |
+| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | **-0.004 ns setup, missed** (u_integrator/instruction[21] to operand_a[18], a release 1.1 path; release 1.1 +0.075 ns) | r9 |
+| Hold, every corner | met, uncertainty 50 ps | +0.022 ns (fast corner, imu_data[105] to u_integrator/sample[105]) | r9 |
+| Mode func, worst setup and hold | as above | setup -0.004 ns (slow), +1.531 ns (typical), +2.097 ns (fast, imu_valid to sample[98]); hold +0.166 ns (slow), +0.022 ns (fast) | r9 |
+| Mode shift, worst setup and hold | 40 ns, both clocks | setup +1.604 ns (slow) and +5.138 ns (fast), snapshot_clear to g_counter[4].value[3] across the clocks; recovery +3.264 ns (slow, core_rst_n to u_transform/issue_b2[0]); hold +0.166 ns (slow), +0.022 ns (fast) | r9 |
+| Register-ring clock | 40 ns | paths through the ECO's gates +18.05 ns setup, +0.27 ns hold (flow extraction) | r9 |
+| ECO size | at most 600 cells added, no start cell moved | 571 added, 378 removed, 0 resized, 0 moved, 1,396 nets routed again (sign-off `frozen`) | r9 |
+| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r9 |
 | Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (bench assertion) | bench `+test=basic` |
-| Cells | about 32,000 (ceiling 64,000) | 44,267 synthesized cells at ROW_LANES = 1 | sign-off `size`, r8 |
-| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 54.1% at synthesis, 65% after routing | r8 |
-| Clock insertion | at most 2.7 ns | 2.383 ns at the slow corner, routed and extracted | r8 (clock report) |
-| Clock skew | within 0.6 ns | 0.512 ns | r8 (clock report) |
-| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.130 ns at inputs, 0.097 ns at outputs (clock report); sign-off 0.215 ns | r8 |
-| Search window local skew | at most 50 ps | 46 ps | r8 (clock report) |
-| SRAM clock pins against their registers | within 0.1 ns | met at every SRAM port (worst 0.085 ns) | r8 (clock report) |
-| Clock-pin slew, typical | at most 150 ps | 145.9 ps | r8 (sign-off `clocks`) |
-| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | met | r8 (sign-off `electrical`) |
-| Power (workload run, typical corner) | measured | 32.5 mW, from the netlist and extracted wires | r8 (sign-off `power`) |
-| Static IR drop | 3% per rail, 0.5% of it in the block | 0.088% on VDD (1.05 mV) and 0.089% on VSS (1.07 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins | r8 |
-| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | r8 |
-| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, r8 |
-| Coverage | 90% of lines and branches | 99.4% and 98.8% | doc/verification.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | doc/verification.rst |
+| Cells | about 32,000 (ceiling 64,000) | 44,226 synthesized cells of the patched RTL (release 1.1: 44,267) | sign-off `size`, r9 |
+| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 54.1% at synthesis, 65.2% after the ECO | r9 |
+| Clock insertion | at most 2.7 ns | 2.388 ns at the slow corner, routed and extracted | r9 (clock report) |
+| Clock skew | within 0.6 ns | 0.517 ns | r9 (clock report) |
+| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.138 ns at inputs, 0.095 ns at outputs (clock report); sign-off 0.216 ns | r9 |
+| Search window local skew | at most 50 ps | 46 ps | r9 (clock report) |
+| SRAM clock pins against their registers | within 0.1 ns | met at every SRAM port (worst 0.089 ns) | r9 (clock report) |
+| Clock-pin slew, typical | at most 150 ps | 145.9 ps | r9 (sign-off `clocks`) |
+| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | met | r9 (sign-off `electrical`) |
+| Power (workload run, typical corner) | measured | 32.5 mW, from the netlist and extracted wires | r9 (sign-off `power`) |
+| Static IR drop | 3% per rail, 0.5% of it in the block | 0.089% (1.07 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins | r9 |
+| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | r9 |
+| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, r9 |
+| Coverage | 90% of lines and branches | 99.4% and 98.8% on the patched RTL | r9 (sign-off `coverage`) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the patched RTL | r9 (sign-off `mutants`) |
 
 The power figure rests on the SRAMs' Liberty views, and the IR drop on
 supplies fed over every TopMetal1 pin of the block; the SoC's own drop to
 those pins comes on top (doc/integration.rst).
 
-**Status: signed off.** Run r8 (release 1.1) ends SIGNOFF PASS with 29 checks passing, and every own check passes: the clock report on the routed block, the floorplan and scan check, the four-state run, and the scan simulation with its bad-input test. `signoff/pending` is empty.
+**Status: release 1.2 is not signed off.** In run r9 the ECO block's
+sign-off ends SIGNOFF FAIL with 29 checks passing and one failing, `slack`,
+on a single release 1.1 path at -0.004 ns that the ECO's routing changed
+(runs/eco1.rst). The own floorplan check on r9's ECO block failed on the
+SRAMs' placement status, which the ECO script left PLACED; the script is
+fixed and its repeat (e10) passes that check, but the release run was not
+repeated. Both stand in `signoff/pending`. The clock report, the four-state
+run and the scan simulation with its bad-input test pass on the ECO block.
+Release 1.1, the block the ECO starts from, is signed off: r9 rebuilt it
+and its sign-off read SIGNOFF PASS with 29 checks passing, and every own
+check passed on it. `signoff run --release` was not run on the ECO's
+configuration, since items are open.
 
 **RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
 starting utilization gives from the synthesized area of that RTL, 3:2 with
@@ -61,28 +77,31 @@ review DR-26 to DR-32); the outline stays.
 The project needs `signoff`, the installed sign-off command: only its
 SIGNOFF PASS signs the block off. It also needs OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator,
-Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+Icarus Verilog, KLayout, Python 3 with pytest, GNU patch, and the IHP
+SG13G2 kit in `$PDK_ROOT`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the integrator's unit test with its offset check and that check's bad-input run, the bench's negative case, the four-state run, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input test, and the scan shift simulation with its bad-input test on the placed netlist |
+| `make ci` | the test command: model tests, the integrator's unit test with its offset check and that check's bad-input run, the bench's negative case, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and on the ECO's patched copy, the ECO bench's negative case, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input test, and the scan shift simulation with its bad-input test on the placed netlist |
 | `make sim`, `make sim-lanes` | the twelve testbench runs, and the same at ROW_LANES 1, 2 and 3 |
 | `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics |
 | `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
-| `make handoff-trial` | after `make signoff`: the views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
-| `make signoff` | everything from a clean checkout to the GDS and views, then the own checks (clock report on the routed block, floorplan check on the placed block, four-state run, scan shift simulation and its bad-input test) and the full sign-off run; 116.8 minutes on 8 threads in run r8, beside other runs |
+| `make eco-sources`, `make eco-synth`, `make eco-route`, `make eco-views` | ECO 1: the RTL and bench patches of `eco/` applied to copies in `build/eco1/src`, the patched RTL synthesized by the unchanged synthesis script, `eco/functional_eco.tcl` on release 1.1's final database, and the ECO block's GDS and views in `build/eco1/views` |
+| `make handoff-trial` | after `make signoff`: the ECO block's views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
+| `make signoff` | everything from a clean checkout: release 1.1's flow to GDS and views, ECO 1 and its GDS and views, the own checks on both blocks (clock report, floorplan and scan check, four-state run, scan shift simulation and its bad-input test, and on the ECO block the port arrivals), and both sign-off configurations side by side; 154.9 minutes on 8 threads in run r9 |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
 
 ## Hand-off views
 
-`make views` writes them into `build/flow/views` from the final database of
-the flow; run r8 (release 1.1) built them from its final database, and those of release
-1.0 came from run r3 (runs/release_1_0.rst). How the SoC uses them is in doc/integration.rst.
+`make eco-views` writes release 1.2's into `build/eco1/views` from the ECO
+block, and `make views` writes release 1.1's into `build/flow/views`; run r9
+built both, and the hand-off trial ran on the ECO block's. Release 1.0's came
+from run r3 (runs/release_1_0.rst). How the SoC uses them is in
+doc/integration.rst.
 
 | File | What it is |
 |---|---|
@@ -97,7 +116,8 @@ the flow; run r8 (release 1.1) built them from its final database, and those of 
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `tridacna_dsk` |
+| `rtl/` | SystemVerilog, one module per file; top `tridacna_dsk`; release 1.1's RTL, locked |
+| `eco/` | ECO 1: the RTL and bench patches, the patched copy's design description, the ECO script |
 | `tb/` | top-level testbench `tridacna_tb`, its run script and the clock gate's model |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | testbench cases written by `model/make_cases.py` |
@@ -105,7 +125,7 @@ the flow; run r8 (release 1.1) built them from its final database, and those of 
 | `constraints/` | SDC by mode (func, shift) and the flow's copy |
 | `flow/` | the synthesis script and its ORFS settings, and the Tcl stages from floorplan to the timing ECO and the views |
 | `scripts/` | content stamps for make, the floorplan and scan check, the clock report, GDS streaming |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO block, locked limits, the ECO's frozen except list, pending items |
 | `doc/` | specification (with floorplan and clocking), interface, design review, verification, integration notes |
 | `runs/` | run table, run records and `signoff.csv` |
 
