@@ -428,16 +428,6 @@ proc leaf_nets {clock} {
   return $leaves
 }
 
-proc clock_sinks {net} {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
-    }
-  }
-  return $sinks
-}
-
 # A new flop takes the nearest leaf that drives fewer than 8 sinks, the
 # kit's fanout limit, within 100 um. Failing that it gets a copy of the
 # nearest leaf's buffer on that buffer's input net, where that net has room.
@@ -459,7 +449,7 @@ foreach flop $added {
     if {[fanout $parent] < 8 && ($best_full eq "" || $distance < [lindex $best_full 0])} {
       set best_full [list $distance $net]
     }
-    if {[clock_sinks $net] < 8 && ($best eq "" || $distance < [lindex $best 0])} {
+    if {[fanout $net] < 8 && ($best eq "" || $distance < [lindex $best 0])} {
       set best [list $distance $net]
     }
   }
@@ -484,7 +474,7 @@ foreach flop $added {
     lappend new_cells $buffer
   }
   [$flop findITerm CLK] connect $leaf
-  puts "eco1: [$flop getName] clocked from [$leaf getName] ([clock_sinks $leaf] sinks)"
+  puts "eco1: [$flop getName] clocked from [$leaf getName] ([fanout $leaf] sinks)"
 }
 
 # A new flop joins the chain of its clock just ahead of the nearest flop of
