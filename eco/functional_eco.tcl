@@ -119,6 +119,17 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# each endpoint's worst setup slack within 1 ns, to find the start paths
+# that the new wires slow down
+proc endpoint_slacks {} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 1.0] {
+    dict set slacks [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+  }
+  return $slacks
+}
+set start_slacks [endpoint_slacks]
+
 remove_fillers
 check_placement
 global_route -start_incremental
@@ -714,8 +725,9 @@ check_placement -verbose
 # Every net that reaches a cell that is new or resized since the round
 # began, or that lost a pin, is routed again. Start cells have not moved, so
 # no other net changed.
+set eco_routed {}
 proc route_changed {round_cells lost tag} {
-  global block report_dir
+  global block report_dir eco_routed
   set touched {}
   foreach name $lost {
     set net [$block findNet $name]
@@ -739,6 +751,7 @@ proc route_changed {round_cells lost tag} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set eco_routed [$net getName] 1
   }
   puts "eco1: $tag: [dict size $touched] nets routed again"
   global_route -end_incremental
@@ -779,6 +792,230 @@ set rerouted [route_changed $start_masters [dict keys $shrunk] edits]
 # Repair on the routed wires
 # ---------------------------------------------------------------------------
 
+# A new wire on the track beside an old one loads it with coupling
+# capacitance, which the extraction counts in full. In run r9 two new nets
+# ran 100 um beside an integrator buffer net on the next Metal5 track and
+# added 20 fF to its 56 fF, which took a release 1.1 path through no new
+# gate from +0.183 to -0.004 ns. A rule of double spacing did not move them:
+# on every changed net it stalled the detailed router (run e11), and on the
+# coupling nets alone the router put them back on the same tracks (e12).
+# Blockages on the tracks beside the start nets moved nothing either (e13),
+# since the router checks only the nets that it routes. So the new wires
+# that couple onto a failing path's start nets are routed again while those
+# tracks are blocked, and the start wires already on them stay in place.
+proc failing_start_nets {} {
+  global block eco_routed
+  set victims {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$end path] pins] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_routed [$net getName]]} {
+        dict set victims [$net getName] $net
+      }
+    }
+  }
+  return [dict values $victims]
+}
+
+# The nets that the ECO routed and that couple 1 fF or more onto those
+# start nets, from the slow corner's extraction (in its units)
+proc report_coupling {spef nets} {
+  global eco_routed
+  set victims {}
+  foreach net $nets {
+    dict set victims [$net getName] 1
+  }
+  set input [open $spef]
+  set index {}
+  set victim 0
+  set section ""
+  set coupling {}
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      if {[regexp {^\*([0-9]+) (\S+)$} $line -> number name]} {
+        dict set index $number $name
+      } elseif {[regexp {^\*D_NET \*([0-9]+) } $line -> number]} {
+        set victim [dict exists $victims [dict get $index $number]]
+      } else {
+        regexp {^\*(CAP|RES|CONN|END)} $line -> section
+      }
+    } elseif {$victim && $section eq "CAP" && [regexp {^[0-9]+ \S+ \*([0-9]+)\S* (\S+)$} $line -> number value]} {
+      set name [dict get $index $number]
+      if {[dict exists $eco_routed $name]} {
+        if {![dict exists $coupling $name]} {
+          dict set coupling $name 0
+        }
+        dict set coupling $name [expr {[dict get $coupling $name] + $value}]
+      }
+    }
+  }
+  close $input
+  puts "eco1: [llength $nets] start nets on failing paths"
+  set aggressors {}
+  dict for {name value} $coupling {
+    if {$value >= 0.001} {
+      puts [format "eco1:   %s couples %.1f fF onto them" $name [expr {$value * 1000}]]
+      lappend aggressors $name
+    }
+  }
+  return $aggressors
+}
+
+# Supply shapes by layer, which a blockage must stay clear of
+proc supply_boxes {} {
+  global block
+  set boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set layers {}
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+        } else {
+          lappend layers [[$box getTechLayer] getName]
+        }
+        foreach layer $layers {
+          dict lappend boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Blockages on the tracks on both sides of each wire of 20 um or more on
+# Metal2 to Metal5, cut where a supply shape or a via of the net itself is
+# near
+proc guard_tracks {nets} {
+  global block
+  set supplies [supply_boxes]
+  set decoder [odb::dbWireDecoder]
+  set guards {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set segments {}
+    set vias {}
+    $decoder begin $wire
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if {![llength $previous]} {
+          continue
+        }
+        lassign $previous - x y
+        foreach layer $layers {
+          dict lappend vias $layer [list [expr {$x - 300}] [expr {$y - 300}] [expr {$x + 300}] [expr {$y + 300}]]
+        }
+        set previous [list $layers $x $y]
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        set previous {}
+        continue
+      }
+      set layer [$decoder getLayer]
+      set name [$layer getName]
+      lassign [$decoder getPoint] x y
+      if {[llength $previous] && $name in [lindex $previous 0] && $name in {Metal2 Metal3 Metal4 Metal5}} {
+        lassign $previous - x0 y0
+        if {abs($x - $x0) + abs($y - $y0) >= 20000} {
+          lappend segments [list $layer $x0 $y0 $x $y]
+        }
+      }
+      set previous [list [list $name] $x $y]
+    }
+    foreach segment $segments {
+      set name [[lindex $segment 0] getName]
+      set boxes [dict get $supplies $name]
+      if {[dict exists $vias $name]} {
+        lappend boxes {*}[dict get $vias $name]
+      }
+      lappend guards {*}[guard_segment {*}$segment $boxes]
+    }
+  }
+  puts "eco1: [llength $guards] blockages beside the start nets on failing paths"
+  return $guards
+}
+
+proc guard_segment {layer x0 y0 x1 y1 boxes} {
+  global block
+  set half [expr {[$layer getWidth] / 2}]
+  set clearance [expr {[$layer getSpacing] + $half}]
+  set guards {}
+  if {$y0 == $y1} {
+    set pitch 420
+    set low [expr {min($x0, $x1)}]
+    set high [expr {max($x0, $x1)}]
+  } else {
+    set pitch 480
+    set low [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+  }
+  foreach side {-1 1} {
+    # the free stretches of the track beside the wire
+    set centre [expr {($y0 == $y1 ? $y0 : $x0) + $side * $pitch}]
+    set pieces [list [list $low $high]]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$y0 == $y1} {
+        set across [list $by0 $by1]
+        set along [list $bx0 $bx1]
+      } else {
+        set across [list $bx0 $bx1]
+        set along [list $by0 $by1]
+      }
+      if {[lindex $across 1] + $clearance <= $centre || [lindex $across 0] - $clearance >= $centre} {
+        continue
+      }
+      set cut_low [expr {[lindex $along 0] - $clearance}]
+      set cut_high [expr {[lindex $along 1] + $clearance}]
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece a b
+        if {$cut_high <= $a || $cut_low >= $b} {
+          lappend kept $piece
+          continue
+        }
+        if {$cut_low > $a} {
+          lappend kept [list $a $cut_low]
+        }
+        if {$cut_high < $b} {
+          lappend kept [list $cut_high $b]
+        }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$b - $a < 1000} {
+        continue
+      }
+      if {$y0 == $y1} {
+        lappend guards [odb::dbObstruction_create $block $layer $a [expr {$centre - $half}] $b [expr {$centre + $half}]]
+      } else {
+        lappend guards [odb::dbObstruction_create $block $layer [expr {$centre - $half}] $a [expr {$centre + $half}] $b]
+      }
+    }
+  }
+  return $guards
+}
+
 # Repair before routing timed the new loads of start nets on those nets'
 # old extraction, which holds none of their new wire. The first route read
 # the saturation compare of two counter gate enables up to 0.5 ns late, so
@@ -793,6 +1030,8 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$setup >= 0 && $hold >= 0} {
     break
   }
+  set victims [failing_start_nets]
+  set aggressors [report_coupling $flow_dir/routed_slow.spef $victims]
 
   # A net that repair changes is timed on its global route, whose guides
   # miss some pins of the new nets (EST-0026) and read too light: after the
@@ -822,7 +1061,11 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   lock_start_cells restore
   check_placement -verbose
-  set changed [route_changed $round_cells {} repair_$round]
+  set guards [guard_tracks $victims]
+  set changed [route_changed $round_cells $aggressors repair_$round]
+  foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+  }
   set rerouted [expr {$rerouted + $changed}]
 
   # A round that changed nothing leaves what only start cells can mend.
@@ -901,6 +1144,21 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay min -group_path_count 20 -format end
+
+# start endpoints that lost more than 20 ps, most first
+set losses {}
+dict for {pin slack} [endpoint_slacks] {
+  if {[dict exists $start_slacks $pin]} {
+    set before [dict get $start_slacks $pin]
+    if {$before - $slack > 0.02} {
+      lappend losses [list $pin $before $slack]
+    }
+  }
+}
+puts "eco1: [llength $losses] start endpoints within 1 ns lost more than 20 ps of setup slack"
+foreach loss [lsort -real -index 2 $losses] {
+  puts [format "eco1:   %-60s %7.3f -> %7.3f ns" {*}$loss]
+}
 
 # paths through the copied gates
 set copies [get_pins -quiet -of_objects [get_cells eco1_*] -filter "direction == output"]
