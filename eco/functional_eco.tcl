@@ -796,13 +796,11 @@ set rerouted [route_changed $start_masters [dict keys $shrunk] edits]
 # capacitance, which the extraction counts in full. In run r9 two new nets
 # ran 100 um beside an integrator buffer net on the next Metal5 track and
 # added 20 fF to its 56 fF, which took a release 1.1 path through no new
-# gate from +0.183 to -0.004 ns. A rule of double spacing did not move them:
-# on every changed net it stalled the detailed router (run e11), and on the
-# coupling nets alone the router put them back on the same tracks (e12).
-# Blockages on the tracks beside the start nets moved nothing either (e13),
-# since the router checks only the nets that it routes. So the new wires
-# that couple onto a failing path's start nets are routed again while those
-# tracks are blocked, and the start wires already on them stay in place.
+# gate from +0.183 to -0.004 ns. Each round therefore names the start nets
+# of the failing paths and the new wires that couple onto them. Neither a
+# rule of double spacing (runs e11, e12) nor blockages beside those start
+# nets (e13, e14) moved the new wires in this session's incremental route
+# (runs/eco1.rst).
 proc failing_start_nets {} {
   global block eco_routed
   set victims {}
@@ -855,165 +853,11 @@ proc report_coupling {spef nets} {
   }
   close $input
   puts "eco1: [llength $nets] start nets on failing paths"
-  set aggressors {}
   dict for {name value} $coupling {
     if {$value >= 0.001} {
       puts [format "eco1:   %s couples %.1f fF onto them" $name [expr {$value * 1000}]]
-      lappend aggressors $name
     }
   }
-  return $aggressors
-}
-
-# Supply shapes by layer, which a blockage must stay clear of
-proc supply_boxes {} {
-  global block
-  set boxes {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layers {}
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-          }
-          lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-        } else {
-          lappend layers [[$box getTechLayer] getName]
-        }
-        foreach layer $layers {
-          dict lappend boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  return $boxes
-}
-
-# Blockages on the tracks on both sides of each wire of 20 um or more on
-# Metal2 to Metal5, cut where a supply shape or a via of the net itself is
-# near
-proc guard_tracks {nets} {
-  global block
-  set supplies [supply_boxes]
-  set decoder [odb::dbWireDecoder]
-  set guards {}
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set segments {}
-    set vias {}
-    $decoder begin $wire
-    set previous {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        if {![llength $previous]} {
-          continue
-        }
-        lassign $previous - x y
-        foreach layer $layers {
-          dict lappend vias $layer [list [expr {$x - 300}] [expr {$y - 300}] [expr {$x + 300}] [expr {$y + 300}]]
-        }
-        set previous [list $layers $x $y]
-        continue
-      }
-      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
-        set previous {}
-        continue
-      }
-      set layer [$decoder getLayer]
-      set name [$layer getName]
-      lassign [$decoder getPoint] x y
-      if {[llength $previous] && $name in [lindex $previous 0] && $name in {Metal2 Metal3 Metal4 Metal5}} {
-        lassign $previous - x0 y0
-        if {abs($x - $x0) + abs($y - $y0) >= 20000} {
-          lappend segments [list $layer $x0 $y0 $x $y]
-        }
-      }
-      set previous [list [list $name] $x $y]
-    }
-    foreach segment $segments {
-      set name [[lindex $segment 0] getName]
-      set boxes [dict get $supplies $name]
-      if {[dict exists $vias $name]} {
-        lappend boxes {*}[dict get $vias $name]
-      }
-      lappend guards {*}[guard_segment {*}$segment $boxes]
-    }
-  }
-  puts "eco1: [llength $guards] blockages beside the start nets on failing paths"
-  return $guards
-}
-
-proc guard_segment {layer x0 y0 x1 y1 boxes} {
-  global block
-  set half [expr {[$layer getWidth] / 2}]
-  set clearance [expr {[$layer getSpacing] + $half}]
-  set guards {}
-  if {$y0 == $y1} {
-    set pitch 420
-    set low [expr {min($x0, $x1)}]
-    set high [expr {max($x0, $x1)}]
-  } else {
-    set pitch 480
-    set low [expr {min($y0, $y1)}]
-    set high [expr {max($y0, $y1)}]
-  }
-  foreach side {-1 1} {
-    # the free stretches of the track beside the wire
-    set centre [expr {($y0 == $y1 ? $y0 : $x0) + $side * $pitch}]
-    set pieces [list [list $low $high]]
-    foreach box $boxes {
-      lassign $box bx0 by0 bx1 by1
-      if {$y0 == $y1} {
-        set across [list $by0 $by1]
-        set along [list $bx0 $bx1]
-      } else {
-        set across [list $bx0 $bx1]
-        set along [list $by0 $by1]
-      }
-      if {[lindex $across 1] + $clearance <= $centre || [lindex $across 0] - $clearance >= $centre} {
-        continue
-      }
-      set cut_low [expr {[lindex $along 0] - $clearance}]
-      set cut_high [expr {[lindex $along 1] + $clearance}]
-      set kept {}
-      foreach piece $pieces {
-        lassign $piece a b
-        if {$cut_high <= $a || $cut_low >= $b} {
-          lappend kept $piece
-          continue
-        }
-        if {$cut_low > $a} {
-          lappend kept [list $a $cut_low]
-        }
-        if {$cut_high < $b} {
-          lappend kept [list $cut_high $b]
-        }
-      }
-      set pieces $kept
-    }
-    foreach piece $pieces {
-      lassign $piece a b
-      if {$b - $a < 1000} {
-        continue
-      }
-      if {$y0 == $y1} {
-        lappend guards [odb::dbObstruction_create $block $layer $a [expr {$centre - $half}] $b [expr {$centre + $half}]]
-      } else {
-        lappend guards [odb::dbObstruction_create $block $layer [expr {$centre - $half}] $a [expr {$centre + $half}] $b]
-      }
-    }
-  }
-  return $guards
 }
 
 # Repair before routing timed the new loads of start nets on those nets'
@@ -1030,8 +874,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$setup >= 0 && $hold >= 0} {
     break
   }
-  set victims [failing_start_nets]
-  set aggressors [report_coupling $flow_dir/routed_slow.spef $victims]
+  report_coupling $flow_dir/routed_slow.spef [failing_start_nets]
 
   # A net that repair changes is timed on its global route, whose guides
   # miss some pins of the new nets (EST-0026) and read too light: after the
@@ -1061,11 +904,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   lock_start_cells restore
   check_placement -verbose
-  set guards [guard_tracks $victims]
-  set changed [route_changed $round_cells $aggressors repair_$round]
-  foreach guard $guards {
-    odb::dbObstruction_destroy $guard
-  }
+  set changed [route_changed $round_cells {} repair_$round]
   set rerouted [expr {$rerouted + $changed}]
 
   # A round that changed nothing leaves what only start cells can mend.

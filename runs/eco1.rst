@@ -124,17 +124,78 @@ placement buffers from ``instruction[21]`` in the integrator, beside the
 register ring. In release 1.1 it is not among the five worst core_clk
 endpoints of sign-off's report, the fifth of which reads +0.167 ns; on
 the ECO block it reads -0.004 ns, and ``operand_a[6]`` of the same select
-fell from +0.113 ns to +0.040 ns. The cause was not found in the
-time of this run. The frozen check counts 1,396 nets routed again against
-the 817 that the script released, so the router rewired neighbours of the
-new cells, and the integrator's nets near the ring are the likely ones;
-that was not measured. The miss stands in ``signoff/pending``.
+fell from +0.113 ns to +0.040 ns. The miss stands in ``signoff/pending``.
+Its cause is found below (coupling onto the integrator's wires).
 
 The ECO script of run r9 also left every start cell PLACED after its
 legalizations, the eight SRAMs included, where release 1.1 has them FIRM,
 so the floorplan check on the ECO block failed on the eight macro targets
 (placement and orientation are unchanged). The script now gives every
 start cell its own status back (commit f9a3897 and the commit after it; run e10 below).
+
+Coupling onto the integrator's wires
+------------------------------------
+
+After run r9 the failing path was timed on both of r9's extractions (its
+base block and its ECO block) with the flow's libraries and constraints.
+The cells, pins and wire lengths of the path are the same in both. It lost
+0.187 ns, 0.135 ns of it in placement buffer ``place21774`` and the buffer
+after it, because ``place21774``'s output net ``net21773`` (246.5 um in
+both blocks) went from 56.4 to 76.1 fF of load and from 0.363 to 0.486 ns
+of slew. The
+slow extraction of that net shows the cause::
+
+    release 1.1:  total 31.8 fF, coupled 11.0 fF to 35 nets
+    ECO block:    total 49.4 fF, coupled 30.9 fF to 36 nets
+                  u_register_ring/snapshot_pending  11.4 fF
+                  eco1_net_544                       8.5 fF
+
+(SPEF figures before the slow corner's 1.12 scale.) Both are wires that
+the ECO routed. ``snapshot_pending`` grew from 43 um to 371 um, since
+CONTROL bit 2 now reads it at ``ring_out_data[2]``, 260 um to the west,
+and its Metal5 run lies on the track next to ``net21773``'s (y = 81.48 um
+against 81.06 um) for 102 um. The extraction counts coupling capacitance
+as load, as sign-off's does, so a new wire on the next track slows a path
+that the ECO did not touch. The same buffer tree selects every
+``operand_a`` bit, and all of them lost 0.07 to 0.23 ns. The script now
+lists every start endpoint that lost more than 20 ps; in e12 that was 135
+endpoints, the worst the two above, and the ``sample`` registers at the
+IMU port lost about 0.03 ns each with more than 0.26 ns left.
+
+The attempts on this path, each on release 1.1's database of run r8 at 8
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result
+   * - e11
+     - a rule of double spacing (``create_ndr -spacing *2``) on every
+       changed signal net
+     - given before the incremental global route it stopped that route
+       (``[ERROR GRT-0229] Vertical edge usage exceeds the maximum
+       allowed``); given after it, detailed routing's first iteration
+       stood at 5,852 violations after 8 minutes (863 without the rule)
+       and made no progress in 10 more. Stopped.
+   * - e12
+     - the same rule only on the six new nets that couple 1 fF or more
+       onto the failing path (found in the extraction), which were
+       routed again
+     - routed clean, but on the same tracks: ``snapshot_pending``
+       coupled 12.8 fF before and 13.3 fF after, and setup stayed at
+       -0.005 ns. The router held the rule only against wires it placed
+       itself.
+   * - e13
+     - blockages on the tracks on both sides of every wire of 20 um or
+       more of the failing path's start nets, for one route
+     - no change: the router found 0 violations, because it checks only
+       the nets that it routes.
+   * - e14
+     - the e13 blockages, with the coupling new nets of e12 routed again
+       under them
+     - E14_RESULT
 
 What failed on the way
 ----------------------
