@@ -229,6 +229,17 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (router); sign-off DRC not run
      - 571 to 576 cells added, 378 removed
+   * - `eco1 <eco1.rst>`_ (e11 to e16)
+     - as e10, with the new wires that couple onto the integrator path
+       spaced or routed again beside blockages; 8 or 7 threads
+     - e11 and e16 stopped in detailed routing; the others routed and
+       extracted
+     - -0.005 (e12), -0.004 (e13, second round), -0.011 (e14), -0.015 (e15)
+     - -0.005 (e12), -0.011 (e14), -0.015 (e15)
+     - +0.050
+     - 0
+     - 0 (router) where routed; sign-off not run
+     - 572 cells added, 378 removed
    * - `release_1_2 <release_1_2.rst>`_ (r9)
      - release 1.1 rebuilt, then ECO 1; clean clone at 2cc3800 moved to b7e9d46 before the ECO, 8 threads
      - both blocks routed, full sign-off: release 1.1 SIGNOFF PASS, ECO block SIGNOFF FAIL (slack)

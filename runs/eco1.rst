@@ -162,8 +162,9 @@ lists every start endpoint that lost more than 20 ps; in e12 that was 135
 endpoints, the worst the two above, and the ``sample`` registers at the
 IMU port lost about 0.03 ns each with more than 0.26 ns left.
 
-The attempts on this path, each on release 1.1's database of run r8 at 8
-threads:
+The attempts on this path ran the ECO script on release 1.1's database of
+run r8 at 8 threads (e11 to e14), or a second script on an ECO block made
+so (the probe at 4 threads, e15 and e16 at 7):
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,43 @@ threads:
    * - e14
      - the e13 blockages, with the coupling new nets of e12 routed again
        under them
-     - E14_RESULT
+     - worse: setup -0.011 ns after each of the three rounds. The router
+       took ``snapshot_pending`` off its Metal5 run but routed
+       ``eco1_net_544`` on Metal5 at y = 80.64 um from x = 284 to 360 um,
+       inside a blockage (80.54 to 80.74 um), and its coupling stayed at
+       8.5 fF. The blockages were not honoured by the detailed router in
+       the ECO's session, which had routed once before they were made.
+       Taken out of the script again.
+   * - probe
+     - e14's block in a new OpenROAD session: the same blockages beside
+       ``net21773`` only, ``eco1_net_544`` routed again
+     - the router kept out of the blockages: ``eco1_net_544`` ran on
+       Metal5 at y = 80.22 um, two tracks from ``net21773``. A new session
+       reads blockages that the ECO's session does not.
+   * - e15
+     - a second script in a session of its own after the ECO script, on
+       e10's block: blockages beside the failing path's 14 start nets (58
+       blockages), and the four new nets coupling onto them routed again;
+       a second round on what then fails
+     - routed clean, but the moved wires coupled onto the next critical
+       paths: -0.030 ns after the first round, then -0.015 ns at
+       ``operand_a[6]``, with ``rows_sum[26]`` (+0.075 ns in release 1.1's
+       worst group) at +0.010 ns.
+   * - e16
+     - as e15, with blockages beside every start net on a path within
+       0.15 ns of failing (56 nets, 338 blockages) and the 12 new nets
+       coupling onto them routed again
+     - detailed routing went from 520 violations to 34 by its fifth
+       iteration, stayed at 34 for two more, and its eighth iteration
+       took over 5 minutes for 30% of the block. Stopped.
+
+None of these is in the release run r10, which ran the ECO script of
+commit a18c14e, so its ECO block has the coupling of r9. The blockages
+work only in a session that reads them before it routes, and they must
+cover more than the failing path but leave the router room. The next try
+is to block the tracks beside the critical start nets only inside the
+new nets' global-route boxes, or to give ``snapshot_pending``'s run to
+``ring_out_data[2]`` a path south of the integrator.
 
 What failed on the way
 ----------------------
