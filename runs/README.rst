@@ -229,11 +229,11 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 (router); sign-off DRC not run
      - 571 to 576 cells added, 378 removed
-   * - `eco1 <eco1.rst>`_ (e11 to e16)
+   * - `eco1 <eco1.rst>`_ (e11 to e17)
      - as e10, with the new wires that couple onto the integrator path
        spaced or routed again beside blockages; 8 or 7 threads
-     - e11 and e16 stopped in detailed routing; the others routed and
-       extracted
+     - e11, e16 and e17 stopped in detailed routing; the others routed
+       and extracted
      - -0.005 (e12), -0.004 (e13, second round), -0.011 (e14), -0.015 (e15)
      - -0.005 (e12), -0.011 (e14), -0.015 (e15)
      - +0.050

@@ -164,7 +164,7 @@ IMU port lost about 0.03 ns each with more than 0.26 ns left.
 
 The attempts on this path ran the ECO script on release 1.1's database of
 run r8 at 8 threads (e11 to e14), or a second script on an ECO block made
-so (the probe at 4 threads, e15 and e16 at 7):
+so (the probe at 4 threads, e15 to e17 at 7):
 
 .. list-table::
    :header-rows: 1
@@ -225,14 +225,28 @@ so (the probe at 4 threads, e15 and e16 at 7):
      - detailed routing went from 520 violations to 34 by its fifth
        iteration, stayed at 34 for two more, and its eighth iteration
        took over 5 minutes for 30% of the block. Stopped.
+   * - e17
+     - as e16, with blockages only where a critical start net's wire
+       passes within 10 um of a coupling new net's pins (66 blockages)
+     - detailed routing went from 111 violations to 8 to 10 and still
+       had 10 after its 20 iterations, so the route check stopped the
+       script (``Error: coupling.tcl, 309 FLW-0043``). Its report lists
+       shorts and spacing faults between blockages and start nets on
+       Metal2 (``u_register_ring/staged[63]``,
+       ``g_counter[5].value[7]``, ``u_integrator/_01401_``): a new
+       session checks every wire, and those start wires could not leave
+       the blocked tracks at their pins.
 
 None of these is in the release run r10, which ran the ECO script of
 commit a18c14e, so its ECO block has the coupling of r9. The blockages
 work only in a session that reads them before it routes, and they must
-cover more than the failing path but leave the router room. The next try
-is to block the tracks beside the critical start nets only inside the
-new nets' global-route boxes, or to give ``snapshot_pending``'s run to
-``ring_out_data[2]`` a path south of the integrator.
+cover more than the failing path, but where they fall on start wires
+already in place the router cannot finish (e17, and likely e16, whose
+report was not written). The next tries are blockages on the free
+stretches of those tracks only, above Metal2, and a path for
+``snapshot_pending``'s run to ``ring_out_data[2]`` south of the
+integrator, so that the one long new wire leaves the integrator's select
+tree alone.
 
 What failed on the way
 ----------------------
