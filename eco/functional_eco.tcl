@@ -758,11 +758,6 @@ proc route_changed {round_cells lost tag} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
-  # with nothing to route, the router's first passes would take 10 minutes
-  if {[dict size $touched] == 0} {
-    return 0
-  }
-
   # as in the base flow's timing ECO, the router stops after 20 iterations
   detailed_route -output_drc $report_dir/eco1_${tag}_drc.rpt -droute_end_iter 20 -verbose 1
   check_route $report_dir/eco1_${tag}_drc.rpt
@@ -916,136 +911,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$changed == 0} {
     break
   }
-}
-
-# ---------------------------------------------------------------------------
-# Start cells sized up in place
-# ---------------------------------------------------------------------------
-
-# What still fails after the rounds runs through start cells only, slowed by
-# the coupling of new wires beside their nets. A gate of such a path may
-# take a stronger cell of the same function where that cell fits at the same
-# origin in the free sites to its right, so that no start cell moves. The
-# search works on the extracted block, one cell at a time, and keeps the
-# size that gives the best worst slack.
-proc free_width {inst} {
-  global block
-  set box [$inst getBBox]
-  set limit 0
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
-      set limit [$row_box xMax]
-    }
-  }
-  foreach other [$block getInsts] {
-    if {$other eq $inst || ![$other isPlaced]} {
-      continue
-    }
-    set other_box [$other getBBox]
-    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax] || [$other_box xMax] <= [$box xMin]} {
-      continue
-    }
-    if {[$other_box xMin] < $limit} {
-      set limit [expr {max([$other_box xMin], [$box xMin])}]
-    }
-  }
-  return [expr {$limit - [$box xMin]}]
-}
-
-# stronger cells of the same function, by the kit's names (sg13g2_nand2_1
-# to sg13g2_nand2_2), with none that repair may not use
-proc stronger_masters {inst} {
-  global db repair_dont_use
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_([0-9]+)$} $name -> function drive]} {
-    return {}
-  }
-  set masters {}
-  foreach size {2 4 8 16} {
-    set master [$db findMaster ${function}_$size]
-    if {$size > $drive && $master ne "NULL" && "${function}_$size" ni $repair_dont_use} {
-      lappend masters $master
-    }
-  }
-  return $masters
-}
-
-# gates of the start design on the failing paths, registers and clock cells
-# left out, since the frozen clock tree holds their sinks
-proc failing_start_gates {} {
-  global block start_cells held_cells
-  set gates {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$end path] pins] {
-      set iterm [$block findITerm [get_full_name $pin]]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[dict exists $start_cells $name] && ![dict exists $held_cells $name] && ![is_register $inst]} {
-        dict set gates $name $inst
-      }
-    }
-  }
-  return [dict values $gates]
-}
-
-set sized_up {}
-for {set round 1} {$round <= 2} {incr round} {
-  write_corner_spef $flow_dir/routed
-  read_corner_spef $flow_dir/routed
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts [format "eco1: before sizing start cells, round %d: setup %.3f ns" $round $setup]
-  if {$setup >= 0} {
-    break
-  }
-  set round_cells [master_names]
-  remove_fillers
-  global_route -start_incremental
-  set changes 0
-  for {set step 0} {$step < 4 && $setup < 0} {incr step} {
-    set best ""
-    set best_slack $setup
-    foreach inst [failing_start_gates] {
-      set room [free_width $inst]
-      set original [[$inst getMaster] getName]
-      foreach master [stronger_masters $inst] {
-        if {[$master getWidth] > $room} {
-          continue
-        }
-        replace_cell [$inst getName] [$master getName]
-        set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        if {$slack > $best_slack + 0.001} {
-          set best [list $inst [$master getName]]
-          set best_slack $slack
-        }
-      }
-      replace_cell [$inst getName] $original
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best inst master
-    puts [format "eco1:   %s from %s to %s, setup %.3f to %.3f ns" [$inst getName] \
-      [[$inst getMaster] getName] $master $setup $best_slack]
-    lappend sized_up [list [$inst getName] [[$inst getMaster] getName] $master]
-    replace_cell [$inst getName] $master
-    set setup $best_slack
-    incr changes
-  }
-  lock_start_cells LOCKED
-  detailed_placement
-  lock_start_cells restore
-  check_placement -verbose
-  if {$changes == 0} {
-    global_route -end_incremental
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    break
-  }
-  set rerouted [expr {$rerouted + [route_changed $round_cells {} sizing_$round]}]
 }
 
 write_stage final

@@ -237,16 +237,57 @@ so (the probe at 4 threads, e15 to e17 at 7):
        session checks every wire, and those start wires could not leave
        the blocked tracks at their pins.
 
-None of these is in the release run r10, which ran the ECO script of
-commit a18c14e, so its ECO block has the coupling of r9. The blockages
-work only in a session that reads them before it routes, and they must
-cover more than the failing path, but where they fall on start wires
-already in place the router cannot finish (e17, and likely e16, whose
-report was not written). The next tries are blockages on the free
-stretches of those tracks only, above Metal2, and a path for
-``snapshot_pending``'s run to ``ring_out_data[2]`` south of the
-integrator, so that the one long new wire leaves the integrator's select
-tree alone.
+Runs e11 to e17 worked on the wires, and each move of a coupling wire
+landed beside the next critical path or left the router unable to finish.
+Run e18 worked on the cells instead. The coupling wires stay where the
+router put them, and a start buffer of the same select tree is sized up in
+place, so that it drives its load harder. A stronger cell is tried only
+where it fits at the same origin in the free sites to its right, so no
+start cell moves, and its nets are routed again. The step stood in the ECO
+script at commit fbed83d, after the repair rounds, and ran in release run
+r11 (runs/release_1_2.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result
+   * - e18
+     - each start gate on a failing path (not a register or clock cell)
+       tried at every stronger size of its function that fits at its
+       origin, on the extracted block, and the best kept, one cell at a
+       time; the router's run skipped in a round that changes no net
+     - one step: placement buffer ``u_integrator/place21756`` at
+       (148.8, 529.2) um, which drives 8 loads of the select tree, from
+       ``sg13g2_buf_1`` to ``sg13g2_buf_2``, setup -0.004 to +0.040 ns
+       before its two nets were routed again, and +0.055 ns (hold
+       +0.050 ns) on the extraction after. Sign-off's slack check passed,
+       and its frozen check passed with 1 cell resized and 0 moved (on a
+       probe block with only that change). Its routing check failed on 9,551 violations.
+
+The router was asked for 2 nets, read 100,000 guides, started its first
+iteration at 440 violations and ended at 0 by its own count. Sign-off's
+routing check, which reads the routed nets back into a new session,
+found::
+
+    fail rules/Min_Area/Metal2: 7248 ... _01_ at 64.800 99.960 um, _02_ at 56.160 91.980 um
+    fail rules/Min_Area/Metal3: 1662 ... cfg_accel_bias[40] at 208.800 108.360 um
+    fail rules/Min_Area/Metal4: 631 ... clknet_0_u_integrator/g_matrix[0].matrix_gate at 194.880 300.300 um
+    fail rules/Metal_Spacing/Metal2: 10 ... eco1_net_499 at 317.273 85.028 um
+
+The min-area faults lie on 5,545 nets, nearly all in the block's west
+strip (x below 250 um, at every height), on wires that the ECO did not
+touch, and the ECO block's ring_clk arrivals moved (latest register 1.128
+ns against 1.142 ns), so that route rewired far more than its two nets.
+The script of r9 ran the router in the repair round that changed nothing,
+and its block passed the routing check. e18 skipped that run, so the
+router next ran after two incremental global routes, which likely
+released the guides of many nets; this was not tested. The step was taken
+out of the script again, so ``make`` builds the block of r9 once more. The
+next tries are the step inside the first repair round, before that round's
+route, and the router's run in a round that changes nothing kept as
+before.
 
 What failed on the way
 ----------------------
@@ -303,3 +344,13 @@ which is release 1.1's (the rebuild at 1544d70 repeated it exactly).
   taken for the new cells, which stayed locked (``[WARNING DPL-0006] Site
   aligned check failed (559)``, ``[ERROR DPL-0033]``); e10 is the fixed
   script.
+* e18's first form ran in a script of its own on the ECO block, in a new
+  OpenROAD session opened from the ECO's ``final.odb``. Its sizing step
+  read +0.040 ns, but the router stopped before it routed the two nets
+  (``[ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.48, 214.2)
+  end=(14.4, 214.62), layer Metal3 on net pt_tready``, 36 such lines on
+  nets that the ECO had not touched), so the step went into the ECO
+  script, whose session has routed before. The first ECO run with it
+  stopped in the new step (``invalid command name "PLACED"``: the
+  placement status is a string, not an object); the fixed step is the one
+  that ran in release run r11.

@@ -1,6 +1,92 @@
 release_1_2: the release run of ECO 1
 =====================================
 
+Run r11
+-------
+
+Run r10, on a clean clone at commit a18c14e, was cut off during its
+sign-off, and nothing of it was kept. Run r11 started ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` on a clean clone at commit ee6d1c5,
+whose ECO script is r10's. Release 1.1's flow took 122 minutes at 8
+threads to its final database, with other runs on the machine part of the
+time, and its views 4 more. The ECO of that script then gave r9's block
+again: setup -0.004 ns and hold +0.050 ns on the flow's extraction, 572
+cells added, 378 removed, none resized or moved. Every own check passed on
+both blocks, and on the ECO block the floorplan and scan check read
+``check_floorplan: every target met``, which r9's block had failed.
+
+When the sign-off of that run began, the sizing step of e18
+(runs/eco1.rst) had been tried on that ECO block, so the sign-off was
+stopped, the clone was moved to commit fbed83d, and ``make signoff`` ran
+again. Its content stamps kept every stage of release 1.1, and the ECO and
+all after it ran at fbed83d (the ECO took 41 minutes). The ECO's sign-off
+then passed its slack check but failed on the pending row of the old miss,
+which now matched nothing. Both sign-offs were stopped, the row was
+removed (commit 4e265bd), the lock was placed beside the clone (the
+stopped runs had found none and judged ``lock`` not applicable), and the
+two sign-offs ran again by hand with make's commands, ``signoff run
+signoff/tridacna_dsk.toml -j 7 --record`` and the same for
+``signoff/tridacna_dsk_eco1.toml``, side by side.
+
+Both sign-offs passed every check but the kit's DRC deck, which was still
+running when this record was written, except that the ECO block failed
+its routing check::
+
+    fail rules/Min_Area/Metal2: 7248 in .../routing/violations.txt: _01_ at 64.800 99.960 um, _02_ at 56.160 91.980 um, _04_ at 61.920 89.040 um and 7245 more
+    fail rules/Min_Area/Metal3: 1662 in .../routing/violations.txt: cfg_accel_bias[40] at 208.800 108.360 um, cfg_accel_bias[8] at 257.760 80.220 um, cfg_gravity[24] at 145.920 300.720 um and 1659 more
+    fail rules/Min_Area/Metal4: 631 in .../routing/violations.txt: clknet_0_u_integrator/g_matrix[0].matrix_gate at 194.880 300.300 um, ...
+    fail rules/Metal_Spacing/Metal2: 10 in .../routing/violations.txt: eco1_net_499 at 317.273 85.028 um, eco1_net_499 at 317.278 85.028 um, eco1_net_499 at 317.280 85.028 um and 7 more
+
+runs/eco1.rst gives what is known of the cause. The step was taken out of
+the ECO script again, so ``make`` builds r9's ECO block, whose own checks
+passed in the first part of this run but whose sign-off was stopped there.
+The last whole sign-off of that block is r9's below.
+
+On the flow's extraction the ECO block with e18's step reads setup
++0.055 ns and hold +0.050 ns, against -0.004 ns and +0.050 ns for the
+ECO block of ee6d1c5 and +0.075 ns and +0.050 ns for release 1.1. Its
+script's figures are 572 cells added, 378 removed, 1 resized, 0 moved and
+819 nets routed again.
+
+The own checks of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 block
+     - ECO block of ee6d1c5
+     - ECO block with e18's step
+   * - clock report
+     - all PASS (insertion 2.383 ns, skew 0.512 ns)
+     - all PASS
+     - all PASS (insertion 2.389 ns, skew 0.518 ns)
+   * - floorplan and scan check
+     - every target met (placed block)
+     - every target met
+     - every target met
+   * - four-state run
+     - FOURSTATE PASS
+     - FOURSTATE PASS (patched copy)
+     - FOURSTATE PASS (patched copy)
+   * - scan shift simulation
+     - 8 passed, 0 failed
+     - 8 passed, 0 failed (chain 7 of 489 flops)
+     - 8 passed, 0 failed (chain 7 of 489 flops)
+   * - its bad-input run
+     - rejected the damaged netlist
+     - rejected the damaged netlist
+     - rejected the damaged netlist
+   * - port arrivals
+     -
+     - r9's figures exactly (scan_en 5.273 ns slow, 1.949 ns fast)
+     - scan_en 5.275 ns and 1.949 ns; ring_clk latest register 1.128 ns
+       against 1.142 ns
+
+``signoff run --release`` and ``make handoff-trial`` were not run, since
+the ECO block failed. ``runs/signoff.csv`` still holds r9's figures,
+because r11's ECO block is one that ``make`` no longer builds.
+
 Run r9
 ------
 

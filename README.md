@@ -52,16 +52,21 @@ those pins comes on top (doc/integration.rst).
 
 **Status: release 1.2 is not signed off.** In run r9 the ECO block's
 sign-off ends SIGNOFF FAIL with 29 checks passing and one failing, `slack`,
-on a single release 1.1 path at -0.004 ns that the ECO's routing changed
-(runs/eco1.rst). The own floorplan check on r9's ECO block failed on the
-SRAMs' placement status, which the ECO script left PLACED; the script is
-fixed and its repeat (e10) passes that check, but the release run was not
-repeated. Both stand in `signoff/pending`. The clock report, the four-state
-run and the scan simulation with its bad-input test pass on the ECO block.
-Release 1.1, the block the ECO starts from, is signed off: r9 rebuilt it
-and its sign-off read SIGNOFF PASS with 29 checks passing, and every own
-check passed on it. `signoff run --release` was not run on the ECO's
-configuration, since items are open.
+on a single release 1.1 path at -0.004 ns that the ECO's routing changed:
+two new wires on the track beside an integrator buffer net add 20 fF of
+coupling to it (runs/eco1.rst). That miss stands in `signoff/pending`
+with the attempts on it. The own floorplan check failed on r9's ECO block,
+because the ECO script left the SRAMs PLACED. The script is fixed, and in
+run r11 the ECO of that script gave r9's block again (-0.004 ns on the
+flow's extraction) with every own check passing on it, the floorplan check
+included. r11 then tried sizing a start buffer of the failing path up in
+place. Setup passed at sign-off, but the new route rewired the west strip
+and the routing check failed, so that step is out of the script again and
+the ECO block that `make` builds is r9's (runs/release_1_2.rst). Release
+1.1, the block the ECO starts from, is signed off: r9 and r11 rebuilt it
+and its sign-off read SIGNOFF PASS each time, and every own check passed
+on it. `signoff run --release` was not run on the ECO's configuration,
+since an item is open.
 
 **RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
 starting utilization gives from the synthesized area of that RTL, 3:2 with
