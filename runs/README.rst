@@ -251,23 +251,24 @@ named. Overflow comes from a global route that is not kept
      - 1,668,217 with macros (65.2%)
    * - `eco1 <eco1.rst>`_ (e18)
      - as r9's ECO, with a start buffer of the failing path sized up in
-       place after the repair rounds; 6 threads, then in r11 at 8
-     - routed and extracted in r11; sign-off routing failed
-     - +0.055 (flow); sign-off's slack check passed
+       place after the repair rounds (in r11, 8 threads) or inside the
+       first round (e19, 6 threads)
+     - routed and extracted; sign-off's routing check failed on both
+     - +0.055 (flow), +0.055 (sign-off, r11)
      - 0
-     - +0.050
+     - +0.050 (flow), +0.024 (sign-off, r11)
      - 0
-     - 0 (router); 9,551 by sign-off's routing check
+     - 0 (router); 9,551 by sign-off's routing check, 54,070 by the kit's deck (r11)
      - 572 cells added, 378 removed, 1 resized
    * - `release_1_2 <release_1_2.rst>`_ (r11)
      - release 1.1 rebuilt, then ECO 1; clean clone at ee6d1c5, moved to fbed83d for the ECO with e18's step, 8 threads
-     - both blocks routed, full sign-off: release 1.1 passed every check read so far, ECO block with e18's step failed routing; DRC still running at writing
-     - +0.055 (flow, ECO block with e18's step); -0.004 (flow, ECO block of ee6d1c5); +0.075 (flow, release 1.1)
+     - both blocks routed, full sign-off: release 1.1 SIGNOFF PASS, ECO block with e18's step SIGNOFF FAIL (routing, drc)
+     - +0.055 (sign-off, ECO block with e18's step); -0.004 (flow, ECO block of ee6d1c5); +0.075 (sign-off, release 1.1)
      - 0
-     - +0.050 (flow)
+     - +0.024 (sign-off, fast)
      - 0
-     - 9,551 by sign-off's routing check on the ECO block; kit's deck still running at writing
-     - not read
+     - 54,070 on the ECO block with e18's step, 0 on release 1.1 (kit's deck)
+     - 961,264 of cells without macros, ECO block (sign-off)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.

@@ -264,7 +264,9 @@ r11 (runs/release_1_2.rst):
        before its two nets were routed again, and +0.055 ns (hold
        +0.050 ns) on the extraction after. Sign-off's slack check passed,
        and its frozen check passed with 1 cell resized and 0 moved (on a
-       probe block with only that change). Its routing check failed on 9,551 violations.
+       probe block with only that change). Its routing check failed on 9,551 violations, and the kit's deck
+       on 54,070 (M2.d, M3.d and M4.d minimum area, 4 of M2.b spacing);
+       ``nets_rerouted`` read 38,305 (1,396 in r9).
 
 The router was asked for 2 nets, read 100,000 guides, started its first
 iteration at 440 violations and ended at 0 by its own count. Sign-off's
@@ -280,14 +282,19 @@ The min-area faults lie on 5,545 nets, nearly all in the block's west
 strip (x below 250 um, at every height), on wires that the ECO did not
 touch, and the ECO block's ring_clk arrivals moved (latest register 1.128
 ns against 1.142 ns), so that route rewired far more than its two nets.
-The script of r9 ran the router in the repair round that changed nothing,
-and its block passed the routing check. e18 skipped that run, so the
-router next ran after two incremental global routes, which likely
-released the guides of many nets; this was not tested. The step was taken
-out of the script again, so ``make`` builds the block of r9 once more. The
-next tries are the step inside the first repair round, before that round's
-route, and the router's run in a round that changes nothing kept as
-before.
+e18 skipped the router's run in the repair round that changed nothing. In
+e19 (6 threads) the step ran inside that round instead, before its route,
+with that run kept. The router again started at 440 violations, and
+sign-off's routing check (``--only routing``) found the same 9,551
+faults, so the skipped run was not the cause. In r9 the session's last
+route had nothing to route. Here it routed two nets, after one full route
+and one antenna repair route in the same session, and it rewired 38,305
+nets without their minimum-area patches, although its own count was 0.
+The step was taken out of the script again, so ``make`` builds the block
+of r9 once more. The next try is to route the resized cells' two nets
+without a third route of the whole session, in a new session read from
+the ECO's DEF, since one read from its database failed in the first form
+of e18 (below).
 
 What failed on the way
 ----------------------

@@ -28,14 +28,26 @@ two sign-offs ran again by hand with make's commands, ``signoff run
 signoff/tridacna_dsk.toml -j 7 --record`` and the same for
 ``signoff/tridacna_dsk_eco1.toml``, side by side.
 
-Both sign-offs passed every check but the kit's DRC deck, which was still
-running when this record was written, except that the ECO block failed
-its routing check::
+They took 96.8 minutes. Their verdicts::
+
+    SIGNOFF PASS tridacna_dsk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL tridacna_dsk_eco1 (not signed off): 28 passed; failed: routing, drc; not applicable: rebuilt, levels, faults, record
+
+Release 1.1 repeated r8's figures (setup +0.074975 ns, hold +0.024489 ns,
+power 32.51 mW, IR drop 0.089%). The ECO block with e18's step read setup
++0.055248 ns and hold +0.023784 ns, and its frozen check passed with
+``cells_added`` 571, ``cells_removed`` 378, ``cells_resized`` 1 and
+``cells_moved`` 0, but ``nets_rerouted`` 38,305 against 1,396 in r9. Its
+failing items::
 
     fail rules/Min_Area/Metal2: 7248 in .../routing/violations.txt: _01_ at 64.800 99.960 um, _02_ at 56.160 91.980 um, _04_ at 61.920 89.040 um and 7245 more
     fail rules/Min_Area/Metal3: 1662 in .../routing/violations.txt: cfg_accel_bias[40] at 208.800 108.360 um, cfg_accel_bias[8] at 257.760 80.220 um, cfg_gravity[24] at 145.920 300.720 um and 1659 more
     fail rules/Min_Area/Metal4: 631 in .../routing/violations.txt: clknet_0_u_integrator/g_matrix[0].matrix_gate at 194.880 300.300 um, ...
     fail rules/Metal_Spacing/Metal2: 10 in .../routing/violations.txt: eco1_net_499 at 317.273 85.028 um, eco1_net_499 at 317.278 85.028 um, eco1_net_499 at 317.280 85.028 um and 7 more
+    fail rule/M2.b: 4 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (317.38, 85.03) in tridacna_dsk, ...
+    fail rule/M2.d: 43225 of 'Min. Metal2 area (µm²) = 0.144' at (906.72, 658.56) in tridacna_dsk, ...
+    fail rule/M3.d: 7899 of 'Min. Metal3 area (µm²) = 0.144' at (1011.84, 1003.38) in tridacna_dsk, ...
+    fail rule/M4.d: 2942 of 'Min. Metal4 area (µm²) = 0.144' at (1497.60, 1123.92) in tridacna_dsk, ...
 
 runs/eco1.rst gives what is known of the cause. The step was taken out of
 the ECO script again, so ``make`` builds r9's ECO block, whose own checks

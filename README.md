@@ -60,8 +60,9 @@ because the ECO script left the SRAMs PLACED. The script is fixed, and in
 run r11 the ECO of that script gave r9's block again (-0.004 ns on the
 flow's extraction) with every own check passing on it, the floorplan check
 included. r11 then tried sizing a start buffer of the failing path up in
-place. Setup passed at sign-off, but the new route rewired the west strip
-and the routing check failed, so that step is out of the script again and
+place. Setup passed at sign-off (+0.055 ns), but the route after it
+rewired 38,305 nets without their minimum-area patches, and the routing
+and DRC checks failed, so that step is out of the script again and
 the ECO block that `make` builds is r9's (runs/release_1_2.rst). Release
 1.1, the block the ECO starts from, is signed off: r9 and r11 rebuilt it
 and its sign-off read SIGNOFF PASS each time, and every own check passed
