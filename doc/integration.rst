@@ -386,11 +386,12 @@ meantime (Tridacna-DSK specification, Rate rule, and Design review,
 DR-03). The points that arrive in one IMU period plus the sample
 latency, less the point latency, must stay within 256, or pt_tready falls.
 No point is lost either way. The sample latency is at most 160 core cycles
-(1.14 us at 140 MHz). With a 1 kHz IMU the stream may therefore bring at
-most about 255,700 points per second without being held back, and at
-640,000 points per second 640 points would wait for one pose. TIMEOUT must
-cover the IMU period with a margin. Its reset value of 168,000 cycles
-(1.2 ms) suits a 1 kHz IMU.
+(1.14 us at 140 MHz) unless the pose write waits for a pose in use. With a
+1 kHz IMU and a 140 MHz core clock the stream may therefore bring at most
+about 255,700 points per second without being held back, and at 640,000
+points per second 640 points would wait for one pose. TIMEOUT must cover the
+IMU period with a margin. Its reset value of 168,000 cycles (1.2 ms at
+140 MHz) suits a 1 kHz IMU.
 
 Event counters
 --------------

@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - south, southwest corner
-     - core clock, 140 MHz (25 MHz in scan shift)
+     - core clock, any frequency from 25 to 140 MHz (25 MHz in scan shift)
    * - core_rst_n
      - in
      - 1
@@ -198,12 +198,13 @@ not served.
 Every beat is forwarded one ring_clk cycle after it arrives. A command for
 node 0x44 with done clear is served: done is set on the forwarded command, a
 write lands when its data beat arrives, and for a read the forwarded data
-beat carries the register's value. A frame with done set, or for another
-node, passes unchanged. A command with no data beat (a one-beat frame) is
-forwarded but not served, so every node ignores it. The node cannot yet know
-that the data beat is missing when it forwards the command, so a one-beat
-frame for this node leaves with done set. After a ring reset the
-node serves nothing until it has seen ring_in_valid low.
+beat carries the register's value as it stood before the ring_clk edge that
+takes the data beat. A frame with done set, or for another node, passes
+unchanged. A command with no data beat (a one-beat frame) is forwarded but
+not served, so every node ignores it. The node cannot yet know that the data
+beat is missing when it forwards the command, so a one-beat frame for this
+node leaves with done set. After a ring reset the node serves nothing until
+it has seen ring_in_valid low.
 
 Registers
 ---------
@@ -347,6 +348,9 @@ Where requests meet
      - the snapshot holds the counter before the event and the clear; the
        counter is cleared and counts the event, so it reads 1 at the next
        snapshot
+   * - snapshot registers
+     - a read of 0x10 to 0x15 while a snapshot is in progress
+     - returns the previous or the new snapshot's value
    * - point buffer
      - full buffer and a new point
      - pt_tready is low until the array frees an entry
@@ -362,6 +366,9 @@ Integration notes
 
 The rate rule of the specification (Tridacna-DSK specification, Rate rule)
 binds the SoC: a point rate R points per second with an IMU period P seconds
-needs R x (P + 1.2 us) to stay within 256 points, or the point stream will
-see pt_tready low. Program TIMEOUT to the IMU period plus a margin, in core
-cycles. Hold each reset low for at least 200 ns.
+needs R x (P + 160 core cycles) to stay within 256 points, or the point
+stream will see pt_tready low. Program TIMEOUT to the IMU period plus a
+margin, in core cycles. Both figures scale with the core_clk period. The
+160 cycles take 1.14 us at 140 MHz and 6.4 us at 25 MHz, and the TIMEOUT
+reset value of 168,000 cycles lasts 1.2 ms and 6.72 ms. Hold each reset low
+for at least 200 ns.

@@ -5,7 +5,8 @@ Tridacna-DSK removes the sensor's own motion from lidar points. It integrates
 IMU samples into a ring of poses, finds the two poses that bracket the
 timestamp of each firing group, interpolates a rotation and a translation for
 that instant, and applies them to every point of the group. The block is one
-flat hard macro, ``tridacna_dsk``, on IHP SG13G2 with a 140 MHz core clock.
+flat hard macro, ``tridacna_dsk``, on IHP SG13G2 with a core clock of up to
+140 MHz.
 
 This document defines the function bit-exactly. The Python reference model
 (``model/tridacna_model.py``) implements it, and the testbench checks the RTL
@@ -192,9 +193,12 @@ Bracket search
 Each header takes an entry of the 16-entry header FIFO. The search takes the
 entries in order and finds, for the group's timestamp ``t``, the bracket
 ``(k, k+1)`` with ``stamp(k) <= t < stamp(k+1)``, compared as signed
-differences. Its index starts where the previous group's search ended, is
-raised to ``o`` when older poses have been dropped, and moves by one pose
-per cycle. The outcomes are:
+differences. The retained poses are assumed to span less than 2^31 ticks.
+Beyond that, which bracket the search finds is not specified. The search
+index starts where the previous group's search ended, is raised to ``o``
+when older poses have been dropped, and moves by one pose per cycle, after a
+window refill of up to 4 cycles when it steps down or more than two poses
+up. The outcomes are:
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +269,10 @@ For a bracket with poses ``(q0, T0)`` and ``(q1, T1)`` and factor ``alpha``::
     T[i]   = T0[i] + rne(alpha * (T1[i] - T0[i]), 16)             2^-8 m
 
 ``qa`` is the linear interpolation of the two quaternions, and ``qn`` is that
-renormalized by one Newton step. For the angles between neighbouring poses
-(at most 0.125 rad) this small-angle SLERP differs from a true SLERP by less
-than one LSB of the matrix. The matrix ``R = matrix(qn)`` has, with
+renormalized by one Newton step. For neighbouring poses, at most 0.22 rad
+apart (16 rad/s about each of three axes for 8,192 ticks), this small-angle
+SLERP differs from a true SLERP of the same two poses by less than 1.5 LSB
+of the matrix. The matrix ``R = matrix(qn)`` has, with
 ``(w, x, y, z) = qn`` and every product exact (2^-30)::
 
     R00 = 2^30 - 2*(y*y + z*z)   R01 = 2*(x*y - w*z)          R02 = 2*(x*z + w*y)
@@ -353,14 +358,16 @@ buffer or the header FIFO is full, pt_tready is low.
 Latency
 ~~~~~~~
 
-Once its group's matrix is ready and pc_tready is high, a point takes at most
-8 core cycles from its point-buffer read to its output beat, and at most 3
-cycles to that read from the acceptance of the later of itself and the beat
-that follows it (the next point, or the header that closes its group), 11 in
-all. A point sent with pt_tlast needs no following beat. With fewer than
-three lanes a point can also wait up to 3/ROW_LANES - 1 cycles for the lane
-to finish the point before it, so the bound from acceptance is 13 cycles at
-one lane, for points that arrive no faster than the array takes them.
+Latencies count core_clk edges, from the edge that takes the input beat to
+the edge that takes the output beat. Once its group's matrix is ready and
+pc_tready is high, a point takes at most 8 core cycles from its point-buffer
+read to its output beat, and at most 3 cycles to that read from the
+acceptance of the later of itself and the beat that follows it (the next
+point, or the header that closes its group), 11 in all. A point sent with
+pt_tlast needs no following beat. With fewer than three lanes a point can
+also wait up to 3/ROW_LANES - 1 cycles for the lane to finish the point
+before it, so the bound from acceptance is 13 cycles at one lane, for points
+that arrive no faster than the array takes them.
 
 Throughput
 ~~~~~~~~~~
@@ -384,8 +391,11 @@ A group waits for its upper pose while its points fill the buffer. The point
 rate times (IMU period + sample latency - point latency) must therefore stay
 within 256 points, or pt_tready falls; no point is lost either way. The
 sample latency, from acceptance on the IMU link to the pose being visible to
-the search, is at most 160 core cycles. The TIMEOUT reset value, 168,000
-cycles (1.2 ms), covers a 1 kHz IMU period with 20% to spare.
+the search, is at most 160 core cycles unless the pose write waits for a pose
+in use (Pose ring). The integrator takes one sample at a time, so imu_ready
+is low from each acceptance until that sample's pose is visible. The TIMEOUT
+reset value, 168,000 cycles (1.2 ms at 140 MHz), covers a 1 kHz IMU period
+with 20% to spare.
 
 Register ring and crossings
 ---------------------------
@@ -408,11 +418,13 @@ snapshot the ring raises the request and the core is the sender of data: the
 core loads its holding register from the counters in step 2 and the ring
 copies it into the readable snapshot registers in step 3.
 
-A shadow write lands at once, also while an apply is in progress; the apply
-carries the values held when it started. A write of APPLY while one is in
-progress is kept, one deep, and starts when the first has finished, with the
-shadow values of that moment. SNAPSHOT behaves alike, except during a
-snapshot with clear (below).
+An apply or a snapshot is in progress from the ring cycle in which its
+request rises until the ring sees the acknowledge low again. A shadow write
+lands at once, also while an apply is in progress; the apply carries the
+values held when it started. A write of APPLY while one is in progress is
+kept, one deep, and starts when the first has finished, with the shadow
+values of that moment. SNAPSHOT behaves alike, except during a snapshot with
+clear (below).
 
 The core holds the applied values in its configuration registers. The timeout
 takes effect at once; biases and gravity wait until the integrator is between
@@ -440,10 +452,8 @@ the apply's held values, so no synchronizer is added and the 7.0 ns bound
 between the clocks (Floorplan and clocking, Timing modes and port budgets)
 covers it.
 
-A snapshot is in progress from the ring cycle in which its request rises
-until the ring sees the acknowledge low again, that is while
-snapshot_request or the synchronized acknowledge is high. A SNAPSHOT,
-with or without CLEAR, written while a snapshot with clear is in progress
+A snapshot is in progress while snapshot_request or the synchronized
+acknowledge is high. A SNAPSHOT, with or without CLEAR, written while a snapshot with clear is in progress
 is absorbed: it is not kept and nothing more happens. A second snapshot
 would otherwise copy only the few events since the clear over the first
 one's result before software could read it. A SNAPSHOT written while a
