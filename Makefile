@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE \
   eco-sources eco-synth eco-route eco-sim-negative eco-signoff-design eco-views eco-clock-report \
   eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals \
-  clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator
+  clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator point-latency
 
 all: place
 
@@ -148,12 +148,18 @@ scan-sim-global: $(FLOW)/global.odb
 unit-integrator:
 	bash tests/unit/strapdown_integrator_run.sh
 
+# point path testbench at every lane count, and its read-to-beat check on a
+# copy with one more egress stage, which must fail
+point-latency:
+	bash tests/unit/point_latency_run.sh
+	bash tests/faults/point_latency_negative.sh
+
 # four-state Icarus run: no control output unknown after reset
 fourstate:
 	bash tests/fourstate/run.sh
 
-ci: model-test unit-integrator sim-negative fourstate signoff-design eco-sim-negative eco-signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
-	@echo "ci: 12 passed, 0 failed"
+ci: model-test unit-integrator point-latency sim-negative fourstate signoff-design eco-sim-negative eco-signoff-design global early check-floorplan check-floorplan-bad scan-sim-global
+	@echo "ci: 13 passed, 0 failed"
 
 $(eval $(call stage,cts,cts,$(FLOW)/place.odb,flow/clock_trunk.tcl))
 # routing, then the timing ECO on the routed database in three rounds, with
@@ -250,7 +256,7 @@ handoff-trial: eco-views
 # The full rebuild to GDS and views, then the project's own checks and the
 # sign-off command. Every check runs, and the summary lists those that failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-OWN_CHECKS := clock-report-final check-floorplan-place fourstate scan-sim scan-sim-bad \
+OWN_CHECKS := clock-report-final check-floorplan-place fourstate point-latency scan-sim scan-sim-bad \
   eco-clock-report eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals
 
 clock-report-final: $(FLOW)/final.odb

@@ -453,6 +453,66 @@ targets, and ``make check-floorplan-bad`` shows it failing on a damaged
 layout. The unit testbenches under ``tests/unit/`` check each unit against
 the specification's formulas.
 
+The point path testbench (``tests/unit/point_path_tb.sv``) holds the ingress,
+the point buffer, the rotation array and the egress, and checks every output
+beat against the rotation formula. It also times each point from its
+point-buffer read to its output beat, the 8-cycle bound of the Tridacna-DSK
+specification, Latency. The time starts at the edge that takes the read
+(buf_rd_en, with the point identified by the one last written at
+buf_rd_addr) and ends at the edge at which pc_tvalid and pc_tready take that
+point's beat. The array's stages, the egress queue and its output register
+are therefore all inside it. The rotation array's own ``read_to_beat``
+assertion is not, because it compares two shift registers of the same read
+signal and stops at ob_valid. A point that takes more than 8 cycles fails
+the run with ``point N took D cycles from its buffer read to its output beat,
+above 8``, and every run prints its worst time as ``FIGURE read_to_beat_max``.
+
+A point is left out when pc_tready was low at any edge after its read,
+because its beat then waits for the sink. No point is left out for its
+matrix, since the array reads a point only once the group's matrix is in its
+slot. The basic, empty and latency runs hold pc_tready high, and the
+testbench fails them if a single point is left out, so a delay cannot hide
+behind the rule there. ``bash tests/unit/point_latency_run.sh`` runs all six
+scenarios at ROW_LANES 1, 2 and 3 (the block is built with one lane) and
+fails when a run fails or prints no figure. ``make point-latency`` runs it and
+the negative run below, in CI and among the own checks of ``make signoff``.
+At commit 124a5b2 with this testbench it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ROW_LANES
+     - Runs with pc_tready high
+     - Worst of all six runs
+     - Build and run time
+   * - 1
+     - 8 cycles
+     - 8 cycles
+     - 7 s
+   * - 2
+     - 7 cycles
+     - 7 cycles
+     - 7 s
+   * - 3
+     - 6 cycles
+     - 7 cycles
+     - 8 s
+
+At three lanes the worst time comes from the run with random pc_tready, in
+which beats queued in the egress during an earlier stall can still hold a
+point back for a cycle.
+
+``bash tests/faults/point_latency_negative.sh`` applies
+``tests/faults/point_latency_stage.patch`` to a copy of the RTL, which adds a
+register stage in front of the egress and one more entry to its queue, and
+passes only if the point path testbench fails with the message above. It
+runs one lane unless ``FAULT_LANES`` names others. On the faulty copy every
+run at one lane failed at 9 cycles, while the beat data, the rate bound, the
+array's assertion and the acceptance-to-beat time of the latency run (11
+cycles against its limit of 11) all passed. At two and three lanes the same
+copy gave 8 cycles and passed, since the bound leaves one and two cycles of
+slack there, so a single extra stage is caught at one lane only.
+
 ``make unit-integrator`` (in CI) runs the integrator's unit test on the
 model's vectors (549 samples at the default seed) and checks the offset
 rule of the integrator pipeline in every cycle: for a step that writes its

@@ -2,8 +2,8 @@
 # Point path testbench (ingress, buffer, rotation array, egress):
 # point_path_run.sh [ROW_LANES] [plusargs...]
 # Without plusargs every scenario below is run. SIMULATOR=icarus runs the
-# four-state simulation instead of Verilator, and BUILD_DIR moves the build
-# folder.
+# four-state simulation instead of Verilator, BUILD_DIR moves the build
+# folder and RTL_DIR points at another copy of the RTL.
 set -e
 cd "$(dirname "$0")/../.."
 
@@ -17,11 +17,12 @@ out=$build/sim/${unit}_${lanes}
 vectors=$build/vectors
 mkdir -p "$out"
 
-sources="rtl/tridacna_pkg.sv rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.sv
-  rtl/sram_2p_256x32.sv $kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+rtl=${RTL_DIR:-rtl}
+sources="$rtl/tridacna_pkg.sv $rtl/clock_gate.sv tb/cells/sg13g2_slgcp_1.sv
+  $rtl/sram_2p_256x32.sv $kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v
   $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-  rtl/point_ingress.sv rtl/point_buffer.sv rtl/carry_save_tree.sv
-  rtl/booth_lane.sv rtl/rotation_array.sv rtl/cloud_egress.sv
+  $rtl/point_ingress.sv $rtl/point_buffer.sv $rtl/carry_save_tree.sv
+  $rtl/booth_lane.sv $rtl/rotation_array.sv $rtl/cloud_egress.sv
   tests/unit/point_path_tb.sv"
 
 python3 tests/unit/point_path_vectors.py basic "$vectors/basic" --seed 1 > /dev/null

@@ -208,6 +208,17 @@ module point_path_tb;
     end
   end
 
+  // buffer writes, the point held at each address
+  int write_index = 0;
+  int point_at [256];
+
+  always @(posedge clk) begin
+    if (rst_n && buf_wr_en) begin
+      point_at[buf_wr_addr] = write_index;
+      write_index <= write_index + 1;
+    end
+  end
+
   // point reads, in the order the points were accepted
   int read_index = 0;
   int read_cycle [EXPECT_MAX];
@@ -218,7 +229,9 @@ module point_path_tb;
         $display("ERROR cycle %0d: read of address %0d, expected %0d", cycle, buf_rd_addr, read_index[7:0]);
         errors++;
       end
-      read_cycle[read_index] = cycle;
+      if ((point_at[buf_rd_addr] >= 0) && (point_at[buf_rd_addr] < EXPECT_MAX)) begin
+        read_cycle[point_at[buf_rd_addr]] = cycle;
+      end
       read_index <= read_index + 1;
     end
   end
@@ -278,6 +291,9 @@ module point_path_tb;
   int  accept_to_beat = 0;
   int  timed_points = 0;
   bit  hold_ready = 1'b1;
+  int  read_to_beat_worst = 0;
+  int  read_timed = 0;
+  int  ready_low_cycle = 0;
   int  second_group_first = 0;
   int  second_group_cycle = 0;
   int  last_beat_cycle = 0;
@@ -322,6 +338,24 @@ module point_path_tb;
           accept_to_beat = max(accept_to_beat, cycle - accept_cycle[out_index]);
         end
         read_to_beat = max(read_to_beat, cycle - read_cycle[out_index]);
+
+        // Read to beat of every point. A point whose wait included an edge
+        // with pc_tready low is left out, since the bound holds only while
+        // the sink takes every beat.
+        if (out_index < EXPECT_MAX) begin
+          if (read_cycle[out_index] < 0) begin
+            $display("ERROR cycle %0d: beat of point %0d, which was never read from the buffer", cycle, out_index);
+            errors++;
+          end else if (ready_low_cycle <= read_cycle[out_index]) begin
+            read_timed++;
+            read_to_beat_worst = max(read_to_beat_worst, cycle - read_cycle[out_index]);
+            if (cycle - read_cycle[out_index] > 8) begin
+              $display("ERROR cycle %0d: point %0d took %0d cycles from its buffer read to its output beat, above 8",
+                       cycle, out_index, cycle - read_cycle[out_index]);
+              errors++;
+            end
+          end
+        end
         if (pc_tlast) begin
           groups_seen = groups_seen + 1;
         end
@@ -330,6 +364,10 @@ module point_path_tb;
         end
         last_beat_cycle = cycle;
         out_index <= out_index + 1;
+      end
+
+      if (!pc_tready) begin
+        ready_low_cycle = cycle;
       end
 
       // rate run: output held back until the point stream stalls
@@ -361,6 +399,9 @@ module point_path_tb;
       $display("FAIL point_path ROW_LANES=%0d no vectors in %s", ROW_LANES, folder);
       $finish;
     end
+
+    foreach (read_cycle[p]) read_cycle[p] = -1;
+    foreach (point_at[a]) point_at[a] = -1;
 
     // points of open groups in stream order
     begin
@@ -414,6 +455,13 @@ module point_path_tb;
     end
     if (groups_seen != int'(counts[4])) begin
       $display("ERROR: %0d groups ended by pc_tlast, expected %0d", groups_seen, counts[4]);
+      errors++;
+    end
+    $display("FIGURE read_to_beat_max %0d ROW_LANES=%0d over %0d of %0d points",
+             read_to_beat_worst, ROW_LANES, read_timed, out_index);
+    // with pc_tready held high no point may be left out
+    if ((ready_percent == 100) && !rate_run && (read_timed != out_index)) begin
+      $display("ERROR: %0d of %0d points timed from read to beat with pc_tready held high", read_timed, out_index);
       errors++;
     end
     if (latency_run) begin

@@ -29,7 +29,7 @@ it and its sign-off read SIGNOFF PASS again with the same figures.
 | Register-ring clock | 40 ns | paths through the ECO's gates +18.05 ns setup, +0.27 ns hold (flow extraction) | r9 |
 | ECO size | at most 600 cells added, no start cell moved | 571 added, 378 removed, 0 resized, 0 moved, 1,396 nets routed again (sign-off `frozen`) | r9 |
 | Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r9 |
-| Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (bench assertion) | bench `+test=basic` |
+| Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (the block's), 7 at 2 and 6 at 3 with pc_tready high, from the point-buffer read to the edge that takes the pc beat | point path testbench, `make point-latency` |
 | Cells | about 32,000 (ceiling 64,000) | 44,226 synthesized cells of the patched RTL (release 1.1: 44,267) | sign-off `size`, r9 |
 | Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 54.1% at synthesis, 65.2% after the ECO | r9 |
 | Clock insertion | at most 2.7 ns | 2.388 ns at the slow corner, routed and extracted | r9 (clock report) |
@@ -90,7 +90,7 @@ SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the integrator's unit test with its offset check and that check's bad-input run, the bench's negative case, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and on the ECO's patched copy, the ECO bench's negative case, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input test, and the scan shift simulation with its bad-input test on the placed netlist |
+| `make ci` | the test command: model tests, the integrator's unit test with its offset check and that check's bad-input run, the point path testbench's read-to-beat check at ROW_LANES 1, 2 and 3 with its bad-input run, the bench's negative case, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and on the ECO's patched copy, the ECO bench's negative case, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input test, and the scan shift simulation with its bad-input test on the placed netlist |
 | `make sim`, `make sim-lanes` | the twelve testbench runs, and the same at ROW_LANES 1, 2 and 3 |
 | `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics |
 | `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
