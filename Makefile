@@ -196,7 +196,7 @@ $(FLOW)/final.gds: $(FLOW)/gds.stamp
 gds: $(FLOW)/final.gds
 
 # Hand-off views of a routed block (release 1.1's in build/flow, the ECO's in
-# build/eco1). Each corner's timing model and each mode's SDC is written by an
+# build/eco2). Each corner's timing model and each mode's SDC is written by an
 # OpenROAD run of its own. The SPEF of each corner is the final stage's
 # sign-off extraction, copied as it is.
 VIEW_FILES := tridacna_dsk.gds tridacna_dsk.lef tridacna_dsk_slow.lib tridacna_dsk_fast.lib \
@@ -238,7 +238,7 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 # build. It reads that run's timing, so make signoff (or the sign-off
 # command) comes first.
 HANDOFF := build/handoff
-HANDOFF_SIGNOFF := build/signoff/tridacna_dsk_eco1
+HANDOFF_SIGNOFF := build/signoff/tridacna_dsk_$(ECO_NAME)
 .PHONY: handoff-trial
 
 handoff-trial: eco-views
@@ -276,50 +276,53 @@ signoff: views eco-views
 	done; \
 	mkdir -p build/logs; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff_$(ECO_NAME).log 2>&1 & eco=$$!; \
 	wait $$base || failed="$$failed signoff"; \
-	wait $$eco || failed="$$failed signoff-eco1"; \
-	tail -n 5 build/logs/signoff.log build/logs/signoff_eco1.log; \
+	wait $$eco || failed="$$failed signoff-$(ECO_NAME)"; \
+	tail -n 5 build/logs/signoff.log build/logs/signoff_$(ECO_NAME).log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
 # ---------------------------------------------------------------------------
-# ECO 1 on release 1.1's routed database
+# ECO 2 on release 1.1's routed database
 # ---------------------------------------------------------------------------
-# The RTL and bench patches of eco/ are applied to copies under build/eco1/src,
-# never to rtl/ or tb/. The copy also holds design.json, the four-state test
-# and the cases, so that scripts run from its root see the patched design.
-ECO := build/eco1
+# The RTL and bench patches of eco/eco2 are applied to copies under
+# build/eco2/src, never to rtl/ or tb/. The copy also holds design.json, the
+# four-state test and the cases, so that scripts run from its root see the
+# patched design. ECO 1's patches in eco/eco1 are not built here (README).
+ECO_NAME := eco2
+ECO := build/$(ECO_NAME)
 ECO_SRC := $(ECO)/src
-ECO_CONFIG := signoff/tridacna_dsk_eco1.toml
+ECO_PATCHES := eco/$(ECO_NAME)
+ECO_CONFIG := signoff/tridacna_dsk_$(ECO_NAME).toml
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_ORFS_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/tridacna_dsk/base
 ECO_COPIED := $(RTL) $(sort $(wildcard tb/*.sv tb/*.sh tb/cells/*)) design.json \
   $(sort $(wildcard tests/fourstate/*)) $(sort $(shell find tests/cases -type f))
 
 $(ECO)/rtl.stamp: FORCE
-	@$(STAMP) $@ $(RTL) eco/rtl.patch
+	@$(STAMP) $@ $(RTL) $(ECO_PATCHES)/rtl.patch
 
-$(ECO_SRC)/rtl/register_ring.sv: $(ECO)/rtl.stamp
+$(ECO_SRC)/rtl/tridacna_dsk.sv: $(ECO)/rtl.stamp
 	rm -rf $(ECO_SRC)/rtl
 	mkdir -p $(ECO_SRC)
 	cp -r rtl $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCHES)/rtl.patch
 
 $(ECO)/src.stamp: FORCE
-	@$(STAMP) $@ $(ECO_COPIED) eco/tb.patch
+	@$(STAMP) $@ $(ECO_COPIED) $(ECO_PATCHES)/tb.patch
 
-$(ECO_SRC)/tb/tridacna_tb.sv: $(ECO)/src.stamp $(ECO_SRC)/rtl/register_ring.sv
+$(ECO_SRC)/tb/tridacna_tb.sv: $(ECO)/src.stamp $(ECO_SRC)/rtl/tridacna_dsk.sv
 	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/design.json
 	mkdir -p $(ECO_SRC)/tests
 	cp -r tb design.json $(ECO_SRC)/
 	cp -r tests/fourstate tests/cases $(ECO_SRC)/tests/
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/tb.patch
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCHES)/tb.patch
 
 eco-sources: $(ECO_SRC)/tb/tridacna_tb.sv
 
 # the patched RTL through the unchanged synthesis script
-$(ECO)/synth.stamp: $(ECO_SRC)/rtl/register_ring.sv FORCE
+$(ECO)/synth.stamp: $(ECO_SRC)/rtl/tridacna_dsk.sv FORCE
 	@$(STAMP) $@ $(ECO_RTL) flow/config.mk flow/synth.tcl $(CONSTRAINTS) --text "$(ECO_RTL)"
 
 $(ECO)/synth.v: $(ECO)/synth.stamp
@@ -332,12 +335,12 @@ eco-synth: $(ECO)/synth.v
 
 # the ECO script on release 1.1's final database and its extraction
 $(ECO)/final.stamp: $(ECO)/synth.v $(FLOW)/final.odb FORCE
-	@$(STAMP) $@ eco/functional_eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO)/synth.v \
-	  $(FLOW)/final.odb $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
+	@$(STAMP) $@ eco/functional_eco.tcl $(ECO_PATCHES)/changed_registers.tcl $(FLOW_COMMON) \
+	  $(CONSTRAINTS) $(ECO)/synth.v $(FLOW)/final.odb $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
 
 $(ECO)/final.odb: $(ECO)/final.stamp
 	@mkdir -p $(ECO)/logs $(ECO)/reports
-	FLOW_DIR=$(ECO) $(OPENROAD) eco/functional_eco.tcl 2>&1 | tee $(ECO)/logs/final.log
+	FLOW_DIR=$(ECO) ECO_NAME=$(ECO_NAME) $(OPENROAD) eco/functional_eco.tcl 2>&1 | tee $(ECO)/logs/final.log
 
 eco-route: $(ECO)/final.odb
 
@@ -374,10 +377,10 @@ eco-scan-sim-bad: $(ECO)/final.odb
 eco-port-arrivals: $(ECO)/final.odb
 	FLOW_DIR=$(ECO) $(OPENROAD) scripts/port_arrivals.tcl 2>&1 | tee $(ECO)/logs/port_arrivals.log
 
-# the ECO 1 bench must fail a block whose snapshot with clear leaves the
-# counter clock gates shut
+# the ECO 2 bench must fail release 1.1's RTL, whose search index is not
+# raised to the oldest pose once the ring is full
 eco-sim-negative: eco-sources
-	bash tests/faults/eco1_negative.sh
+	bash tests/faults/eco2_negative.sh
 
 eco-signoff-design: eco-sources
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants

@@ -285,8 +285,9 @@ unused addresses read 0.
      - 0
      - [15:0], snapshot
 
-The ID value and CONTROL bit 2 are those of release 1.2. Release 1.1 reads
-0x44534B01, reads CONTROL bit 2 as 0 and ignores it when written, and has no
+The ID value and CONTROL bit 2 are those of release 1.2, which adds ECO 1
+and is not yet made. Releases 1.1 and 1.1.1, the current block, read
+0x44534B01, read CONTROL bit 2 as 0 and ignore it when written, and have no
 snapshot with clear.
 
 Shadow registers (0x02 to 0x0B) read back what was written, not what the core

@@ -197,8 +197,8 @@ differences. The retained poses are assumed to span less than 2^31 ticks.
 Beyond that, which bracket the search finds is not specified. The search
 index starts where the previous group's search ended, is raised to ``o``
 when older poses have been dropped, and moves by one pose per cycle, after a
-window refill of up to 4 cycles when it steps down or more than two poses
-up. The outcomes are:
+window refill of up to 4 cycles when it steps down, steps more than two poses
+up, or steps up after the last step was down. The outcomes are:
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,12 @@
-# ECO 1 on release 1.1's final database: the registers whose next state the
-# patch changes get their fan-in cones from the patched netlist
+# A functional ECO on release 1.1's final database: the registers whose next
+# state the ECO's RTL patch changes get their fan-in cones from the patched
+# netlist. ECO_NAME names the ECO; eco/ECO_NAME/changed_registers.tcl lists
+# those registers.
 source flow/settings.tcl
 source flow/common.tcl
 
 set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/flow"}]
+set eco_name $::env(ECO_NAME)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
@@ -11,20 +14,9 @@ open_stage $base_dir/final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Registers whose next state eco/rtl.patch changes, by their RTL names. The
-# six counters take the clear, their clock gates open for it, the pending
-# snapshot is absorbed during a snapshot with clear, the two flags are new,
-# and ring_out_data bits 0 to 2 carry the new identifier and CONTROL bit 2.
 # Sign-off's equivalence check proves every register of the result against
-# the patched netlist, so a register missed here fails there.
-set changed_registers {
-  {u_register_ring/g_counter\[*\].value\[*\]}
-  {u_register_ring/g_counter\[*\].u_counter_gate.gate}
-  u_register_ring/snapshot_pending
-  u_register_ring/snapshot_pending_clear
-  u_register_ring/snapshot_clear
-  {u_register_ring/ring_out_data\[[012]\]}
-}
+# the patched netlist, so a register missed in the list fails there.
+source eco/$eco_name/changed_registers.tcl
 
 proc plain_name {name} {
   return [string map {\\ ""} $name]
@@ -114,7 +106,7 @@ foreach net [$block getNets] {
 # without wire. The placer checks the rows before repair places a buffer
 # (runs/release_1_1.rst, buffering in the ECO).
 read_corner_spef $base_dir/final
-puts "eco1: timing of release 1.1"
+puts "$eco_name: timing of release 1.1"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -161,7 +153,7 @@ foreach inst [$new_block getInsts] {
     }
   }
 }
-puts "eco1: [llength $targets] registers change"
+puts "$eco_name: [llength $targets] registers change"
 
 # New flops are scan flops from the start, named as synthesis names them.
 set added {}
@@ -172,11 +164,11 @@ foreach target $targets {
   }
   set master [string map {sg13g2_df sg13g2_sdf} [[$target getMaster] getName]]
   set flop [odb::dbInst_create $block [$db findMaster $master] [$target getName]]
-  set output [odb::dbNet_create $block eco1_flop_net_[llength $added]]
+  set output [odb::dbNet_create $block ${eco_name}_flop_net_[llength $added]]
   [$flop findITerm Q] connect $output
   dict set registers $name $flop
   lappend added $flop
-  puts "eco1: new flop [$flop getName] ($master)"
+  puts "$eco_name: new flop [$flop getName] ($master)"
 }
 
 # ---------------------------------------------------------------------------
@@ -191,7 +183,7 @@ set copied {}
 set copied_cells {}
 set cell_register {}
 proc copy_net {net} {
-  global block db registers copied copied_cells cell_register current_register
+  global block db registers copied copied_cells cell_register current_register eco_name
   while {1} {
     set driver [driver_of $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
@@ -245,10 +237,10 @@ proc copy_net {net} {
   }
 
   set index [llength $copied_cells]
-  set cell [odb::dbInst_create $block [$db findMaster [[$gate getMaster] getName]] eco1_cell_$index]
+  set cell [odb::dbInst_create $block [$db findMaster [[$gate getMaster] getName]] ${eco_name}_cell_$index]
   lappend copied_cells $cell
   dict set cell_register $cell $current_register
-  set mapped [odb::dbNet_create $block eco1_net_$index]
+  set mapped [odb::dbNet_create $block ${eco_name}_net_$index]
   [$cell findITerm $pin] connect $mapped
   dict set copied $net $mapped
   foreach iterm [$gate getITerms] {
@@ -272,7 +264,7 @@ foreach target $targets {
   }
   $iterm connect $cone
 }
-puts "eco1: [llength $copied_cells] gates copied from the patched netlist"
+puts "$eco_name: [llength $copied_cells] gates copied from the patched netlist"
 
 # Reset pins of the new flops: the net of a register that shares the reset
 # in the patched netlist
@@ -342,7 +334,7 @@ while {[llength $queue]} {
   odb::dbNet_destroy $net
 }
 set queue {}
-puts "eco1: [llength $removed] cells of the old cones removed"
+puts "$eco_name: [llength $removed] cells of the old cones removed"
 
 # ---------------------------------------------------------------------------
 # Placement of the new cells
@@ -468,8 +460,8 @@ foreach flop $added {
     set leaf [lindex $best 1]
   } else {
     set copy_of [[driver_of [lindex $best_full 1]] getInst]
-    set buffer [odb::dbInst_create $block [$copy_of getMaster] eco1_clock_buffer_[llength $clock_buffers]]
-    set leaf [odb::dbNet_create $block eco1_clock_net_[llength $clock_buffers]]
+    set buffer [odb::dbInst_create $block [$copy_of getMaster] ${eco_name}_clock_buffer_[llength $clock_buffers]]
+    set leaf [odb::dbNet_create $block ${eco_name}_clock_net_[llength $clock_buffers]]
     $leaf setSigType CLOCK
     foreach iterm [$copy_of getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -485,7 +477,7 @@ foreach flop $added {
     lappend new_cells $buffer
   }
   [$flop findITerm CLK] connect $leaf
-  puts "eco1: [$flop getName] clocked from [$leaf getName] ([fanout $leaf] sinks)"
+  puts "$eco_name: [$flop getName] clocked from [$leaf getName] ([fanout $leaf] sinks)"
 }
 
 # A new flop joins the chain of its clock just ahead of the nearest flop of
@@ -511,7 +503,7 @@ foreach flop $added {
   [$next findITerm SCD] disconnect
   [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
   dict set shrunk [$link getName] 1
-  puts "eco1: [$flop getName] in the $clock chain ahead of [$next getName]"
+  puts "$eco_name: [$flop getName] in the $clock chain ahead of [$next getName]"
 }
 
 # A new load on a start net that it takes past the fanout limit of 8 moves
@@ -566,7 +558,7 @@ foreach inst $new_cells {
       $iterm disconnect
       $iterm connect [lindex $best 1]
       dict set shrunk [$net getName] 1
-      puts "eco1: [$inst getName] moved from [$net getName] to [[lindex $best 1] getName] for fanout"
+      puts "$eco_name: [$inst getName] moved from [$net getName] to [[lindex $best 1] getName] for fanout"
       continue
     }
 
@@ -588,8 +580,8 @@ foreach inst $new_cells {
       lappend moved_loads [lindex $entry 1]
     }
     set index [llength $fanout_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco1_fanout_buffer_$index]
-    set output [odb::dbNet_create $block eco1_fanout_net_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${eco_name}_fanout_buffer_$index]
+    set output [odb::dbNet_create $block ${eco_name}_fanout_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     set x 0
@@ -605,7 +597,7 @@ foreach inst $new_cells {
     $buffer setPlacementStatus PLACED
     lappend fanout_buffers $buffer
     dict set shrunk [$net getName] 1
-    puts "eco1: [$net getName] buffered for [llength $moved_loads] loads"
+    puts "$eco_name: [$net getName] buffered for [llength $moved_loads] loads"
   }
 }
 set new_cells [concat $new_cells $fanout_buffers]
@@ -697,12 +689,12 @@ foreach corner {slow fast} {
   close $input
   close $output
 }
-puts "eco1: [llength $changed_nets] start nets with changed pins timed on their estimate"
+puts "$eco_name: [llength $changed_nets] start nets with changed pins timed on their estimate"
 
 hold_start 1
 estimate_parasitics -placement
 read_corner_spef $report_dir/unchanged
-puts "eco1: timing after the edits, before repair"
+puts "$eco_name: timing after the edits, before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -727,7 +719,7 @@ check_placement -verbose
 # no other net changed.
 set eco_routed {}
 proc route_changed {round_cells lost tag} {
-  global block report_dir eco_routed
+  global block report_dir eco_routed eco_name
   set touched {}
   foreach name $lost {
     set net [$block findNet $name]
@@ -753,21 +745,21 @@ proc route_changed {round_cells lost tag} {
     }
     dict set eco_routed [$net getName] 1
   }
-  puts "eco1: $tag: [dict size $touched] nets routed again"
+  puts "$eco_name: $tag: [dict size $touched] nets routed again"
   global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
 
   # as in the base flow's timing ECO, the router stops after 20 iterations
-  detailed_route -output_drc $report_dir/eco1_${tag}_drc.rpt -droute_end_iter 20 -verbose 1
-  check_route $report_dir/eco1_${tag}_drc.rpt
+  detailed_route -output_drc $report_dir/${eco_name}_${tag}_drc.rpt -droute_end_iter 20 -verbose 1
+  check_route $report_dir/${eco_name}_${tag}_drc.rpt
   for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 3
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $report_dir/eco1_${tag}_drc_$round.rpt -droute_end_iter 20 -verbose 1
-    check_route $report_dir/eco1_${tag}_drc_$round.rpt
+    detailed_route -output_drc $report_dir/${eco_name}_${tag}_drc_$round.rpt -droute_end_iter 20 -verbose 1
+    check_route $report_dir/${eco_name}_${tag}_drc_$round.rpt
   }
   check_antennas
   check_placement -verbose
@@ -822,7 +814,7 @@ proc failing_start_nets {} {
 # The nets that the ECO routed and that couple 1 fF or more onto those
 # start nets, from the slow corner's extraction (in its units)
 proc report_coupling {spef nets} {
-  global eco_routed
+  global eco_routed eco_name
   set victims {}
   foreach net $nets {
     dict set victims [$net getName] 1
@@ -852,10 +844,10 @@ proc report_coupling {spef nets} {
     }
   }
   close $input
-  puts "eco1: [llength $nets] start nets on failing paths"
+  puts "$eco_name: [llength $nets] start nets on failing paths"
   dict for {name value} $coupling {
     if {$value >= 0.001} {
-      puts [format "eco1:   %s couples %.1f fF onto them" $name [expr {$value * 1000}]]
+      puts [format "$eco_name:   %s couples %.1f fF onto them" $name [expr {$value * 1000}]]
     }
   }
 }
@@ -870,7 +862,7 @@ for {set round 1} {$round <= 3} {incr round} {
   read_corner_spef $flow_dir/routed
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "eco1: routed, round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
+  puts [format "$eco_name: routed, round %d: setup %.3f ns, hold %.3f ns" $round $setup $hold]
   if {$setup >= 0 && $hold >= 0} {
     break
   }
@@ -940,7 +932,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-set file [open $report_dir/eco1_cells.txt w]
+set file [open $report_dir/${eco_name}_cells.txt w]
 puts $file "cells added $added_count"
 puts $file "cells removed [llength $removed]"
 puts $file "cells resized $resized"
@@ -950,20 +942,22 @@ foreach name $removed {
   puts $file "removed $name"
 }
 close $file
-puts "eco1: cells added $added_count, removed [llength $removed], resized $resized, moved $moved"
+puts "$eco_name: cells added $added_count, removed [llength $removed], resized $resized, moved $moved"
 
 # The except list of the ECO's frozen check, named as the check prints
-# cells, for signoff/tridacna_dsk_eco1_frozen.toml
+# cells, for signoff/tridacna_dsk_${eco_name}_frozen.toml
 proc printed_name {name} {
   return [string map {/ .} [plain_name $name]]
 }
 set file [open $report_dir/frozen_except.toml w]
-puts $file "# Generated by eco/functional_eco.tcl (build/eco1/reports/frozen_except.toml):"
-puts $file "# the changes of ECO 1 that the frozen check of release 1.2 excepts"
+puts $file "# Generated by eco/functional_eco.tcl (build/$eco_name/reports/frozen_except.toml):"
+puts $file "# the changes of the ECO that the frozen check of its block excepts"
 puts $file "\[frozen\]"
 puts $file "except = \["
-puts $file "  # clock tree: the new ring_clk flops are new sinks, each on a copy of a"
-puts $file "  # leaf buffer where no leaf within 100 um drove fewer than 8 sinks"
+if {[llength $added]} {
+  puts $file "  # clock tree: the new flops are new sinks, each on a leaf with room or on a"
+  puts $file "  # copy of a leaf buffer where no leaf within 100 um drove fewer than 8 sinks"
+}
 foreach cell [concat $added $clock_buffers] {
   puts $file "  \"[printed_name [$cell getName]]\","
 }
@@ -976,7 +970,7 @@ close $file
 
 write_corner_spef $flow_dir/final
 read_corner_spef $flow_dir/final
-puts "eco1: timing of the ECO block"
+puts "$eco_name: timing of the ECO block"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
@@ -994,13 +988,13 @@ dict for {pin slack} [endpoint_slacks] {
     }
   }
 }
-puts "eco1: [llength $losses] start endpoints within 1 ns lost more than 20 ps of setup slack"
+puts "$eco_name: [llength $losses] start endpoints within 1 ns lost more than 20 ps of setup slack"
 foreach loss [lsort -real -index 2 $losses] {
-  puts [format "eco1:   %-60s %7.3f -> %7.3f ns" {*}$loss]
+  puts [format "$eco_name:   %-60s %7.3f -> %7.3f ns" {*}$loss]
 }
 
 # paths through the copied gates
-set copies [get_pins -quiet -of_objects [get_cells eco1_*] -filter "direction == output"]
+set copies [get_pins -quiet -of_objects [get_cells ${eco_name}_*] -filter "direction == output"]
 report_checks -path_delay max -through $copies -group_path_count 20 -format end
 report_checks -path_delay min -through $copies -group_path_count 20 -format end
 report_design_area

@@ -239,6 +239,18 @@ class Case:
         alternative must turn into the second between two adjacent steps."""
         self.line(f"sweepstep {name} {step}")
 
+    def first_beat(self, steps=None):
+        """The next header's first beat is bounded by the poses its search
+        steps (down when negative). Without a count, the group is the
+        reference: one pose up from the index."""
+        self.line("firstbeat reference" if steps is None else f"firstbeat {steps}")
+
+    def model_sync(self):
+        """The model settles as at a sync, but no sync line is written, so the
+        bench sends the items that follow in the same segment."""
+        assert len(self.models) == 1
+        self.model.sync()
+
     def dropped_points(self, count):
         """Points with no open group, each dropped and counted."""
         assert all(model.open_group is None for model in self.models)
@@ -909,15 +921,88 @@ def stale_traffic(case):
     case.sync()
 
 
-def search():
-    case = Case("search", "bracket search: order, clamping, timeout, stale mark and few poses", 107)
+def search(eco2=False):
+    title = "bracket search: order, clamping, timeout, stale mark and few poses"
+    if eco2:
+        title += ", and groups at the oldest pose once poses are dropped (ECO 2)"
+    case = Case("eco2/search" if eco2 else "search", title, 107)
     order_traffic(case)
     case.comment("both resets, then the timeout cases from a fresh block")
     case.reset("both")
     case.rng = random.Random(108)
     stale_traffic(case)
+    if eco2:
+        case.rng = random.Random(117)
+        oldest_traffic(case)
     case.end()
     return case
+
+
+OLDEST_BASE = 0x00A00000
+OLDEST_PERIOD = 600
+
+
+def oldest_sample(case, motion, i):
+    case.step(offset(OLDEST_BASE, OLDEST_PERIOD * i), motion)
+
+
+def bracketed_group(case, k, count):
+    """A group just after pose k, with a firstbeat line for the poses that
+    its search steps from where it starts to k."""
+    model = case.model
+    start = max(model.search_index, model.oldest)
+    case.first_beat(k - start)
+    case.group(offset(model.pose(k).stamp, 1), count)
+    assert model.search_index == k and model.group_log[-1][2:] == (abs(k - start), 0)
+
+
+def oldest_traffic(case):
+    # Release 1.1 kept the search index where the last search ended once 512
+    # poses were retained, even after the pose there had been dropped. The
+    # next search then started from a pose up to 511 ahead and walked down.
+    case.reset("core")
+    case.check("first beat of the reference group")
+    case.wr(tm.REG_TIMEOUT, 500)
+    case.apply()
+    motion = Motion(case.rng, rate=0.8)
+    for i in range(8):
+        oldest_sample(case, motion, i)
+    case.sync()
+    case.comment("reference: one pose up from an odd index, as the searches from o = 89 and 189 below")
+    case.group(offset(case.model.pose(3).stamp, 1), 3)
+    case.sync()
+    case.first_beat()
+    case.group(offset(case.model.pose(4).stamp, 1), 3)
+    case.sync()
+
+    case.reset("core")
+    case.apply()
+    case.check("search from the oldest pose after 512 samples")
+    case.comment("601 samples and no header: the ring holds poses 89 to 600, and the index rests at o")
+    for i in range(601):
+        oldest_sample(case, motion, i)
+    case.sync()
+    assert case.model.oldest == 89
+    bracketed_group(case, 94, 3)
+    case.sync()
+
+    case.check("bracket at the oldest pose while poses drop")
+    case.comment("100 more samples: the ring holds poses 189 to 700")
+    for i in range(601, 701):
+        oldest_sample(case, motion, i)
+    case.sync()
+    assert case.model.oldest == 189
+    case.comment("samples 701 to 710 arrive during the search; the writes that would drop")
+    case.comment("pose o wait while the index is at o or o + 1, so the bracket is (190, 191)")
+    case.comment("whatever the interleave, and the model takes the group before the samples")
+    bracketed_group(case, 190, 3)
+    case.model_sync()
+    for i in range(701, 711):
+        oldest_sample(case, motion, i)
+    case.sync()
+    case.snapshot()
+    case.read_counters()
+    case.sync()
 
 
 def interval():
@@ -1628,6 +1713,10 @@ ECO1_CASES = tuple(functools.partial(make, "1.2") for make in
                    (backpressure, ring, reset_ring_apply, reset_ring_snapshot,
                     reset_core_apply, reset_core_snapshot))
 
+# ECO 2 (search index raised to the oldest pose): the search run with groups
+# at the oldest pose, in tests/cases/eco2
+ECO2_CASES = (functools.partial(search, eco2=True),)
+
 # runs that the bench must fail, checked by tb/run_bench.sh --negative
 NEGATIVE_CASES = (held_negative, unserved_negative, choice_negative)
 
@@ -1642,6 +1731,10 @@ def main():
         print(f"{case.name:14s} {case.beats:6d} beats {len(case.lines):6d} lines")
     print(f"{'total':14s} {total:6d} beats")
     for make in ECO1_CASES:
+        case = make()
+        case.write()
+        print(f"{case.name:24s} {case.beats:6d} beats {len(case.lines):6d} lines")
+    for make in ECO2_CASES:
         case = make()
         case.write()
         print(f"{case.name:24s} {case.beats:6d} beats {len(case.lines):6d} lines")

@@ -387,7 +387,7 @@ def test_order_renormalizes_every_component():
 def test_cases_match_generator():
     import make_cases
 
-    for make in make_cases.CASES + make_cases.NEGATIVE_CASES + make_cases.ECO1_CASES:
+    for make in make_cases.CASES + make_cases.NEGATIVE_CASES + make_cases.ECO1_CASES + make_cases.ECO2_CASES:
         case = make()
         path = f"{make_cases.CASE_DIR}/{case.name}.txt"
         with open(path) as handle:

@@ -1,7 +1,7 @@
 # tridacna_dsk after ECO 1 (release 1.2): the functional ECO on release 1.1's
 # routed database, with the same limits
 include = ["signoff/tridacna_dsk.limits.toml", "signoff/tridacna_dsk_eco1_frozen.toml"]
-design = "eco/design.json"
+design = "eco/eco1/design.json"
 
 [files]
 synth = "build/eco1/synth.v"
