@@ -5,7 +5,8 @@ Tridacna-DSK integration notes
 origin at the lower-left corner. Its signal pins are on the south, west and
 east edges, its supply pins are TopMetal1 straps across its height,
 and it leaves TopMetal2 to the SoC. The SoC sees it through the views that
-``make views`` writes into ``build/flow/views``:
+``make eco-views`` writes into ``build/eco2/views`` (release 1.1.1; ``make
+views`` writes release 1.1's into ``build/flow/views``):
 
 .. list-table::
    :header-rows: 1
@@ -419,6 +420,7 @@ while the ring, being reset, drops the copy, and the snapshot registers
 read 0 after any ring reset. A core reset clears the counters too, and
 the counts since the last snapshot go with them.
 
-Release 1.1 (ID 0x44534B01) has no snapshot with clear. It ignores CONTROL
+Release 1.2 is not yet made. Releases 1.1 and 1.1.1 (ID 0x44534B01), the
+current block among them, have no snapshot with clear. They ignore CONTROL
 bit 2, so a write of 0x6 there is a plain SNAPSHOT and the counters keep
-counting. Software can tell the releases apart by the ID register.
+counting. Software can tell release 1.2 from them by the ID register.

@@ -268,13 +268,109 @@ the cycle of an event that the specification does not fix.
        use pose o, so imu_ready rises a cycle earlier and the bracket read
        follows a cycle later, with the same values.
 
+ECO 2 bench
+-----------
+
+Release 1.1.1 is release 1.1 with ECO 2, which mends the bracket search
+once the pose ring is full: a pose write that drops the pose at the search
+index also raises pose_rebase, so the index moves to the new oldest pose
+(Tridacna-DSK specification, Bracket search). Its bench is the release 1.1
+bench with ``eco/eco2/tb.patch`` applied, run on the copy of the RTL that
+``eco/eco2/rtl.patch`` changes; ``make eco-sources`` makes both copies under
+``build/eco2/src``. The patched bench reads ``tests/cases/eco2/NAME.txt``
+where it exists and ``tests/cases/NAME.txt`` otherwise.
+``model/make_cases.py`` writes only the search run's case there: release
+1.1's search case, followed by the three parts below, each after a core
+reset with TIMEOUT 500 applied. The twelve runs stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+   * - first beat of the reference group
+     - a group one pose above an odd index; its cycles from header to first
+       beat are the reference for the two bounds below
+   * - search from the oldest pose after 512 samples
+     - samples 0 to 600 with no header, then a group at stamp(94) + 1: the
+       search starts at o = 89 and steps five poses up, so the first beat
+       comes at most 4 cycles plus a refill of 4 after the reference's
+   * - bracket at the oldest pose while poses drop
+     - samples 601 to 700, then a group at stamp(190) + 1 with samples 701 to
+       710 sent beside it: exact beats with bracket (190, 191), status 0 and
+       alpha 109, the first beat no later than the reference's, and
+       GROUPS_CLAMPED reading 0 at the next snapshot
+
+The model refuses a pose drop while points are in flight, so the expected
+beats of the last group come from a model run that takes the group before
+samples 701 to 710. With the mend the bracket does not depend on that order,
+since the writes that would drop pose o wait while the index is at o or
+o + 1. Two new case lines carry the bounds: ``firstbeat reference`` before a
+header stores that group's cycles from header to first beat, and
+``firstbeat S`` bounds the next group, whose search steps S poses, at the
+reference plus abs(S) - 1 plus a refill of 4 when one is due.
+
+Negative case. ``bash tests/faults/eco2_negative.sh`` (``make
+eco-sim-negative``, in CI) runs the patched bench's search run on release
+1.1's RTL, unmended, and passes only if it ends in BENCH FAIL with the
+failures of both new checks. At commit eb532a4 it failed as it must:
+
+.. code-block:: text
+
+   FAIL first beat of the group of case line 1597 came 489 cycles after its
+   header, limit 77 (reference 69, search steps 5) [search from the oldest
+   pose after 512 samples]
+   FAIL output beat 318: 02cefa00060c0198ebff72ef last 0, expected
+   00cefa0005db0198e5ff72dd last 0 (case line 1715) [bracket at the oldest
+   pose while poses drop]
+
+The first beats measured by the patched bench, in cycles from the header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1, 1 lane
+     - Mended, 1 lane
+     - Mended, 3 lanes
+     - Limit, 1 lane
+   * - reference, one pose up
+     - 69
+     - 69
+     - 67
+     -
+   * - five poses up from o = 89
+     - 489
+     - 73
+     - 71
+     - 77
+   * - one pose up from o = 189
+     - 468, status 0x02
+     - 69
+     - 67
+     - 69
+
+Figures of the ECO 2 bench, from ``signoff run signoff/tridacna_dsk_eco2.toml
+-j 4 --only lock,design,bench,coverage,mutants`` on commit eb532a4 with the
+patched copy from ``make eco-sources``: the bench passed 12 of 12 runs
+(point_cycles 15,565 against point_bound 15,591), coverage was 99.4% of
+lines (1,270 of 1,278) and 98.8% of branches (575 of 582), and 26 of 30
+mutants were caught (86.7%), 19 of 20 in control logic (95%). The five
+survivors are those of release 1.1 analysed under Surviving mutants (the
+midpoint clock gate, ``state == FINISH``, the transform even read, the
+window valid bits and br_ready at the handoff). No mutant was drawn in the
+mended line.
+
 ECO 1 bench
 -----------
 
-Release 1.2 adds the snapshot with clear and reads 0x44534B02 as its
-identifier (Tridacna-DSK specification, Snapshot with clear). Its bench is
-the release 1.1 bench with ``eco/tb.patch`` applied, run on the copy of the
-RTL that ``eco/rtl.patch`` changes. The model takes a release setting
+Release 1.2, to add ECO 1, is not yet made, and ECO 1 is not in the build:
+its patches lie in ``eco/eco1`` and were last built and checked at commit
+124a5b2, where ``make eco-sources`` applied them. Release 1.2 adds the
+snapshot with clear and reads 0x44534B02 as its identifier (Tridacna-DSK
+specification, Snapshot with clear). Its bench is the release 1.1 bench with
+``eco/eco1/tb.patch`` applied, run on the copy of the RTL that
+``eco/eco1/rtl.patch`` changes. The model takes a release setting
 (``TridacnaDsk("1.2")``), and at release 1.1 it behaves as before, so the
 cases in ``tests/cases/`` stay as they are. ``model/make_cases.py`` also
 writes release 1.2's cases into ``tests/cases/eco1/``: backpressure,

@@ -957,9 +957,10 @@ def bracketed_group(case, k, count):
 
 
 def oldest_traffic(case):
-    # Release 1.1 kept the search index where the last search ended once 512
-    # poses were retained, even after the pose there had been dropped. The
-    # next search then started from a pose up to 511 ahead and walked down.
+    # Once 512 poses are retained, a write that drops the pose at the search
+    # index must move the index to the new oldest pose. Left where it was,
+    # the index names the newest pose, and the next search walks down from
+    # up to 511 poses ahead of o while later writes drop the poses below it.
     case.reset("core")
     case.check("first beat of the reference group")
     case.wr(tm.REG_TIMEOUT, 500)
