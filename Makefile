@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
   signoff-design cts route clock-report gds signoff views clean-flow FORCE \
   eco-sources eco-synth eco-route eco-sim-negative eco-signoff-design eco-views eco-clock-report \
-  eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals \
+  eco-picture eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals \
   clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator point-latency
 
 all: place
@@ -353,6 +353,11 @@ $(ECO)/final.gds: $(ECO)/gds.stamp
 
 $(eval $(call view_rules,$(ECO)))
 eco-views: $(addprefix $(ECO)/views/,$(VIEW_FILES))
+
+# the README's picture of the ECO block, copied to runs/layout_small.png
+eco-picture: $(ECO)/final.odb
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(ECO) STAGE=final IMAGE=$(ECO)/reports/layout_small.png \
+	  IMAGE_RESOLUTION=2.876 $(OPENROAD) flow/image.tcl
 
 # own checks on the ECO block; the four-state run reads the patched copy
 eco-clock-report: $(ECO)/final.odb
