@@ -533,6 +533,34 @@ proc same_signal {net} {
   return $found
 }
 
+# the nets that a cell drives, and those after them through buffers
+proc driven_nets {inst} {
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set found {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net in $found} {
+      continue
+    }
+    lappend found $net
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_buffer [$load getInst]]} {
+        lappend queue [[[$load getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# A copied buffer on a start net has its own output among that net's
+# signal; moving its input there would close a loop, so a cell never moves
+# onto a net that it drives.
 set fanout_buffers {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -543,9 +571,10 @@ foreach inst $new_cells {
     }
     lassign [center $inst] x y
     set best ""
+    set own [driven_nets $inst]
     foreach candidate [same_signal $net] {
       set driver [driver_of $candidate]
-      if {$candidate eq $net || $driver eq "" || [fanout $candidate] >= 8} {
+      if {$candidate eq $net || $candidate in $own || $driver eq "" || [fanout $candidate] >= 8} {
         continue
       }
       lassign [center [$driver getInst]] dx dy
