@@ -886,7 +886,16 @@ proc report_coupling {spef nets} {
 # the saturation compare of two counter gate enables up to 0.5 ns late, so
 # repair runs again on the extracted block, on the new cells only, until
 # setup and hold are met or three rounds are spent.
+#
+# Extraction drops the router's patches (the minimum-area rectangles) from
+# the wires in memory, so the database and the DEF are written before each
+# extraction. Written after it, as in run r12's second block, they lacked
+# every patch and failed the routing check with 9,591 faults.
+set stage_written 0
 for {set round 1} {$round <= 3} {incr round} {
+  write_stage final
+  write_def $flow_dir/final.def
+  set stage_written 1
   write_corner_spef $flow_dir/routed
   read_corner_spef $flow_dir/routed
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -932,10 +941,13 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$changed == 0} {
     break
   }
+  set stage_written 0
 }
 
-write_stage final
-write_def $flow_dir/final.def
+if {!$stage_written} {
+  write_stage final
+  write_def $flow_dir/final.def
+}
 
 # ---------------------------------------------------------------------------
 # Figures
