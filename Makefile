@@ -238,7 +238,7 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 # build. It reads that run's timing, so make signoff (or the sign-off
 # command) comes first.
 HANDOFF := build/handoff
-HANDOFF_SIGNOFF := build/signoff/tridacna_dsk_$(ECO_NAME)
+HANDOFF_SIGNOFF = build/signoff/tridacna_dsk_$(ECO_NAME)
 .PHONY: handoff-trial
 
 handoff-trial: eco-views

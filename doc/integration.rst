@@ -36,11 +36,20 @@ views`` writes release 1.1's into ``build/flow/views``):
 The figures below come from the routed block of run r8 (release 1.1) at
 commit 322bbb9, from its sign-off run and from the hand-off trial on its
 views, and name it as run r8. The block includes the clock ECO. Release
-1.2 is release 1.1 with ECO 1, which changes only the register ring's
-logic (runs/eco1.rst). Its clock arrivals, scan chains and scan_en
-arrival were measured on the ECO block of run r9 and name that run. The
-other r8 figures were not measured again on the ECO block, and the
-hand-off trial was not run on its views.
+1.1.1 is release 1.1 with ECO 2, which changes only the logic of the pose
+ring's pose_rebase register (runs/eco2.rst). Its clock arrivals, scan
+chains and scan_en arrival were measured on the ECO 2 block of run r12 and
+name that run. The other r8 figures were not measured again on the ECO
+block.
+
+ECO 2 mends the bracket search of release 1.1. There, once the ring held
+512 poses and the point stream had been idle for 512 samples or more, the
+next group's search could start far from the oldest pose. A group near the
+oldest pose then came out up to about 500 cycles late, and, with IMU
+samples arriving meanwhile, could be clamped (status 0x02) to a newer pose.
+In release 1.1.1 the search starts at the oldest pose in that case, as the
+Tridacna-DSK specification (Bracket search) gives. Both releases read ID
+0x44534B01.
 
 Supplies
 --------
@@ -104,27 +113,27 @@ clocks are asynchronous.
    * - mean of every register
      - 2.030
      - 0.901
-     - 1.064
-     - 0.453
-     - r9
+     - 1.043
+     - 0.447
+     - r12
    * - register the port budgets count from
      - 2.030
      - 0.901
-     - 1.064
-     - 0.453
-     - r9
+     - 1.043
+     - 0.447
+     - r12
    * - earliest and latest register
-     - 1.782, 2.274
-     - 0.782, 1.033
-     - 1.025, 1.142
-     - 0.422, 0.506
-     - r9
+     - 1.782, 2.269
+     - 0.782, 1.034
+     - 1.004, 1.132
+     - 0.416, 0.504
+     - r12
    * - registers on port paths
-     - 1.982 to 2.162
+     - 1.981 to 2.157
      - 0.879 to 0.968
-     - 1.025 to 1.073
-     - 0.422 to 0.463
-     - r9
+     - 1.004 to 1.045
+     - 0.416 to 0.454
+     - r12
 
 The timing models give the earliest and latest register as the rising
 edge of their min_clock_tree_path and max_clock_tree_path arcs. The
@@ -133,16 +142,15 @@ or that drive an output port, through combinational logic only: the pt_*,
 imu_* and pc_* ports for core_clk, ring_in_* and ring_out_* for ring_clk.
 Their figures come from ``scripts/port_arrivals.tcl``, which times the
 routed block on its extraction at both corners and takes each register's
-arrival midway between early and late. In run r9 (release 1.2) they are
-372 registers on core_clk and 387 on ring_clk. The two ring_clk flops of
-ECO 1 hang on copies of leaf buffers, which moved the ring_clk mean from
-1.043 ns (run r8) to 1.064 ns at slow.
+arrival midway between early and late. In run r12 (release 1.1.1) they
+are 372 registers on core_clk and 385 on ring_clk. ECO 2 added no flop and
+no clock buffer, so the arrivals are release 1.1's.
 
 The port budgets count from the clock arrival at the register nearest the
 block's mean. The SoC's clock spine must therefore clock the SoC registers
 on the block's core_clk ports 2.030 ns (slow) and 0.901 ns (fast) after it
-clocks the block's core_clk pin, and those on the ring ports 1.064 ns and
-0.453 ns after the ring_clk pin. SoC registers clocked later than that take
+clocks the block's core_clk pin, and those on the ring ports 1.043 ns and
+0.447 ns after the ring_clk pin. SoC registers clocked later than that take
 the difference from the setup budget of the block's inputs and the hold
 margin of its outputs, and add it to the others. Registers clocked earlier
 do the reverse. For example, SoC registers clocked together with the
@@ -271,7 +279,7 @@ Scan
 
 Full scan has eight chains. The SRAMs are not in them.
 
-.. list-table:: Chains of the routed netlist (run r9)
+.. list-table:: Chains of the routed netlist (run r12)
    :header-rows: 1
 
    * - Chain
@@ -309,7 +317,7 @@ Full scan has eight chains. The SRAMs are not in them.
    * - 7
      - ring_clk
      - scan_in[7], scan_out[7]
-     - 489
+     - 487
 
 scan_mode is static and high for the whole test. It takes both resets from
 their ports, past the synchronizers. scan_en high shifts the chains and low
@@ -319,14 +327,13 @@ both clocks at 40 ns.
 In run r8 scan_en reaches the scan flops and the clock gates through a
 tree of 1,279 buffers, at most ten of them in series. Its latest arrival
 at a scan flop and at a clock gate, from the port with no input delay in
-shift mode, comes from ``scripts/port_arrivals.tcl``. In run r9 it reaches
-its last scan flop 5.273 ns (slow) and 1.949 ns (fast) after the pin,
-through ten buffers, and its last clock gate 4.508 ns and 1.646 ns after
-it, through eight. The models give it
-a setup of 3.48 ns (slow) and 1.15 ns (fast) to core_clk, and 4.30 ns and
-1.54 ns to ring_clk. With its 2.0 ns budget it met the 40 ns shift cycle
-by 32.191 ns at slow in the hand-off trial. Only the shift cycle was
-timed, so the SoC must change scan_en at least one 40 ns cycle ahead of
+shift mode, comes from ``scripts/port_arrivals.tcl``. In run r12 it
+reaches its last scan flop 5.108 ns (slow) and 1.889 ns (fast) after the
+pin, through ten buffers, and its last clock gate 4.508 ns and 1.646 ns
+after it, through eight. The models of run r9 give it a setup of 3.48 ns
+(slow) and 1.15 ns (fast) to core_clk, and 4.30 ns and 1.54 ns to
+ring_clk. With its 2.0 ns budget it met the 40 ns shift cycle by 32.190 ns
+at slow in the hand-off trial of run r12. Only the shift cycle was timed, so the SoC must change scan_en at least one 40 ns cycle ahead of
 the next clock edge, also before a capture. Sign-off never times scan_en,
 since both of its modes hold it constant.
 

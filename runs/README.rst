@@ -270,10 +270,32 @@ named. Overflow comes from a global route that is not kept
      - 54,070 on the ECO block with e18's step, 0 on release 1.1 (kit's deck)
      - 961,264 of cells without macros, ECO block (sign-off)
 
+   * - `eco2 <eco2.rst>`_ (r12)
+     - release 1.1 with ECO 2 (eco/eco2), four ECO runs at 7 and 8 threads
+     - routed and extracted; the first three blocks failed sign-off
+       (a loop, then wires without their minimum-area patches), the fourth
+       signed off
+     - +0.075 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - 0 (kit's deck, fourth block)
+     - 161 cells added, 1 removed, 0 resized, 0 moved
+   * - `release_1_1_1 <release_1_1_1.rst>`_ (r12)
+     - release 1.1 rebuilt at the flow of 124a5b2, then ECO 2; 8 threads
+     - both blocks routed, full sign-off: release 1.1 SIGNOFF PASS,
+       fourth ECO block SIGNOFF PASS (30 passed)
+     - +0.075 (sign-off, release 1.1); +0.075 (sign-off, ECO block)
+     - 0
+     - +0.024 (sign-off, release 1.1, fast); +0.024 (sign-off, ECO block, fast)
+     - 0
+     - 0 on release 1.1 (kit's deck); 0 (kit's deck, fourth block)
+     - 959,980 of cells without macros, release 1.1 (sign-off)
+
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
-``layout_small.png``, the README's picture, shows the ECO block of run r9
-(release 1.2), written from its final database by OpenROAD's
-``save_image -resolution 2.876`` (the command of ``flow/image.tcl`` at a
-coarser scale). ``signoff.csv`` holds the main figures of both configurations from run
-r9 of release_1_2, as ``signoff run --record`` wrote them.
+``layout_small.png``, the README's picture, shows the ECO 2 block of run
+r12 (release 1.1.1), written from its final database by ``make
+eco-picture`` (``flow/image.tcl`` at 2.876 um a pixel). ``signoff.csv``
+holds the main figures of release 1.1 and of the ECO 2 block from run r12,
+as ``signoff run --record`` wrote them.

@@ -469,3 +469,53 @@ The flat OpenROAD run of the routed block was not repeated, so this block
 has no nominal column, no clock arrival at the registers on port paths and
 no arrival of scan_en at its last flop. The other checks listed under Not
 checked were not made either.
+
+Run r12 (release 1.1.1)
+-----------------------
+
+``make handoff-trial NUM_CORES=8`` ran on the views of the ECO 2 block of
+run r12 (release 1.1.1), after its sign-off. ``check_views.py`` passed every
+view (``check_views: every view passed``). The trial routed 385 nets to the
+block's pins with 0 routing violations, and timed the ports with SoC
+registers 2.030 ns (core_clk) and 1.043 ns (ring_clk) after the block's pins
+at slow, 0.901 and 0.447 ns at fast. Worst slack in the functional mode at
+the slow corner, trial against sign-off (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, trial
+     - Setup, sign-off
+     - Hold, trial
+     - Hold, sign-off
+   * - imu_valid
+     - 0.868
+     - 0.520
+     - 0.645
+     - 0.449
+   * - pc_tready
+     - 1.255
+     - 0.885
+     - 0.710
+     - 0.520
+   * - pc_tdata
+     - 2.826
+     - 2.915
+     - 0.663
+     - 0.513
+   * - pt_tvalid
+     - 1.723
+     - 1.360
+     - 0.745
+     - 0.550
+   * - ring_in_valid
+     - 17.027
+     - 16.584
+     - 0.732
+     - 0.711
+
+In shift mode scan_en met the 40 ns cycle by 32.190 ns at slow, with its
+2.0 ns budget. The trial reads inputs up to 0.44 ns better and outputs up to
+0.17 ns worse than sign-off, as in the first trial above; the cause (the
+models' clock paths against sign-off's arrivals) was not traced further.

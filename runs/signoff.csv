@@ -15,19 +15,19 @@ tridacna_dsk,synth_cells,44267
 tridacna_dsk,throughput_ratio,0.998332
 tridacna_dsk,timed_endpoints,31856
 tridacna_dsk,wire_length_um,3.21911e+06
-tridacna_dsk_eco1,bench_point_bound,15591
-tridacna_dsk_eco1,bench_point_cycles,15565
-tridacna_dsk_eco1,cell_area_um2,961262
-tridacna_dsk_eco1,core_area_um2,2.5603e+06
-tridacna_dsk_eco1,die_area_um2,2.73375e+06
-tridacna_dsk_eco1,excepted_endpoints,4398
-tridacna_dsk_eco1,exceptions,10
-tridacna_dsk_eco1,hold_slack_ns,0.021612
-tridacna_dsk_eco1,max_delays_ns,7
-tridacna_dsk_eco1,period_ns,7.143
-tridacna_dsk_eco1,power_mw,32.5355
-tridacna_dsk_eco1,setup_slack_ns,-0.004396
-tridacna_dsk_eco1,synth_cells,44226
-tridacna_dsk_eco1,throughput_ratio,0.998332
-tridacna_dsk_eco1,timed_endpoints,31866
-tridacna_dsk_eco1,wire_length_um,3.25535e+06
+tridacna_dsk_eco2,bench_point_bound,15591
+tridacna_dsk_eco2,bench_point_cycles,15565
+tridacna_dsk_eco2,cell_area_um2,961400
+tridacna_dsk_eco2,core_area_um2,2.5603e+06
+tridacna_dsk_eco2,die_area_um2,2.73375e+06
+tridacna_dsk_eco2,excepted_endpoints,3988
+tridacna_dsk_eco2,exceptions,10
+tridacna_dsk_eco2,hold_slack_ns,0.023728
+tridacna_dsk_eco2,max_delays_ns,7
+tridacna_dsk_eco2,period_ns,7.143
+tridacna_dsk_eco2,power_mw,32.5215
+tridacna_dsk_eco2,setup_slack_ns,0.074976
+tridacna_dsk_eco2,synth_cells,44482
+tridacna_dsk_eco2,throughput_ratio,0.998332
+tridacna_dsk_eco2,timed_endpoints,31856
+tridacna_dsk_eco2,wire_length_um,3.24114e+06

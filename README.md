@@ -8,66 +8,65 @@ them to every point of the group, so the points leave in world coordinates.
 It is one flat hard macro, `tridacna_dsk`, on IHP SG13G2 with a 140 MHz core
 clock, eight SRAMs and a 25 MHz register ring.
 
-![routed layout of release 1.2](runs/layout_small.png)
+![routed layout of release 1.1.1](runs/layout_small.png)
 
 ## Targets and measured results
 
-Release 1.2 is release 1.1 with ECO 1 (a SNAPSHOT with CLEAR that zeroes
-the event counters, and identifier 0x44534B02), made as a functional ECO on
-release 1.1's routed database (runs/eco1.rst). Figures from run r9
-(runs/release_1_2.rst): `make signoff` at commit b7e9d46 at 8 threads,
-the sign-off command's full run on the ECO block. Release 1.1 (run r8,
-runs/release_1_1.rst) is the block that the ECO started from; r9 rebuilt
-it and its sign-off read SIGNOFF PASS again with the same figures.
+Release 1.1.1 is release 1.1 with ECO 2, which mends the bracket search:
+once the pose ring held 512 poses, release 1.1 could start a search far
+from the oldest pose, so a group near it came out up to about 500 cycles
+late or clamped to a newer pose. ECO 2 was made as a functional ECO on
+release 1.1's routed database (runs/eco2.rst). Figures from run r12
+(runs/release_1_1_1.rst): `make signoff` at 8 threads on the commits
+named there, the sign-off command's full run on the ECO block. Release 1.1
+(run r8, runs/release_1_1.rst) is the block that the ECO started from; r12
+rebuilt it and its sign-off read SIGNOFF PASS with r8's figures.
 
-| Target | Specification | Measured, release 1.2 | Run |
+| Target | Specification | Measured, release 1.1.1 | Run |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | **-0.004 ns setup, missed** (u_integrator/instruction[21] to operand_a[18], a release 1.1 path; release 1.1 +0.075 ns) | r9 |
-| Hold, every corner | met, uncertainty 50 ps | +0.022 ns (fast corner, imu_data[105] to u_integrator/sample[105]) | r9 |
-| Mode func, worst setup and hold | as above | setup -0.004 ns (slow), +1.531 ns (typical), +2.097 ns (fast, imu_valid to sample[98]); hold +0.166 ns (slow), +0.022 ns (fast) | r9 |
-| Mode shift, worst setup and hold | 40 ns, both clocks | setup +1.604 ns (slow) and +5.138 ns (fast), snapshot_clear to g_counter[4].value[3] across the clocks; recovery +3.264 ns (slow, core_rst_n to u_transform/issue_b2[0]); hold +0.166 ns (slow), +0.022 ns (fast) | r9 |
-| Register-ring clock | 40 ns | paths through the ECO's gates +18.05 ns setup, +0.27 ns hold (flow extraction) | r9 |
-| ECO size | at most 600 cells added, no start cell moved | 571 added, 378 removed, 0 resized, 0 moved, 1,396 nets routed again (sign-off `frozen`) | r9 |
-| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r9 |
-| Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (the block's), 7 at 2 and 6 at 3 with pc_tready high, from the point-buffer read to the edge that takes the pc beat | point path testbench, `make point-latency` |
-| Cells | about 32,000 (ceiling 64,000) | 44,226 synthesized cells of the patched RTL (release 1.1: 44,267) | sign-off `size`, r9 |
-| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 54.1% at synthesis, 65.2% after the ECO | r9 |
-| Clock insertion | at most 2.7 ns | 2.388 ns at the slow corner, routed and extracted | r9 (clock report) |
-| Clock skew | within 0.6 ns | 0.517 ns | r9 (clock report) |
-| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.138 ns at inputs, 0.095 ns at outputs (clock report); sign-off 0.216 ns | r9 |
-| Search window local skew | at most 50 ps | 46 ps | r9 (clock report) |
-| SRAM clock pins against their registers | within 0.1 ns | met at every SRAM port (worst 0.089 ns) | r9 (clock report) |
-| Clock-pin slew, typical | at most 150 ps | 145.9 ps | r9 (sign-off `clocks`) |
-| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | met | r9 (sign-off `electrical`) |
-| Power (workload run, typical corner) | measured | 32.5 mW, from the netlist and extracted wires | r9 (sign-off `power`) |
-| Static IR drop | 3% per rail, 0.5% of it in the block | 0.089% (1.07 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins | r9 |
-| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | r9 |
-| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, r9 |
-| Coverage | 90% of lines and branches | 99.4% and 98.8% on the patched RTL | r9 (sign-off `coverage`) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the patched RTL | r9 (sign-off `mutants`) |
+| Core clock, slow corner (1.08 V, 125 C) | 7.143 ns (140 MHz), setup uncertainty 0.2 ns, 5% OCV | +0.075 ns setup (u_integrator/operand_b[13] to rows_sum[26], a release 1.1 path; release 1.1 the same) | r12 |
+| Hold, every corner | met, uncertainty 50 ps | +0.024 ns (fast corner, imu_data[105] to u_integrator/sample[105]) | r12 |
+| Mode func, worst setup and hold | as above | setup +0.075 ns (slow), +1.545 ns (typical), +2.104 ns (fast, imu_valid to sample[98]); hold +0.168 ns (slow), +0.024 ns (fast) | r12 |
+| Mode shift, worst setup and hold | 40 ns, both clocks | setup +5.821 ns (slow) and +6.582 ns (fast), apply_hold[15] to staged[15] across the clocks; recovery +3.259 ns (slow, core_rst_n to u_transform/issue_b2[0]); hold +0.168 ns (slow), +0.024 ns (fast) | r12 |
+| ECO size | at most 600 cells added, no start cell moved | 159 added, 1 removed, 0 resized, 0 moved, 318 nets routed again (sign-off `frozen`) | r12 |
+| Throughput (workload run) | point_cycles / point_bound at most 1.0 | 15,565 / 15,591 = 0.998 at ROW_LANES = 1 | bench `+test=workload`, r12 |
+| Point latency | at most 8 cycles read to beat | 8 at ROW_LANES = 1 (the block's), 7 at 2 and 6 at 3 with pc_tready high, from the point-buffer read to the edge that takes the pc beat | point path testbench, `make point-latency`, r12 |
+| Cells | about 32,000 (ceiling 64,000) | 44,482 synthesized cells of the patched RTL (release 1.1: 44,267) | sign-off `size`, r12 |
+| Outline | 3:2, 53% starting utilization | 2,025 x 1,350 um, 54.1% at synthesis, 65.2% after the ECO | floorplan check, r12 |
+| Clock insertion | at most 2.7 ns | 2.383 ns at the slow corner, routed and extracted | r12 (clock report) |
+| Clock skew | within 0.6 ns | 0.512 ns | r12 (clock report) |
+| Port registers against the mean arrival | within 0.3 ns (sign-off: 0.5 ns) | 0.133 ns at inputs, 0.095 ns at outputs (clock report); sign-off 0.216 ns | r12 |
+| Search window local skew | at most 50 ps | 46 ps | r12 (clock report) |
+| SRAM clock pins against their registers | within 0.1 ns | met at every SRAM port (worst 0.079 ns) | r12 (clock report) |
+| Clock-pin slew, typical | at most 150 ps | 145.9 ps | r12 (sign-off `clocks`) |
+| Slew, capacitance, fanout | the cells' and SRAMs' Liberty limits | met | r12 (sign-off `electrical`) |
+| Power (workload run, typical corner) | measured | 32.5 mW, from the netlist and extracted wires | r12 (sign-off `power`) |
+| Static IR drop | 3% per rail, 0.5% of it in the block | 0.089% (1.07 mV), from sign-off `ir` with supplies fed at the TopMetal1 pins | r12 |
+| DRC, LVS, antennas | clean | DRC clean by the kit's deck (density rules not checked, no metal fill); LVS and antennas clean | r12 |
+| Layers | signals on Metal1 to Metal5 | Metal1 to Metal5; TopMetal1 for the grid; TopMetal2 empty | floorplan check, r12 |
+| Coverage | 90% of lines and branches | 99.4% and 98.8% on the patched RTL | r12 (sign-off `coverage`) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 on the patched RTL | r12 (sign-off `mutants`) |
 
 The power figure rests on the SRAMs' Liberty views, and the IR drop on
 supplies fed over every TopMetal1 pin of the block; the SoC's own drop to
 those pins comes on top (doc/integration.rst).
 
-**Status: release 1.2 is not signed off.** In run r9 the ECO block's
-sign-off ends SIGNOFF FAIL with 29 checks passing and one failing, `slack`,
-on a single release 1.1 path at -0.004 ns that the ECO's routing changed:
-two new wires on the track beside an integrator buffer net add 20 fF of
-coupling to it (runs/eco1.rst). That miss stands in `signoff/pending`
-with the attempts on it. The own floorplan check failed on r9's ECO block,
-because the ECO script left the SRAMs PLACED. The script is fixed, and in
-run r11 the ECO of that script gave r9's block again (-0.004 ns on the
-flow's extraction) with every own check passing on it, the floorplan check
-included. r11 then tried sizing a start buffer of the failing path up in
-place. Setup passed at sign-off (+0.055 ns), but the route after it
-rewired 38,305 nets without their minimum-area patches, and the routing
-and DRC checks failed, so that step is out of the script again and
-the ECO block that `make` builds is r9's (runs/release_1_2.rst). Release
-1.1, the block the ECO starts from, is signed off: r9 and r11 rebuilt it
-and its sign-off read SIGNOFF PASS each time, and every own check passed
-on it. `signoff run --release` was not run on the ECO's configuration,
-since an item is open.
+**Status: release 1.1.1 is signed off.** In run r12 the ECO block's
+sign-off read `SIGNOFF PASS tridacna_dsk_eco2: 30 passed`, and every own
+check passed on it; release 1.1's sign-off, on the block that the ECO
+started from, read `SIGNOFF PASS tridacna_dsk: 29 passed`. The ECO block
+signed off is the fourth of that run: the first three failed sign-off on
+faults of the ECO script, since mended (runs/eco2.rst). `signoff run
+--release` was not run on the ECO's configuration.
+
+**ECO 1.** ECO 1 (release 1.2: a SNAPSHOT with CLEAR that zeroes the event
+counters, and identifier 0x44534B02) is not in the build and not in
+release 1.1.1. Its patches, register list and design description stay in
+`eco/eco1`, its configuration in `signoff/tridacna_dsk_eco1.toml`, its bench
+fault in `tests/faults/eco1_*` and its cases in `tests/cases/eco1`; they run
+at commit 124a5b2, where `make eco-route` and `make signoff` built and
+judged its block. That block missed setup by 0.004 ns (runs/eco1.rst,
+runs/release_1_2.rst).
 
 **RTL freeze.** The RTL was frozen at commit 5a70469. The outline that 53%
 starting utilization gives from the synthesized area of that RTL, 3:2 with
@@ -94,18 +93,18 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make sim`, `make sim-lanes` | the twelve testbench runs, and the same at ROW_LANES 1, 2 and 3 |
 | `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics |
 | `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
-| `make eco-sources`, `make eco-synth`, `make eco-route`, `make eco-views` | ECO 1: the RTL and bench patches of `eco/` applied to copies in `build/eco1/src`, the patched RTL synthesized by the unchanged synthesis script, `eco/functional_eco.tcl` on release 1.1's final database, and the ECO block's GDS and views in `build/eco1/views` |
+| `make eco-sources`, `make eco-synth`, `make eco-route`, `make eco-views`, `make eco-picture` | ECO 2: the RTL and bench patches of `eco/eco2` applied to copies in `build/eco2/src`, the patched RTL synthesized by the unchanged synthesis script, `eco/functional_eco.tcl` on release 1.1's final database, the ECO block's GDS and views in `build/eco2/views`, and the picture above |
 | `make handoff-trial` | after `make signoff`: the ECO block's views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
-| `make signoff` | everything from a clean checkout: release 1.1's flow to GDS and views, ECO 1 and its GDS and views, the own checks on both blocks (clock report, floorplan and scan check, four-state run, scan shift simulation and its bad-input test, and on the ECO block the port arrivals), and both sign-off configurations side by side; 154.9 minutes on 8 threads in run r9 |
+| `make signoff` | everything from a clean checkout: release 1.1's flow to GDS and views, ECO 2 and its GDS and views, the own checks on both blocks (clock report, floorplan and scan check, four-state run, point latency, scan shift simulation and its bad-input test, and on the ECO block the port arrivals and the picture), and both sign-off configurations side by side |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
 
 ## Hand-off views
 
-`make eco-views` writes release 1.2's into `build/eco1/views` from the ECO
-block, and `make views` writes release 1.1's into `build/flow/views`; run r9
-built both, and the hand-off trial ran on the ECO block's. Release 1.0's came
+`make eco-views` writes release 1.1.1's into `build/eco2/views` from the
+ECO block, and `make views` writes release 1.1's into `build/flow/views`;
+run r12 built both, and the hand-off trial ran on the ECO block's. Release 1.0's came
 from run r3 (runs/release_1_0.rst). How the SoC uses them is in
 doc/integration.rst.
 
@@ -123,7 +122,7 @@ doc/integration.rst.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `tridacna_dsk`; release 1.1's RTL, locked |
-| `eco/` | ECO 1: the RTL and bench patches, the patched copy's design description, the ECO script |
+| `eco/` | the functional ECO script; `eco/eco2`: ECO 2's RTL and bench patches, its changed registers and the patched copy's design description; `eco/eco1`: the same for ECO 1, outside the build |
 | `tb/` | top-level testbench `tridacna_tb`, its run script and the clock gate's model |
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/cases/` | testbench cases written by `model/make_cases.py` |
@@ -131,7 +130,7 @@ doc/integration.rst.
 | `constraints/` | SDC by mode (func, shift) and the flow's copy |
 | `flow/` | the synthesis script and its ORFS settings, and the Tcl stages from floorplan to the timing ECO and the views |
 | `scripts/` | content stamps for make, the floorplan and scan check, the clock report, GDS streaming |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO block, locked limits, the ECO's frozen except list, pending items |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO 2 block (and ECO 1's, outside the build), locked limits, the ECOs' frozen except lists, pending items |
 | `doc/` | specification (with floorplan and clocking), interface, design review, verification, integration notes |
 | `runs/` | run table, run records and `signoff.csv` |
 
