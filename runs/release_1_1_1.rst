@@ -48,6 +48,13 @@ holds both configurations' figures from this run; ECO 1's rows, from run
 r9, were taken out. ``make handoff-trial`` then ran on the ECO block's
 views (runs/handoff_trial.rst).
 
+``signoff run signoff/tridacna_dsk_eco2.toml -j 12 --release`` on the same
+block then read ``SIGNOFF PASS tridacna_dsk_eco2: 31 passed; not
+applicable: rebuilt, levels, faults``, its record check comparing the
+figures with ``runs/signoff.csv``. Its DRC left out the kit's extra rules
+(``note: the kit's extra rules were not run: this is a release of over
+10,000 cells``), which the full sign-off above ran and passed.
+
 From the start of the flow to the last verdict the run took about five
 hours of wall time, of which the failed ECO blocks and their stopped
 sign-offs took two.

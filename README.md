@@ -57,7 +57,8 @@ check passed on it; release 1.1's sign-off, on the block that the ECO
 started from, read `SIGNOFF PASS tridacna_dsk: 29 passed`. The ECO block
 signed off is the fourth of that run: the first three failed sign-off on
 faults of the ECO script, since mended (runs/eco2.rst). `signoff run
---release` was not run on the ECO's configuration.
+--release` on the ECO's configuration then read `SIGNOFF PASS
+tridacna_dsk_eco2: 31 passed`, its record check matching runs/signoff.csv.
 
 **ECO 1.** ECO 1 (release 1.2: a SNAPSHOT with CLEAR that zeroes the event
 counters, and identifier 0x44534B02) is not in the build and not in
