@@ -324,8 +324,8 @@ Review of ECO 1
 ECO 1 makes release 1.2 from the signed-off release 1.1. A SNAPSHOT with
 CLEAR zeroes the six event counters in the core cycle that takes the
 snapshot, and the identifier reads 0x44534B02 (Tridacna-DSK specification,
-Snapshot with clear). The RTL change is a patch applied to a copy of the
-frozen RTL, and the ECO works on release 1.1's routed database. The review
+Release 1.2: snapshot with clear). The RTL change is a patch applied to a
+copy of the frozen RTL, and the ECO works on release 1.1's routed database. The review
 was done by reading the ECO's plan and the block as released (the
 specification, the interface description, the register ring's RTL and the
 sign-off configuration), working concrete cases through them. No test or

@@ -184,9 +184,7 @@ may release them at any time. Each must stay low for at least 200 ns
 
 A reset of one domain during an apply or snapshot never leaves mixed values
 in the other (Tridacna-DSK specification, Resets). Both resets together
-return every register to its reset value. A ring reset during a snapshot
-with clear can lose the counts since the last snapshot (Event counters,
-below).
+return every register to its reset value.
 
 In timing the SoC should treat both resets as asynchronous inputs. The
 models carry a setup arc on each reset, but it counts from the clock pin
@@ -404,30 +402,16 @@ IMU period with a margin. Its reset value of 168,000 cycles (1.2 ms at
 Event counters
 --------------
 
-From release 1.2 software can read the six event counters and restart them
-without stopping the core. It writes 0x6 to CONTROL (SNAPSHOT with CLEAR),
-waits until CONTROL bits 1 and 2 both read 0, and then reads 0x10 to 0x15.
-These hold the counts up to the core cycle of the clear, and the counters
-start again from 0 in that cycle, so successive snapshots with clear
-return every event exactly once (Tridacna-DSK specification, Snapshot with
-clear). Restarted often enough, a counter never reaches 0xFFFF, and a
-saturated one is cleared like the others.
+The six event counters are read through a snapshot (Tridacna-DSK interface,
+Registers). They run from the last core reset and stop at 0xFFFF, and
+nothing else clears them, so software takes the events between two
+snapshots as the difference of their readings while neither has saturated. Every snapshot overwrites the
+snapshot registers, so software should give snapshots one owner or not
+write SNAPSHOT between another agent's write and its reads. The snapshot
+registers read 0 after a ring reset, while the counters in the core keep
+their counts. After a core reset they start again from 0, and the counts
+since the last snapshot are lost.
 
-Snapshots with clear should have one owner in the SoC's software. A
-SNAPSHOT written by anyone while a snapshot with clear is in progress is
-absorbed and returns the same result, so a second agent that restarts the
-counts at the same moment gets the first one's figures and not its own.
-Every later snapshot also overwrites the snapshot registers, so other
-software should not write SNAPSHOT between the owner's write and its reads.
-
-After a ring reset, software should write one snapshot with clear and take
-the counts from there. A ring reset during a snapshot with clear can lose
-the counts since the last snapshot, because the core may clear its counters
-while the ring, being reset, drops the copy, and the snapshot registers
-read 0 after any ring reset. A core reset clears the counters too, and
-the counts since the last snapshot go with them.
-
-Release 1.2 is not yet made. Releases 1.1 and 1.1.1 (ID 0x44534B01), the
-current block among them, have no snapshot with clear. They ignore CONTROL
-bit 2, so a write of 0x6 there is a plain SNAPSHOT and the counters keep
-counting. Software can tell release 1.2 from them by the ID register.
+Release 1.2, not built, is planned to add a snapshot with clear, which
+restarts the counters from 0 (Tridacna-DSK specification, Release 1.2:
+snapshot with clear). Software can tell it by its ID of 0x44534B02.

@@ -224,15 +224,14 @@ unused addresses read 0.
    * - 0x00
      - ID
      - RO
-     - 0x44534B02
+     - 0x44534B01
      - block identifier and version
    * - 0x01
      - CONTROL
      - RW
      - 0
-     - write bit 0 = 1: APPLY; write bit 1 = 1: SNAPSHOT; bits 1 and 2 = 1:
-       SNAPSHOT with CLEAR. Reads bit 0 apply in progress or pending, bit 1
-       snapshot in progress or pending, bit 2 snapshot with clear in
+     - write bit 0 = 1: APPLY; write bit 1 = 1: SNAPSHOT; other bits are
+       ignored. Reads bit 0 apply in progress or pending, bit 1 snapshot in
        progress or pending
    * - 0x02, 0x03, 0x04
      - GYRO_BIAS_X, _Y, _Z
@@ -285,20 +284,11 @@ unused addresses read 0.
      - 0
      - [15:0], snapshot
 
-The ID value and CONTROL bit 2 are those of release 1.2, which adds ECO 1
-and is not yet made. Releases 1.1 and 1.1.1, the current block, read
-0x44534B01, read CONTROL bit 2 as 0 and ignore it when written, and have no
-snapshot with clear.
-
 Shadow registers (0x02 to 0x0B) read back what was written, not what the core
 uses. The core's copies start at the same reset values and change only by an
 apply. Counters are 16 bits, saturate at 0xFFFF, and are read through a
 snapshot: write SNAPSHOT, wait until CONTROL bit 1 reads 0, then read 0x10 to
-0x15. A core reset clears them, and so does a snapshot with clear (CONTROL
-written 0x6), saturated or not. That snapshot reads the counters as they were
-before the clear, and the counters start again from 0 in the same core cycle
-(Tridacna-DSK specification, Snapshot with clear). Bit 2 written
-without bit 1 does nothing.
+0x15. Only a core reset clears them.
 
 Where requests meet
 -------------------
@@ -325,30 +315,14 @@ Where requests meet
      - APPLY while an apply is in progress
      - kept one deep; starts when the first ends, with the shadows of that moment
    * - CONTROL
-     - SNAPSHOT, with or without CLEAR, while a snapshot without clear is in
-       progress
-     - kept one deep; starts when the first ends, and clears if any of the
-       writes it stands for had bit 2 set
-   * - CONTROL
-     - SNAPSHOT, with or without CLEAR, while a snapshot with clear is in
-       progress
-     - absorbed: not kept, and nothing more happens; CONTROL reads as before
-       the write, and the snapshot registers get the result of the snapshot
-       with clear
+     - SNAPSHOT while a snapshot is in progress
+     - kept one deep; starts when the first ends
    * - CONTROL
      - SNAPSHOT in the ring cycle in which a kept snapshot starts
-     - merged into the kept one, which also clears if the write has bit 2 set
-   * - CONTROL
-     - bit 2 written without bit 1
-     - nothing happens
+     - merged into the kept one
    * - counters
      - an event in the cycle the core loads a snapshot
      - the snapshot holds the counter before the event; the event is counted
-   * - counters
-     - an event in the cycle the core loads a snapshot with clear
-     - the snapshot holds the counter before the event and the clear; the
-       counter is cleared and counts the event, so it reads 1 at the next
-       snapshot
    * - snapshot registers
      - a read of 0x10 to 0x15 while a snapshot is in progress
      - returns the previous or the new snapshot's value

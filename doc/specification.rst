@@ -423,47 +423,11 @@ request rises until the ring sees the acknowledge low again. A shadow write
 lands at once, also while an apply is in progress; the apply carries the
 values held when it started. A write of APPLY while one is in progress is
 kept, one deep, and starts when the first has finished, with the shadow
-values of that moment. SNAPSHOT behaves alike, except during a snapshot with
-clear (below).
+values of that moment. SNAPSHOT behaves alike.
 
 The core holds the applied values in its configuration registers. The timeout
 takes effect at once; biases and gravity wait until the integrator is between
 samples.
-
-Snapshot with clear
-~~~~~~~~~~~~~~~~~~~
-
-From release 1.2 a CONTROL write with bits 1 and 2 set (0x6) is a SNAPSHOT
-with CLEAR. It runs the snapshot's handshake as above, and in the core cycle
-of step 2, in which the core loads its holding register, every one of the six
-counters is zeroed. The holding register takes the counters' values from
-before the clear, so the snapshot reads what was counted up to that cycle.
-An event in that same cycle is counted into the cleared counter, which then
-reads 1 at the next snapshot, so no event is lost between two snapshots with
-clear. A saturated counter (0xFFFF) is cleared like any other. Each counter
-is clocked through its own clock gate, and the gate opens for the clear as
-well as for the counter's event. Bit 2 written without bit 1 does nothing.
-
-The clear flag is a one-bit holding register on the ring side, beside the
-apply's. It is loaded as the snapshot request rises, stays steady while
-request or acknowledge is high, and has no functional reset. The core
-samples it in step 2 together with the synchronized request, as it samples
-the apply's held values, so no synchronizer is added and the 7.0 ns bound
-between the clocks (Floorplan and clocking, Timing modes and port budgets)
-covers it.
-
-A snapshot is in progress while snapshot_request or the synchronized
-acknowledge is high. A SNAPSHOT, with or without CLEAR, written while a snapshot with clear is in progress
-is absorbed: it is not kept and nothing more happens. A second snapshot
-would otherwise copy only the few events since the clear over the first
-one's result before software could read it. A SNAPSHOT written while a
-snapshot without clear is in progress is kept one deep as before, and the
-kept snapshot clears if any write that it stands for had bit 2 set. A write
-in the ring cycle in which a kept snapshot starts is merged into it, and
-its bit 2 counts.
-
-CONTROL reads bit 1 while any snapshot is in progress or kept, and bit 2
-while the snapshot in progress, or the one kept, is a snapshot with clear.
 
 Resets
 ------
@@ -471,8 +435,7 @@ Resets
 core_rst_n and ring_rst_n are asserted asynchronously and released through a
 two-flop synchronizer in their own domain. Each must be held low for at least
 200 ns (five ring_clk periods), which covers its own synchronizer, the other
-domain's two-flop synchronizer and one cycle more. A snapshot with clear adds
-no synchronizer, so the same length covers it.
+domain's two-flop synchronizer and one cycle more.
 
 A core reset alone clears the core domain: the integrator state and time base,
 the pose ring's pointers, the header FIFO, the point buffer's pointers, the
@@ -491,10 +454,8 @@ serving it, until it sees ring_in_valid low.
 
 The ring raises an apply or snapshot request at the ring_clk edge that takes
 the command's data beat. Each side answers at its first edge after the
-output of its two-flop synchronizer changes. A ring reset during a snapshot
-with clear can lose the counts since the last snapshot, because the core may
-clear its counters while the ring, being reset, drops the copy. The outcome
-of a reset in each phase of a transfer:
+output of its two-flop synchronizer changes. The outcome of a reset in each
+phase of a transfer:
 
 .. list-table::
    :header-rows: 1
@@ -540,33 +501,6 @@ of a reset in each phase of a transfer:
    * - core
      - snapshot completed
      - the snapshot registers keep the counters from before the reset
-   * - ring
-     - snapshot request with clear raised, not yet seen by the core
-     - the core either clears the counters in step 2 or does nothing;
-       snapshot registers read 0, so the counts since the last snapshot may
-       be lost
-   * - ring
-     - snapshot with clear loaded by the core (acknowledge raised), or
-       copied and request lowered
-     - the counters were cleared in step 2 and the copy is dropped;
-       snapshot registers read 0, and the counts since the last snapshot
-       are lost
-   * - ring
-     - snapshot with clear kept behind a snapshot without clear
-     - the kept snapshot is dropped and clears nothing; the one in progress
-       is abandoned as above
-   * - core
-     - before the snapshot request with clear
-     - the snapshot reads the cleared counters and clears them again
-   * - core
-     - snapshot request with clear raised, not yet acknowledged, or
-       acknowledged and not yet copied
-     - the ring receives either the counters before the clear or the
-       cleared counters (0), never a mix; the counters restart from 0
-       either way
-   * - core
-     - snapshot with clear completed
-     - the snapshot registers keep the counters from before the clear
    * - both
      - any
      - every register returns to its reset value
@@ -1188,3 +1122,89 @@ right after the floorplan, ahead of the power grid, because scan_replace
 crashes on this kit once the grid exists. After global placement each
 clock's flops are ordered along a serpentine of 60 um horizontal bands and
 cut into chains of equal length.
+
+Release 1.2: snapshot with clear
+--------------------------------
+
+Release 1.2 is planned as a functional ECO on release 1.1. It is not built,
+and nothing in this section is in the block that the rest of this
+specification describes. Release 1.2 would read ID 0x44534B02.
+
+In release 1.2 a CONTROL write with bits 1 and 2 set (0x6) is a SNAPSHOT
+with CLEAR. It runs the snapshot's handshake (Register ring and crossings),
+and in the core cycle of step 2, in which the core loads its holding
+register, every one of the six counters is zeroed. The holding register takes the counters' values from
+before the clear, so the snapshot reads what was counted up to that cycle.
+An event in that same cycle is counted into the cleared counter, which then
+reads 1 at the next snapshot, so no event is lost between two snapshots with
+clear. A saturated counter (0xFFFF) is cleared like any other. Each counter
+is clocked through its own clock gate, and the gate opens for the clear as
+well as for the counter's event. Bit 2 written without bit 1 does nothing.
+
+The clear flag is a one-bit holding register on the ring side, beside the
+apply's. It is loaded as the snapshot request rises, stays steady while
+request or acknowledge is high, and has no functional reset. The core
+samples it in step 2 together with the synchronized request, as it samples
+the apply's held values, so no synchronizer is added and the 7.0 ns bound
+between the clocks (Floorplan and clocking, Timing modes and port budgets)
+covers it.
+
+A snapshot is in progress while snapshot_request or the synchronized
+acknowledge is high. A SNAPSHOT, with or without CLEAR, written while a
+snapshot with clear is in progress is absorbed: it is not kept and nothing
+more happens. A second snapshot would otherwise copy only the few events
+since the clear over the first one's result before software could read it. A SNAPSHOT written while a
+snapshot without clear is in progress is kept one deep as before, and the
+kept snapshot clears if any write that it stands for had bit 2 set. A write
+in the ring cycle in which a kept snapshot starts is merged into it, and
+its bit 2 counts.
+
+CONTROL reads bit 1 while any snapshot is in progress or kept, and bit 2
+while the snapshot in progress, or the one kept, is a snapshot with clear.
+
+A snapshot with clear adds no synchronizer, so the 200 ns reset minimum
+covers it. A ring reset during a snapshot with clear can lose the counts
+since the last snapshot, because the core may clear its counters while the
+ring, being reset, drops the copy. The outcomes that release 1.2 adds to
+the reset table under Resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Phase
+     - Outcome
+   * - ring
+     - snapshot request with clear raised, not yet seen by the core
+     - the core either clears the counters in step 2 or does nothing;
+       snapshot registers read 0, so the counts since the last snapshot may
+       be lost
+   * - ring
+     - snapshot with clear loaded by the core (acknowledge raised), or
+       copied and request lowered
+     - the counters were cleared in step 2 and the copy is dropped;
+       snapshot registers read 0, and the counts since the last snapshot
+       are lost
+   * - ring
+     - snapshot with clear kept behind a snapshot without clear
+     - the kept snapshot is dropped and clears nothing; the one in progress
+       is abandoned as a snapshot without clear is
+   * - core
+     - before the snapshot request with clear
+     - the snapshot reads the cleared counters and clears them again
+   * - core
+     - snapshot request with clear raised, not yet acknowledged, or
+       acknowledged and not yet copied
+     - the ring receives either the counters before the clear or the
+       cleared counters (0), never a mix; the counters restart from 0
+       either way
+   * - core
+     - snapshot with clear completed
+     - the snapshot registers keep the counters from before the clear
+
+Software should give snapshots with clear one owner. A SNAPSHOT written by
+anyone while a snapshot with clear is in progress is absorbed and returns
+the same result, so a second agent that restarts the counts at the same
+moment gets the first one's figures and not its own. After a ring reset,
+software should write one snapshot with clear and take the counts from
+there.

@@ -368,8 +368,8 @@ Release 1.2, to add ECO 1, is not yet made, and ECO 1 is not in the build:
 its patches lie in ``eco/eco1`` and were last built and checked at commit
 124a5b2, where ``make eco-sources`` applied them. Release 1.2 adds the
 snapshot with clear and reads 0x44534B02 as its identifier (Tridacna-DSK
-specification, Snapshot with clear). Its bench is the release 1.1 bench with
-``eco/eco1/tb.patch`` applied, run on the copy of the RTL that
+specification, Release 1.2: snapshot with clear). Its bench is the release
+1.1 bench with ``eco/eco1/tb.patch`` applied, run on the copy of the RTL that
 ``eco/eco1/rtl.patch`` changes. The model takes a release setting
 (``TridacnaDsk("1.2")``), and at release 1.1 it behaves as before, so the
 cases in ``tests/cases/`` stay as they are. ``model/make_cases.py`` also

@@ -4,8 +4,8 @@ eco1: the functional ECO on release 1.1
 ECO 1 makes release 1.2 from release 1.1's routed database. A CONTROL write
 with bits 1 and 2 set is a SNAPSHOT with CLEAR, which zeroes the six event
 counters in the cycle the core takes their snapshot, and the identifier
-reads 0x44534B02 (Tridacna-DSK specification, Snapshot with clear). rtl/
-stays as release 1.1 has it. ``eco/rtl.patch`` changes only
+reads 0x44534B02 (Tridacna-DSK specification, Release 1.2: snapshot with
+clear). rtl/ stays as release 1.1 has it. ``eco/rtl.patch`` changes only
 ``register_ring.sv`` in a copy under ``build/eco1/src``, the unchanged
 ``flow/synth.tcl`` synthesizes the copy (44,234 cells against release
 1.1's 44,275; Yosys numbers its internal nets across modules, so ABC maps
