@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan global place congestion early check-floorplan check-floorplan-bad ci model-test sim sim-lanes fourstate \
-  signoff-design cts route clock-report gds signoff views clean-flow FORCE \
+  signoff-design cts route clock-report gds signoff views clean-flow FORCE antenna-strict eco-antenna-strict antenna-strict-bad \
   eco-sources eco-synth eco-route eco-sim-negative eco-signoff-design eco-views eco-clock-report \
   eco-picture eco-check-floorplan eco-fourstate eco-scan-sim eco-scan-sim-bad eco-port-arrivals \
   clock-report-final check-floorplan-place scan-sim scan-sim-bad scan-sim-global sim-negative unit-integrator point-latency
@@ -171,11 +171,11 @@ $(FLOW)/extract.stamp: $(FLOW)/routed.odb FORCE
 $(FLOW)/routed_slow.spef: $(FLOW)/extract.stamp
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW)/logs/extract.log
 
-$(eval $(call stage,eco1,eco,$(FLOW)/routed.odb,$(FLOW)/routed_slow.spef,ECO_INPUT=routed ECO_OUTPUT=eco1))
+$(eval $(call stage,eco1,eco,$(FLOW)/routed.odb,$(FLOW)/routed_slow.spef flow/sram_diodes.tcl,ECO_INPUT=routed ECO_OUTPUT=eco1))
 $(FLOW)/eco1.stamp: $(FLOW)/routed_slow.spef
-$(eval $(call stage,eco2,eco,$(FLOW)/eco1.odb,,ECO_INPUT=eco1 ECO_OUTPUT=eco2))
+$(eval $(call stage,eco2,eco,$(FLOW)/eco1.odb,flow/sram_diodes.tcl,ECO_INPUT=eco1 ECO_OUTPUT=eco2))
 $(eval $(call stage,clock_eco,clock_eco,$(FLOW)/eco2.odb,,ECO_INPUT=eco2 ECO_OUTPUT=clock_eco))
-$(eval $(call stage,final,eco,$(FLOW)/clock_eco.odb,,ECO_INPUT=clock_eco ECO_OUTPUT=final))
+$(eval $(call stage,final,eco,$(FLOW)/clock_eco.odb,flow/sram_diodes.tcl,ECO_INPUT=clock_eco ECO_OUTPUT=final))
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb
@@ -265,9 +265,30 @@ clock-report-final: $(FLOW)/final.odb
 check-floorplan-place: $(FLOW)/place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=place
 
+# Antenna ratios of a block's GDS, the SRAMs' own wire included, by the
+# kit's antenna deck made strict (scripts/antenna_strict.sh). The sign-off
+# command's antenna check sees an SRAM only through its LEF.
+ANTENNA_THREADS ?= 1
+
+antenna-strict: $(FLOW)/final.gds
+	@mkdir -p $(FLOW)/logs
+	ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict.sh $(FLOW)/final.gds $(FLOW)/antenna 2>&1 \
+	  | tee $(FLOW)/logs/antenna_strict.log
+
+eco-antenna-strict: $(ECO)/final.gds
+	@mkdir -p $(ECO)/logs
+	ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict.sh $(ECO)/final.gds $(ECO)/antenna 2>&1 \
+	  | tee $(ECO)/logs/antenna_strict.log
+
+# The check must fail the routed block before the timing ECO adds the
+# SRAM diodes. It takes as long as the check itself, so it is run by hand.
+antenna-strict-bad: $(FLOW)/routed.odb
+	ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict_bad.sh
+
 # Release 1.1's configuration judges the base block and the ECO's judges
-# the ECO block. The two sign-off runs go side by side.
-SIGNOFF_JOBS ?= 7
+# the ECO block. The two sign-off runs and the two strict antenna checks go
+# side by side.
+SIGNOFF_JOBS ?= 6
 
 signoff: views eco-views
 	@failed=""; \
@@ -275,10 +296,15 @@ signoff: views eco-views
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	mkdir -p build/logs; \
+	$(MAKE) --no-print-directory antenna-strict > build/logs/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory eco-antenna-strict > build/logs/antenna_strict_$(ECO_NAME).log 2>&1 & eco_antenna=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff.log 2>&1 & base=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff_$(ECO_NAME).log 2>&1 & eco=$$!; \
 	wait $$base || failed="$$failed signoff"; \
 	wait $$eco || failed="$$failed signoff-$(ECO_NAME)"; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	wait $$eco_antenna || failed="$$failed eco-antenna-strict"; \
+	tail -n 1 build/logs/antenna_strict.log build/logs/antenna_strict_$(ECO_NAME).log; \
 	tail -n 5 build/logs/signoff.log build/logs/signoff_$(ECO_NAME).log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
@@ -335,7 +361,7 @@ eco-synth: $(ECO)/synth.v
 
 # the ECO script on release 1.1's final database and its extraction
 $(ECO)/final.stamp: $(ECO)/synth.v $(FLOW)/final.odb FORCE
-	@$(STAMP) $@ eco/functional_eco.tcl $(ECO_PATCHES)/changed_registers.tcl $(FLOW_COMMON) \
+	@$(STAMP) $@ eco/functional_eco.tcl $(ECO_PATCHES)/changed_registers.tcl $(FLOW_COMMON) flow/sram_diodes.tcl \
 	  $(CONSTRAINTS) $(ECO)/synth.v $(FLOW)/final.odb $(FLOW)/final_slow.spef $(FLOW)/final_fast.spef
 
 $(ECO)/final.odb: $(ECO)/final.stamp

@@ -890,6 +890,17 @@ some of stamp_even's BIST mask ties landed in band A, 300 um from their
 pins, with 0.57 ns of slew at the typical corner against the SRAM's limit
 of 0.476 ns.
 
+Antenna diodes at the SRAMs are added later, on the routed block. Every
+SRAM input net gets an sg13g2_antennanp just outside the pin halo, in line
+with its pin, and every gate that an SRAM output drives gets one beside it.
+OpenROAD's antenna check knows an SRAM pin only from its LEF figures, while
+the wire inside the macro adds up to about 40% of the limit, and a driver
+protects a gate only from the layer on which metal joins the two. Nets
+that the check passes can therefore break the rule in the GDS. Each round
+of the timing ECO, and the functional ECO, adds a diode wherever such a net
+lacks one within 50 um. The tie nets above need none, since their wires
+are short.
+
 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~
 

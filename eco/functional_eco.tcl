@@ -4,6 +4,7 @@
 # those registers.
 source flow/settings.tcl
 source flow/common.tcl
+source flow/sram_diodes.tcl
 
 set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/flow"}]
 set eco_name $::env(ECO_NAME)
@@ -733,6 +734,7 @@ repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin 0.05
 hold_start 0
+add_sram_diodes ${eco_name}_sram_diode
 
 lock_start_cells LOCKED
 detailed_placement
@@ -930,6 +932,7 @@ for {set round 1} {$round <= 3} {incr round} {
   hold_start 1
   repair_timing -hold -hold_margin 0.05
   hold_start 0
+  add_sram_diodes ${eco_name}_sram_diode
   lock_start_cells LOCKED
   detailed_placement
   lock_start_cells restore

@@ -6,6 +6,7 @@
 # their routed wires.
 source flow/settings.tcl
 source flow/common.tcl
+source flow/sram_diodes.tcl
 
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
@@ -134,6 +135,7 @@ if {$failed} {
 }
 unset_dont_use $weak_cells
 repair_timing -hold -hold_margin 0.05
+add_sram_diodes sram_diode
 # A resized cell may overlap its neighbours, so it moves too.
 foreach inst [$block getInsts] {
   set name [$inst getName]
