@@ -660,3 +660,21 @@ timing.
 the specification's clock budgets (insertion delay, skew, port registers
 against their mean arrival, the bracket window's local skew and each SRAM
 clock pin against its registers); results are in the run records.
+
+``make antenna-strict`` and ``make eco-antenna-strict`` judge the antenna
+ratios of each block's GDS, with the SRAM layouts in it, by a copy of the
+kit's antenna deck that ``scripts/antenna_strict.sh`` writes at run time.
+The kit's deck lets a diode anywhere on a net protect every gate of it, and
+OpenROAD's antenna check, which the sign-off command runs, sees an SRAM pin
+only through its LEF figures. In the copy a diode or a driver counts only
+from the layer on which metal joins it to the gate, and every net is held
+to the limit for nets without a diode (200 for the cumulative metal ratio).
+A cumulative metal ratio up to 220 is listed and stands, as the sign-off
+command's notes on closing allow for this copy. Any other item fails the
+check. ``make signoff`` runs both beside the sign-off command, at about 12
+minutes each. ``make antenna-strict-bad`` streams the routed block before
+the timing ECO, whose SRAM pins have no diodes yet, and passes only if the
+check fails there with items over the limits. In run r13 the check failed
+there on 18 items, the gates of points_lo's B_ADDR[4] and B_ADDR[7] inside
+the macro at ratios of 265.6 and 238.0 from Metal4 up (243.0 on Metal3 for
+B_ADDR[4]), and listed 60 more up to 220.

@@ -631,6 +631,53 @@ foreach inst $new_cells {
   }
 }
 set new_cells [concat $new_cells $fanout_buffers]
+
+# The copied cones sit at the mean of what they connect, often hundreds of
+# um from the start cells that they read. A start driver that also had to
+# reach such a load would carry the whole new wire on its own paths, which
+# behind a weak scan flop costs close to a nanosecond. New loads over 100 um
+# from the start driver therefore take a buffer placed beside that driver.
+set long_buffers {}
+set reach [ord::microns_to_dbu 100]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $start_nets [$net getName]]
+      || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![dict exists $start_cells [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [center [$driver getInst]] dx dy
+  set far {}
+  foreach load [real_loads $net] {
+    if {[dict exists $start_cells [[$load getInst] getName]]} {
+      continue
+    }
+    lassign [center [$load getInst]] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $reach} {
+      lappend far $load
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set index [llength $long_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] ${eco_name}_long_buffer_$index]
+  set output [odb::dbNet_create $block ${eco_name}_long_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach load $far {
+    $load disconnect
+    $load connect $output
+  }
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  lappend long_buffers $buffer
+  dict set shrunk [$net getName] 1
+  puts "$eco_name: [$net getName] buffered at its driver for [llength $far] new loads"
+}
+set new_cells [concat $new_cells $long_buffers]
 global_connect
 
 # ---------------------------------------------------------------------------
