@@ -275,11 +275,6 @@ antenna-strict: $(FLOW)/final.gds
 	ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict.sh $(FLOW)/final.gds $(FLOW)/antenna 2>&1 \
 	  | tee $(FLOW)/logs/antenna_strict.log
 
-eco-antenna-strict: $(ECO)/final.gds
-	@mkdir -p $(ECO)/logs
-	ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict.sh $(ECO)/final.gds $(ECO)/antenna 2>&1 \
-	  | tee $(ECO)/logs/antenna_strict.log
-
 # The check must fail the routed block before the timing ECO adds the
 # SRAM diodes. It takes as long as the check itself, so it is run by hand.
 antenna-strict-bad: $(FLOW)/routed.odb
@@ -379,6 +374,12 @@ $(ECO)/final.gds: $(ECO)/gds.stamp
 
 $(eval $(call view_rules,$(ECO)))
 eco-views: $(addprefix $(ECO)/views/,$(VIEW_FILES))
+
+# the strict antenna check on the ECO block's GDS
+eco-antenna-strict: $(ECO)/final.gds
+	@mkdir -p $(ECO)/logs
+	ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/antenna_strict.sh $(ECO)/final.gds $(ECO)/antenna 2>&1 \
+	  | tee $(ECO)/logs/antenna_strict.log
 
 # the README's picture of the ECO block, copied to runs/layout_small.png
 eco-picture: $(ECO)/final.odb

@@ -92,11 +92,12 @@ SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model tests, the integrator's unit test with its offset check and that check's bad-input run, the point path testbench's read-to-beat check at ROW_LANES 1, 2 and 3 with its bad-input run, the bench's negative case, the four-state run, `signoff run --only lock,design,bench,coverage,mutants` on release 1.1 and on the ECO's patched copy, the ECO bench's negative case, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check with its bad-input test, and the scan shift simulation with its bad-input test on the placed netlist |
 | `make sim`, `make sim-lanes` | the twelve testbench runs, and the same at ROW_LANES 1, 2 and 3 |
-| `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics |
+| `make place`, `make cts`, `make route` | the flow to placement, clock tree, and routing with the timing ECO in three rounds on extracted parasitics, each round adding the antenna diodes that SRAM nets lack |
 | `make gds`, `make views` | the GDS, and the hand-off views: GDS, LEF abstract, netlists, the sign-off SPEF and Liberty at the slow and fast corners, SDC of each mode |
 | `make eco-sources`, `make eco-synth`, `make eco-route`, `make eco-views`, `make eco-picture` | ECO 2: the RTL and bench patches of `eco/eco2` applied to copies in `build/eco2/src`, the patched RTL synthesized by the unchanged synthesis script, `eco/functional_eco.tcl` on release 1.1's final database, the ECO block's GDS and views in `build/eco2/views`, and the picture above |
+| `make antenna-strict`, `make eco-antenna-strict` | each block's GDS, SRAM layouts included, through the kit's antenna deck made strict (a diode or driver counts only from the metal that joins it); `make antenna-strict-bad` runs it on the routed block before the SRAM diodes, which it must fail |
 | `make handoff-trial` | after `make signoff`: the ECO block's views checked against what the SoC needs, and the block's ports timed through its models in a wrapper against sign-off (runs/handoff_trial.rst) |
-| `make signoff` | everything from a clean checkout: release 1.1's flow to GDS and views, ECO 2 and its GDS and views, the own checks on both blocks (clock report, floorplan and scan check, four-state run, point latency, scan shift simulation and its bad-input test, and on the ECO block the port arrivals and the picture), and both sign-off configurations side by side |
+| `make signoff` | everything from a clean checkout: release 1.1's flow to GDS and views, ECO 2 and its GDS and views, the own checks on both blocks (clock report, floorplan and scan check, four-state run, point latency, scan shift simulation and its bad-input test, and on the ECO block the port arrivals and the picture), then both sign-off configurations and both strict antenna checks side by side |
 
 `build/` holds every result and is rebuilt from the committed files; a
 stage is redone when the content of its inputs changes.
@@ -130,7 +131,7 @@ doc/integration.rst.
 | `tests/unit/`, `tests/fourstate/`, `tests/scan/` | unit testbenches, the four-state Icarus run, the scan shift simulation |
 | `constraints/` | SDC by mode (func, shift) and the flow's copy |
 | `flow/` | the synthesis script and its ORFS settings, and the Tcl stages from floorplan to the timing ECO and the views |
-| `scripts/` | content stamps for make, the floorplan and scan check, the clock report, GDS streaming |
+| `scripts/` | content stamps for make, the floorplan and scan check, the clock report, GDS streaming, the strict antenna check |
 | `signoff/` | sign-off configurations of release 1.1 and of the ECO 2 block (and ECO 1's, outside the build), locked limits, the ECOs' frozen except lists, pending items |
 | `doc/` | specification (with floorplan and clocking), interface, design review, verification, integration notes |
 | `runs/` | run table, run records and `signoff.csv` |
