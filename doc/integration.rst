@@ -37,10 +37,11 @@ The figures below come from the routed block of run r8 (release 1.1) at
 commit 322bbb9, from its sign-off run and from the hand-off trial on its
 views, and name it as run r8. The block includes the clock ECO. Release
 1.1.1 is release 1.1 with ECO 2, which changes only the logic of the pose
-ring's pose_rebase register (runs/eco2.rst). Its clock arrivals, scan
-chains and scan_en arrival were measured on the ECO 2 block of run r12 and
-name that run. The other r8 figures were not measured again on the ECO
-block.
+ring's pose_rebase register (runs/eco2.rst). The release 1.1.1 block
+handed over comes from run r13, which adds antenna diodes at the SRAM pins
+to both blocks (runs/sram_antenna.rst). Its clock arrivals, scan chains and
+scan_en arrival were measured on the ECO 2 block of run r13 and name that
+run. The other r8 figures were not measured again on the ECO block.
 
 ECO 2 mends the bracket search of release 1.1. There, once the ring held
 512 poses and the point stream had been idle for 512 samples or more, the
@@ -111,29 +112,29 @@ clocks are asynchronous.
      - ring_clk, fast
      - Run
    * - mean of every register
-     - 2.030
-     - 0.901
+     - 2.033
+     - 0.902
      - 1.043
      - 0.447
-     - r12
+     - r13
    * - register the port budgets count from
-     - 2.030
-     - 0.901
+     - 2.033
+     - 0.902
      - 1.043
      - 0.447
-     - r12
+     - r13
    * - earliest and latest register
-     - 1.782, 2.269
+     - 1.782, 2.283
      - 0.782, 1.034
      - 1.004, 1.132
      - 0.416, 0.504
-     - r12
+     - r13
    * - registers on port paths
-     - 1.981 to 2.157
-     - 0.879 to 0.968
+     - 1.997 to 2.173
+     - 0.885 to 0.971
      - 1.004 to 1.045
      - 0.416 to 0.454
-     - r12
+     - r13
 
 The timing models give the earliest and latest register as the rising
 edge of their min_clock_tree_path and max_clock_tree_path arcs. The
@@ -142,21 +143,22 @@ or that drive an output port, through combinational logic only: the pt_*,
 imu_* and pc_* ports for core_clk, ring_in_* and ring_out_* for ring_clk.
 Their figures come from ``scripts/port_arrivals.tcl``, which times the
 routed block on its extraction at both corners and takes each register's
-arrival midway between early and late. In run r12 (release 1.1.1) they
+arrival midway between early and late. In run r13 (release 1.1.1) they
 are 372 registers on core_clk and 385 on ring_clk. ECO 2 added no flop and
-no clock buffer, so the arrivals are release 1.1's.
+no clock buffer, and the sign-off's frozen check found the clock tree of
+release 1.1 unchanged in it.
 
 The port budgets count from the clock arrival at the register nearest the
 block's mean. The SoC's clock spine must therefore clock the SoC registers
-on the block's core_clk ports 2.030 ns (slow) and 0.901 ns (fast) after it
+on the block's core_clk ports 2.033 ns (slow) and 0.902 ns (fast) after it
 clocks the block's core_clk pin, and those on the ring ports 1.043 ns and
 0.447 ns after the ring_clk pin. SoC registers clocked later than that take
 the difference from the setup budget of the block's inputs and the hold
 margin of its outputs, and add it to the others. Registers clocked earlier
 do the reverse. For example, SoC registers clocked together with the
-block's core_clk pin, as an unbalanced spine would give them, come 2.030 ns
+block's core_clk pin, as an unbalanced spine would give them, come 2.033 ns
 early at slow. The SoC's paths to the pc_* capture registers would then
-have 1.170 ns of their 3.2 ns, and every core_clk input would need 2.030 ns
+have 1.167 ns of their 3.2 ns, and every core_clk input would need 2.033 ns
 of hold delay on the SoC side.
 
 Resets
@@ -277,7 +279,7 @@ Scan
 
 Full scan has eight chains. The SRAMs are not in them.
 
-.. list-table:: Chains of the routed netlist (run r12)
+.. list-table:: Chains of the routed netlist (run r13)
    :header-rows: 1
 
    * - Chain
@@ -325,13 +327,13 @@ both clocks at 40 ns.
 In run r8 scan_en reaches the scan flops and the clock gates through a
 tree of 1,279 buffers, at most ten of them in series. Its latest arrival
 at a scan flop and at a clock gate, from the port with no input delay in
-shift mode, comes from ``scripts/port_arrivals.tcl``. In run r12 it
-reaches its last scan flop 5.108 ns (slow) and 1.889 ns (fast) after the
-pin, through ten buffers, and its last clock gate 4.508 ns and 1.646 ns
-after it, through eight. The models of run r9 give it a setup of 3.48 ns
+shift mode, comes from ``scripts/port_arrivals.tcl``. In run r13 it
+reaches its last scan flop 5.119 ns (slow) and 1.891 ns (fast) after the
+pin, through ten buffers, and its last clock gate 4.185 ns and 1.614 ns
+after it, through nine and eight. The models of run r9 give it a setup of 3.48 ns
 (slow) and 1.15 ns (fast) to core_clk, and 4.30 ns and 1.54 ns to
-ring_clk. With its 2.0 ns budget it met the 40 ns shift cycle by 32.190 ns
-at slow in the hand-off trial of run r12. Only the shift cycle was timed, so the SoC must change scan_en at least one 40 ns cycle ahead of
+ring_clk. With its 2.0 ns budget it met the 40 ns shift cycle by 32.176 ns
+at slow in the hand-off trial of run r13. Only the shift cycle was timed, so the SoC must change scan_en at least one 40 ns cycle ahead of
 the next clock edge, also before a capture. Sign-off never times scan_en,
 since both of its modes hold it constant.
 

@@ -291,11 +291,23 @@ named. Overflow comes from a global route that is not kept
      - 0
      - 0 on release 1.1 (kit's deck); 0 (kit's deck, fourth block)
      - 959,980 of cells without macros, release 1.1 (sign-off)
+   * - `sram_antenna <sram_antenna.rst>`_ (r13)
+     - release 1.1 with antenna diodes at the SRAM pins, then ECO 2 with
+       buffers beside its start drivers; 8 threads (sign-off at 5 and 14)
+     - both blocks routed, full sign-off: release 1.1 SIGNOFF PASS (29
+       passed), second ECO block SIGNOFF PASS (30 passed); the first ECO
+       block missed setup at -0.040 ns (flow)
+     - +0.065 (sign-off, release 1.1); +0.046 (sign-off, ECO block)
+     - 0
+     - +0.025 (sign-off, release 1.1, fast); +0.018 (sign-off, ECO block, fast)
+     - 0
+     - 0 on both (kit's deck); strict antenna check passed on both
+     - 965,901 of cells without macros, release 1.1; 967,881, ECO block (sign-off)
 
 The picture ``place.png`` shows the placed block of first_placement. It is
 written by ``make congestion`` (``flow/image.tcl``) and copied here.
 ``layout_small.png``, the README's picture, shows the ECO 2 block of run
-r12 (release 1.1.1), written from its final database by ``make
+r13 (release 1.1.1), written from its final database by ``make
 eco-picture`` (``flow/image.tcl`` at 2.876 um a pixel). ``signoff.csv``
-holds the main figures of release 1.1 and of the ECO 2 block from run r12,
+holds the main figures of release 1.1 and of the ECO 2 block from run r13,
 as ``signoff run --record`` wrote them.

@@ -519,3 +519,52 @@ In shift mode scan_en met the 40 ns cycle by 32.190 ns at slow, with its
 2.0 ns budget. The trial reads inputs up to 0.44 ns better and outputs up to
 0.17 ns worse than sign-off, as in the first trial above; the cause (the
 models' clock paths against sign-off's arrivals) was not traced further.
+
+Run r13 (release 1.1.1 with antenna diodes at the SRAM pins)
+------------------------------------------------------------
+
+``make handoff-trial NUM_CORES=4`` ran on the views of the ECO 2 block of
+run r13 (runs/sram_antenna.rst), once its sign-off had written the timing
+reports. ``check_views.py`` passed every view. The trial routed 385 nets to
+the block's pins with 0 routing violations, and timed the ports with SoC
+registers 2.034 ns (core_clk) and 1.043 ns (ring_clk) after the block's
+pins at slow, 0.902 and 0.447 ns at fast. Worst slack in the functional
+mode at the slow corner, trial against sign-off (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, trial
+     - Setup, sign-off
+     - Hold, trial
+     - Hold, sign-off
+   * - imu_valid
+     - 0.881
+     - 0.532
+     - 0.632
+     - 0.435
+   * - pc_tready
+     - 1.264
+     - 0.894
+     - 0.703
+     - 0.512
+   * - pc_tdata
+     - 2.819
+     - 2.908
+     - 0.670
+     - 0.520
+   * - pt_tvalid
+     - 1.651
+     - 1.283
+     - 0.781
+     - 0.583
+   * - ring_in_valid
+     - 17.027
+     - 16.584
+     - 0.732
+     - 0.711
+
+In shift mode scan_en met the 40 ns cycle by 32.176 ns at slow, with its
+2.0 ns budget. The trial again reads inputs up to 0.44 ns better and
+outputs up to 0.17 ns worse than sign-off.
