@@ -671,8 +671,8 @@ from the layer on which metal joins it to the gate, and every net is held
 to the limit for nets without a diode (200 for the cumulative metal ratio).
 A cumulative metal ratio up to 220 is listed and stands, as the sign-off
 command's notes on closing allow for this copy. Any other item fails the
-check. ``make signoff`` runs both beside the sign-off command, at about 12
-minutes each. ``make antenna-strict-bad`` streams the routed block before
+check. ``make signoff`` runs both beside the sign-off command. In run r13
+each took 13 to 15 minutes at two threads. ``make antenna-strict-bad`` streams the routed block before
 the timing ECO, whose SRAM pins have no diodes yet, and passes only if the
 check fails there with items over the limits. In run r13 the check failed
 there on 18 items, the gates of points_lo's B_ADDR[4] and B_ADDR[7] inside

@@ -159,9 +159,11 @@ is no file build/eco2/src/tb/tridacna_tb.sv``. Its other 22 checks passed.
 ``make signoff`` runs the own checks, which make the copy, before the
 sign-off command. The run above was started again once the copy existed.
 
-Not run
--------
+Hand-off and what was not run
+-----------------------------
 
-``signoff run --release`` and the hand-off trial ran on r12's blocks and
-were not repeated on r13's. ``make signoff`` was not run as one command;
-its parts ran as above.
+``make handoff-trial`` ran on the ECO block's views after its sign-off
+(runs/handoff_trial.rst, Run r13). ``signoff run --release`` ran on r12's
+ECO block and was not repeated on r13's. ``make signoff`` was not run as
+one command; its parts ran as above. No run checked the two standard-cell
+gates that stand at 200.1 and 200.2 any further than the strict check.
