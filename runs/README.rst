@@ -295,8 +295,9 @@ named. Overflow comes from a global route that is not kept
      - release 1.1 with antenna diodes at the SRAM pins, then ECO 2 with
        buffers beside its start drivers; 8 threads (sign-off at 5 and 14)
      - both blocks routed, full sign-off: release 1.1 SIGNOFF PASS (29
-       passed), second ECO block SIGNOFF PASS (30 passed); the first ECO
-       block missed setup at -0.040 ns (flow)
+       passed), second ECO block SIGNOFF PASS (30 passed) and ``--release``
+       SIGNOFF PASS (31 passed); the first ECO block missed setup at
+       -0.040 ns (flow)
      - +0.065 (sign-off, release 1.1); +0.046 (sign-off, ECO block)
      - 0
      - +0.025 (sign-off, release 1.1, fast); +0.018 (sign-off, ECO block, fast)

@@ -163,7 +163,13 @@ Hand-off and what was not run
 -----------------------------
 
 ``make handoff-trial`` ran on the ECO block's views after its sign-off
-(runs/handoff_trial.rst, Run r13). ``signoff run --release`` ran on r12's
-ECO block and was not repeated on r13's. ``make signoff`` was not run as
-one command; its parts ran as above. No run checked the two standard-cell
+(runs/handoff_trial.rst, Run r13). ``signoff run
+signoff/tridacna_dsk_eco2.toml -j 14 --release`` then read::
+
+    SIGNOFF PASS tridacna_dsk_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+with its record check matching the ``runs/signoff.csv`` that r13 wrote. Its
+DRC left out the kit's extra rules, as a release run of this size does;
+the full sign-off above ran them. ``make signoff`` was not run as one
+command; its parts ran as above. No run checked the two standard-cell
 gates that stand at 200.1 and 200.2 any further than the strict check.

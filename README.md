@@ -57,7 +57,9 @@ those pins comes on top (doc/integration.rst).
 sign-off read `SIGNOFF PASS tridacna_dsk_eco2: 30 passed`, and every own
 check passed on it, the strict antenna check included; release 1.1's
 sign-off, on the block that the ECO started from, read `SIGNOFF PASS
-tridacna_dsk: 29 passed`. `signoff run --release` ran on r12's ECO block and was not repeated on r13's.
+tridacna_dsk: 29 passed`. `signoff run
+--release` on the ECO's configuration then read `SIGNOFF PASS
+tridacna_dsk_eco2: 31 passed`, its record check matching runs/signoff.csv.
 
 The sign-off command's antenna check sees an SRAM only through its LEF
 figures, so the strict antenna check (`make antenna-strict`, `make
